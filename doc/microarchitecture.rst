@@ -1,0 +1,180 @@
+Microarchitecture
+=================
+
+This chapter fixes the boundary between the top and the partition, the
+pipeline timing on both sides of it, and the module names. Edges are counted
+on core_clk. "Edge N" is the rising edge at which a register captures a value;
+a value "in register R at edge N" is visible on R's output during the cycle
+after edge N.
+
+The build parameters live in ``rtl/mpe_params.vh``, which both levels include:
+
+============================  =======  ==========================================
+Macro                         Value    Meaning
+============================  =======  ==========================================
+``MPE_LANES``                 4        lanes per partition (2 to 4)
+``MPE_LANE_WRITE_EDGE``       4        edges from the partition input register
+                                       to the accumulator write (4, or 5 if the
+                                       lane needs one more stage)
+============================  =======  ==========================================
+
+Modules
+-------
+
+=======================  =========  ===============================================
+Module                   Level      Contents
+=======================  =========  ===============================================
+``mpe_top``              top        units below, eight ``mpe_partition`` named
+                                    ``u_partition_0`` to ``u_partition_7``
+``mpe_ingress``          top        operand stream, index crossbar, activation
+                                    broadcast, index and codebook serializers
+``mpe_sequencer``        top        command decode, ACC queue, step and row
+                                    counters, drain control, tile flags,
+                                    configuration registers (core side)
+``mpe_apb_slave``        top        APB slave and the four-phase crossing
+``mpe_drain``            top        result gathering and credit buffer
+``mpe_reset_sync``       both       reset synchronizer of plain flops
+``mpe_sync_bit``         top        two-flop level synchronizer
+``mpe_clock_gate``       both       ICGx1_ASAP7_75t_R with test enable and reset
+                                    override
+``mpe_partition``        partition  units below
+``mpe_codebook``         partition  codebook SRAM wrapper, load buffer, shadow
+                                    and active weight registers
+``mpe_codebook_ram``     partition  wrapper around ``fakeram7_64x256``
+``mpe_lane``             partition  dot product and accumulation datapath
+``mpe_acc_ram``          partition  wrapper around ``fakeregfile_64x64``
+``mpe_drain_reader``     partition  drain counters, read requests and output
+                                    register
+=======================  =========  ===============================================
+
+Instance names inside the partition: ``u_codebook``, ``u_lane_0`` to
+``u_lane_3``, ``u_acc_t0_p0`` (tile 0, lanes 0 and 1), ``u_acc_t0_p1`` (tile 0,
+lanes 2 and 3), ``u_acc_t1_p0``, ``u_acc_t1_p1``, ``u_drain_reader``. The macro
+instance inside each RAM wrapper is ``u_macro``.
+
+Partition ports
+---------------
+
+Every input is captured by a register in the partition at the edge after the
+top register that drives it, and every output comes from a partition register.
+
+====================  =====  ======  ==============================================
+Port                  Width  Dir     Meaning
+====================  =====  ======  ==============================================
+``core_clk``          1      in      core clock
+``core_rst_n``        1      in      synchronous reset from a top register,
+                                     active low, registered again inside
+``act_valid``         1      in      an activation row is on the bus
+``act_row``           5      in      row number i (0 to 31)
+``act_data``          32     in      A[i][0] in bits 15:0, A[i][1] in bits 31:16
+``act_start``         1      in      first row of a step: the shadow weights
+                                     become active for this row
+``act_zero``          1      in      overwrite: the accumulator term is absent
+``act_tile``          1      in      tile that the row accumulates into
+``idx_ctl``           3      in      index bus command, see below
+``idx_data``          16     in      index bus data
+``drain_req``         3      in      bit 0 read, bit 1 tile, bit 2 zero
+``drain_valid``       1      out     ``drain_data`` holds a word
+``drain_data``        32     out     one accumulator word
+``cfg_format``        1      in      0 FP16, 1 INT8 (static while busy)
+``cfg_index_width``   1      in      0 four-bit, 1 two-bit indices (static)
+``scan_en``           1      in      scan enable
+``scan_in``           4      in      chain inputs
+``scan_out``          4      out     chain outputs (tied low in RTL)
+====================  =====  ======  ==============================================
+
+Index bus
+~~~~~~~~~
+
+The index bus carries one command a cycle, in order. A partition executes each
+command at the edge after it captures it.
+
+=======  ============  ===============================================================
+Code     Name          Data and action
+=======  ============  ===============================================================
+0        idle          none
+1        index low     four-bit: lanes 0 and 1, index of W[k] for lane l in bits
+                       4(2l+k)+3:4(2l+k). Two-bit: every lane, bits 2(2l+k)+1:2(2l+k)
+2        index high    four-bit only: lanes 2 and 3, lane l in bits
+                       4(2(l-2)+k)+3:4(2(l-2)+k). Not sent when LANES is 2 or the
+                       index width is two bits
+3        read          bits 5:0 codebook number. The SRAM is read at the next edge
+                       and each lane's two weights, picked by the indices received
+                       before, enter the shadow register one edge later
+4        load address  bits 5:0 codebook address for the words that follow
+5        load data     16-bit chunk. Chunk c (0 to 15, counted in the partition)
+                       is entry c. With chunk 15 the word is written at the load
+                       address, which then increments (modulo 64)
+=======  ============  ===============================================================
+
+Timing of a read: the top puts code 3 into its index bus register at edge S,
+the partition captures it at S+1, the SRAM is clocked at S+2 and the shadow
+register captures the weights at S+3. The top treats the weights as present
+from edge S+3 on. The SRAM is driven from the partition's index register, so a
+write (chunk 15) and a read can never meet in one cycle.
+
+Activation bus and lane pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A row that the top puts into its broadcast register at edge B is captured by
+the partition input register at B+1. In the lane:
+
+=========  ======================================================================
+Edge       Action
+=========  ======================================================================
+B+1        partition input register (row, data, start, zero, tile)
+B+2        accumulator macro read of the row (address from the input register);
+           product register. When start is set, the products use the shadow
+           weights and the active register loads them at this edge
+B+3        product sum register; accumulator read data captured (forced to the
+           overwrite value when zero is set)
+B+4        aligned sum register
+B+1+W      accumulator macro write of the row, W = ``MPE_LANE_WRITE_EDGE``
+=========  ======================================================================
+
+Lanes 0 and 1 write their two 32-bit results together into bits 31:0 and 63:32
+of the pair's macro, and lanes 2 and 3 likewise. Rows use addresses 0 to 31
+(address bit 5 is 0).
+
+Drain request
+~~~~~~~~~~~~~
+
+The sequencer sends ``drain_req`` with bit 0 set once for each word of a
+drain, 32 x LANES words a tile, in the order row 0 lane 0, row 0 lane 1, ...,
+row 31 lane LANES-1. The partition counts the words itself; its counters reset
+with the core reset and wrap after the last word of a tile. Bit 2 (zero) is set
+for a tile whose written-since-reset flag is clear; the partition then sends
+zeros and does not read the macro.
+
+==========  ====================================================================
+Edge        Action
+==========  ====================================================================
+D           top drain request register
+D+1         partition request register
+D+2         macro read (lane 0 and 2 words; the lane 1 and 3 words come from
+            the same read, held one cycle)
+D+3         partition output register: ``drain_valid`` and ``drain_data``
+D+4         top drain input register (all eight partitions together: one beat)
+D+5         result register (head of the credit buffer)
+D+6         first possible transfer
+==========  ====================================================================
+
+Top timing
+----------
+
+Operand latency, counted from the edge T that accepts a step's last activation
+beat: rows issue into the broadcast register at T+1 to T+8, the partition
+captures row 31 at T+9 and writes it at T+9+W (T+13 for W = 4). ``cmd_done``
+is set at edge T+8+W, so it is high in the cycle that ends with the write.
+
+Drain latency, counted from the edge A that accepts a DRAIN: the first drain
+request is in the top register at A+1, and the first beat can transfer at A+7.
+
+Reset
+-----
+
+The top's synchronized core reset drives a top register per partition, which
+drives the partition port ``core_rst_n``. The partition registers it once more
+and resets every register from that copy, so the partition leaves reset two
+edges after the top's synchronized reset is released. The top keeps
+``op_ready``, ``cmd_ready`` and ``res_valid`` low until then.
