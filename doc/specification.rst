@@ -1,0 +1,643 @@
+Specification
+=============
+
+Bobolink-MPE is the matrix outer-product engine of one four-core cluster of
+the server CPU, and the chip carries 16 of them. It accumulates a tile of 32
+rows by 8 x LANES columns from activations that arrive as FP16 and weights that
+arrive as 2- or 4-bit indices into per-group codebooks. Each lane forms a 2-way
+dot product per cycle and adds it to the tile in FP32, or INT8 products into
+INT32. The engine runs at 900 MHz on ASAP7 and is built as one top (mpe_top)
+and eight placed copies of one partition (mpe_partition), about 208,000 placed
+cells and 40 SRAM macros in all.
+
+The port list, the command encoding and the APB registers are in
+:doc:`interface`. The boundary between top and partition, the edge-by-edge
+pipeline and the module and instance names are in :doc:`microarchitecture`.
+What chip integration needs is in :doc:`integration`.
+
+Operation
+---------
+
+Tiles and lanes
+~~~~~~~~~~~~~~~
+
+The engine holds two tiles (0 and 1). A step adds A (32 x 2) times W (2 x
+8 x LANES) to one tile, so each element gains a 2-way dot product. Column j
+belongs to lane j div 8 of partition j mod 8, which gives each lane one column
+and spreads neighbouring columns over all eight partitions. During a step each
+lane keeps its two weights and sees one activation row per cycle, rows 0 to 31
+in order.
+
+LANES is the number of lanes in a partition. It is set once in
+``rtl/mpe_params.vh``, which both levels read, and not by parameter override.
+Tile width, throughput and size follow it:
+
+=====  ==========  ===============  ==================
+LANES  Tile width  MACs per cycle   Drain beats a tile
+=====  ==========  ===============  ==================
+2      16          32               64
+3      24          48               96
+4      32          64               128
+=====  ==========  ===============  ==================
+
+The planned value is 4, and the figures below are for LANES = 4 unless a
+formula is given.
+
+Commands
+~~~~~~~~
+
+The command channel takes three commands, which are executed in the order
+received:
+
+* ACC names a tile, a step count (1 to 256), a codebook number and whether the
+  first step overwrites the tile instead of adding to it.
+* DRAIN names a tile and sends it on the result stream.
+* LOAD names a partition, a codebook address and a word count, and writes that
+  many codebook words into the partition.
+
+The operand stream carries, in order, what the commands consume. An ACC step
+takes one index beat and four activation beats, and two steps share one index
+beat when indices are two bits wide. A LOAD takes one 256-bit codebook word per
+beat. The number format, the index width and an enable are APB registers, which
+can be written only while the engine is idle.
+
+The sequencer holds one ACC behind the running one, so that the next tile's
+operands can follow the last beat of the current tile without a gap. The
+ordering rules are:
+
+* A DRAIN is accepted only once the last row of its tile is written and the
+  previous drain has issued its last read.
+* An ACC into a tile that is still draining waits until that drain has issued
+  its last read.
+* The codebook read of an ACC follows the writes of all earlier LOADs.
+* A step's first activation beat is accepted only when the step's weights
+  stand in the shadow register of all eight partitions, so no step starts on
+  stale weights after a LOAD or after idle.
+
+For the full rate you send each DRAIN after the next ACC of the other tile:
+ACC 0, ACC 1, DRAIN 0, ACC 0, DRAIN 1, and so on. A DRAIN that follows the
+ACC of its tile directly is correct but holds the command channel until that ACC's last row
+is written.
+
+Each tile has a written-since-reset flag. While the flag is clear the tile
+reads as zero, so the first step of an ACC into it overwrites whatever the
+overwrite bit says, and a DRAIN of it returns zeros without reading the
+macros. cmd_done is high in the cycle that ends with the write of an ACC's last
+row.
+
+The drain sends a finished tile as 32 x LANES beats in row-major order. Beat
+LANES x i + l holds row i, columns 8l to 8l + 7, with column 8l + p in bits
+32p + 31 to 32p, so each beat carries lane l of all eight partitions. res_last marks
+the last beat of a tile.
+
+Arithmetic
+~~~~~~~~~~
+
+The lanes follow the mixed-precision dot product of "Floating-Point in
+Transition: Bridging Scientific Computation and AI Acceleration" (section
+"Mixed Precision: Small Floats Accumulating to Larger FP Formats"). Each lane
+forms both products without rounding, expands them to fixed point, adds them to the
+accumulator without loss and rounds the sum once to FP32, to nearest even.
+Subnormal inputs and results are kept. These cases have fixed results:
+
+==========================================  ===================================
+Inputs                                      Result
+==========================================  ===================================
+any NaN input, or a NaN accumulator that    canonical NaN (0x7FC00000)
+is not overwritten
+infinity times zero                         canonical NaN
+infinities of opposite sign                 canonical NaN
+infinities of one sign                      that infinity
+finite sum beyond the FP32 range            infinity of the sum's sign
+exact zero sum                              +0, or -0 if every term is -0 (the
+                                            overwritten accumulator counts as
+                                            -0)
+==========================================  ===================================
+
+In INT8 mode the activation is the low byte of its FP16 slot and the weight is
+the low byte of its 16-bit codebook entry, both signed. The INT32 sum wraps.
+
+Throughput
+~~~~~~~~~~
+
+Each lane completes one 2-way dot product a cycle, so the engine does
+8 x LANES x 2 = 16 x LANES multiply-accumulates a cycle (64 at LANES = 4). A
+step issues 32 rows, one a cycle, and therefore takes 32 cycles for a rank-2
+update of the whole tile (32 x 32 x 2 = 2,048 MACs). One activation beat holds
+8 rows, so at the full rate the operand stream carries 4 activation beats and
+one index beat in 32 cycles and is idle the rest of the time.
+
+Pipeline and latency
+--------------------
+
+The scoreboard of the core sets two latency limits, which the engine meets with
+cycles to spare. Both are counted in core_clk edges.
+
+Operand latency
+~~~~~~~~~~~~~~~
+
+The operand latency runs from the edge that accepts the last activation beat
+of a step to the edge at which the accumulator macros capture that step's last
+row. It must be 14 cycles at most.
+
+======================================================  ======
+Stage                                                   Edges
+======================================================  ======
+issue of the beat's 8 rows on the broadcast bus         8
+spine crossing into the partition input register        1
+product                                                 1
+product sum and capture of the accumulator read         1
+aligned sum                                             1
+normalize and round into the macro's write port         1
+**total**                                               **13**
+======================================================  ======
+
+One cycle is spare. To keep the bound, ingress accepts an activation beat only
+at the edge that issues the last row of the previous beat, so at most one beat
+ever waits. Index beats are taken whenever the shadow register is free. Because
+cmd_done is high in the cycle that ends with the last write, the latency read at
+cmd_done is the write edge itself.
+
+Drain latency
+~~~~~~~~~~~~~
+
+The drain latency runs from the edge that accepts a DRAIN to the edge that
+transfers the first result beat, with no earlier beat waiting and res_ready
+high. It must be 9 cycles at most.
+
+======================================================  ======
+Stage                                                   Edges
+======================================================  ======
+sequencer drain request register                        1
+partition request register                              1
+macro read                                              1
+partition output register                               1
+drain input register                                    1
+result register                                         1
+transfer                                                1
+**total**                                               **7**
+======================================================  ======
+
+Two cycles are spare. The sequencer issues the reads and the drain unit
+returns credits, so a drain crosses from west to east only once. The credit
+buffer in the drain unit must cover the loop from the sequencer's request
+register to the result register (6 cycles) and the credit's way back (1
+cycle), which gives 7 beats.
+
+Spending the spare cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If placement needs it, one register stage can stand in the spine, clocked from
+its trunk. Such a stage takes the spare operand cycle (14 of 14) and one of the
+two spare drain cycles (8 of 9). A fifth lane stage (``MPE_LANE_WRITE_EDGE`` of
+5) would also take the spare operand cycle. The design can therefore use one of
+the two, not both.
+
+Accumulator loop
+~~~~~~~~~~~~~~~~
+
+A lane reads its accumulator row, adds to it and writes it back within the
+step. The write of row i lands 3 cycles after its read, 29 cycles before the
+next step reads that row again. There is no read-after-write hazard inside a
+tile and no bypass.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+The full rate needs the drain of one tile hidden under the accumulation of the
+other. A drain issues 32 x LANES reads, one a cycle (128 cycles), and it can
+start only after the drained tile's last row is written. Counted from the
+drained tile's last operand beat, its reads run from about edge 15 to about
+edge 142. The other tile takes its first beat at edge 8 and must keep
+accumulating until the drain's last read, more than 134 cycles, which takes 5
+steps. The engine is specified to keep the full rate for 8 steps (K = 16) or
+more per tile. The remaining margin of about 120 cycles absorbs stalls of the
+result sink, because the drain can fall behind by that much before the next ACC
+into its tile has to wait.
+
+Memories
+--------
+
+================  ==================  =====  =============  ========  =====  ===========================
+Macro             Kit cell            Count  Size (um)      Pins      Power  Use
+================  ==================  =====  =============  ========  =====  ===========================
+codebook          fakeram7_64x256     8      33.25 x 46.8   left, M4  3 mW   one a partition, 64 words
+                                                                             of 16 entries
+accumulator       fakeregfile_64x64   32     8.36 x 28.0    left, M4  4 mW   four a partition, two a tile
+================  ==================  =====  =============  ========  =====  ===========================
+
+The power figures are assumed for the drop analysis in section Power grid.
+
+The codebook is single-port with one read a step. It is driven from the
+partition's index register, which carries one command a cycle, so a write and
+a read cannot meet in one cycle. Each accumulator macro holds two lanes of one
+tile at 32 bits a lane. Lanes 0 and 1 share one macro per tile and lanes 2 and
+3 another. Rows use addresses 0 to 31. The kit has no 32-word register file
+64 bits wide, so the upper half of each macro stays unused.
+
+Both macros have typical Liberty only, which sign-off derates by 10%. Their
+clock-to-output is 218 ps, and their inputs need about 50 ps of hold. Timing
+figures that depend on these views are estimates. The kit's simulation
+models are an empty stub and a model with the wrong ports, so the project
+provides behavioural models of them. Each macro sits behind a wrapper, as do
+clock gates and synchronizers.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+===========  ==================================  ============  ================================
+Clock        Period in func                      Period in     Domain
+                                                 shift
+===========  ==================================  ============  ================================
+core_clk     1.111 ns                            10 ns         everything but the APB slave
+apb_clk      5 ns, asynchronous to core_clk      10 ns         APB slave and its half of the
+                                                               crossing
+===========  ==================================  ============  ================================
+
+Setup uncertainty is 33 ps and hold uncertainty 8 ps on both clocks, with 5%
+OCV. Setup is met at SS (0.63 V, 100 C), and hold at SS and at FF (0.77 V,
+0 C). The APB slave crosses to the sequencer with a four-phase request and
+acknowledge, and no other path joins the two domains.
+
+The core_clk pin is at the centre of the south edge. Its trunk rises through the
+centre channel to the spine and runs both ways along it, which balances the
+port registers in the west and east strips against the partitions' clock pins.
+The top tree is balanced to the partitions' insertion delay, so flat timing
+rather than the partition views sets the hold margin at the boundary. apb_clk
+drives a small local tree in the south-west corner.
+
+Resets
+~~~~~~
+
+Each domain has an active-low reset port, core_rst_n and apb_rst_n, which is
+asynchronous to its clock. A synchronizer of plain flops brings the reset into
+its domain for both assertion and release, and all registers reset
+synchronously from the synchronized copy. The kit's scan flops have no
+asynchronous reset, so this lets all flops be scan flops. A domain is in
+reset while its synchronized reset is asserted. The clock-gate wrapper forces
+its enable during reset, so gated registers take their reset values too.
+
+The top's synchronized core reset drives one register per partition, and the
+partition registers it once more. The partitions therefore leave reset two
+edges after the top does, and the top keeps its ports closed until then.
+
+No port accepts a transfer while the logic behind it is in reset. op_ready,
+cmd_ready, res_valid, cmd_done and apb_pready are gated by their domain's
+synchronized reset after the port register. From the first edge at which the
+domain is in reset, none of them is high, so no handshake completes. The
+port's ready or valid tells you when the domain is out of reset, and the
+synchronizer depth is not part of the interface.
+
+Both domains can be reset alone. The APB registers live in the core domain,
+which sets what each reset does:
+
+=================================  ===========================  =============================
+Item                               Core reset alone             APB reset alone
+=================================  ===========================  =============================
+op_ready, cmd_ready, res_valid,    low until the partitions     unaffected
+cmd_done                           leave reset
+queued and running commands,       discarded                    unaffected
+accepted operand beats, result
+beats not yet transferred
+tile contents                      written flags cleared, both  unaffected
+                                   tiles read as zero
+CTRL (enable, format, index        reset values, so cmd_ready   unaffected
+width)                             stays low until enable is
+                                   written again
+APB transfer                       refused with PSLVERR and no  apb_pready low while in
+                                   effect while the APB side    reset. A transfer cut by the
+                                   sees the core in reset       reset takes effect completely
+                                                                or not at all
+=================================  ===========================  =============================
+
+The core domain's reset state is synchronized into the APB domain. After its
+own reset the core side answers a request that is still raised with an error
+and does not execute it. A core reset that is too short for the APB side to see
+can therefore neither hang the bus nor repeat a write. The APB side's request
+address and data registers are not reset, which is what makes a cut transfer
+all or nothing.
+
+Modes
+~~~~~
+
+The design has two modes. In func the engine runs at the periods above and
+functional capture is timed. In shift scan_en is 1 and both clock ports run at
+the shift period from the tester. Registers reset through their data
+input, which scan_en bypasses, so the reset ports do not disturb shifting.
+
+Levels and timing budgets
+-------------------------
+
+The two levels are mpe_partition, hardened once and placed eight times, and
+mpe_top. Their sign-off names are their module names. Each partition port is
+registered inside the partition and driven by, or captured in, a top register,
+and no path runs from one partition to another.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+A boundary path is one cycle from a top register across the spine into a
+partition register, or back. The partition is timed with an input delay of 60%
+of the period (667 ps) and an output delay of 70% (778 ps), both from the mean
+clock arrival at the registers. These are the shares that the two levels split:
+
+==============  ====================================  ====================================
+Direction       Outside the partition                 Inside the partition
+==============  ====================================  ====================================
+into            667 ps: top register clock-to-output  444 ps: pin buffer and wire to the
+                and the spine wire                    input register, its setup and the
+                                                      uncertainty
+out of          778 ps: the spine wire and the top    333 ps: output register
+                register's setup                      clock-to-output, buffer to the pin
+                                                      and the uncertainty
+==============  ====================================  ====================================
+
+The partition's share is small because each port has its register next to
+the pin. The kit's SS Liberty gives a scan flop (SDFHx1, RVT) about 45 ps of
+setup and about 100 ps of clock-to-output. After an input the partition
+therefore keeps about 444 - 33 - 45 = 366 ps for the pin buffer and wire, and
+before an output about 333 - 33 - 100 = 200 ps. The top gets the rest for the
+spine wire, which is longest (about 400 um) from the west strip to the far
+column and from the first column to the east strip. That leaves the repeated wire about 570 ps on the way in and
+about 730 ps on the way out.
+
+The top's port budgets toward the cluster are given in :doc:`integration`.
+
+Hold and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is closed with 10 ps of hold margin inside it. Flat timing has
+been seen to read hold 4 to 6 ps worse inside a block than the block alone
+does (the sign-off manual, topic closing), so a path closed at a few
+picoseconds would fail flat. At most 32% of the
+cells may be SLVT, at each level and over the whole engine, which is the
+cluster's leakage budget.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is near-square at 53% utilization, counting standard cells, taps
+and macros over the core area of the routed database. Its side follows from
+the planned 24,000 cells, an average of 0.14 um2 a cell and the macro area
+above:
+
+.. code-block:: text
+
+   cells    24,000 x 0.14 um2          = 3,360 um2
+   macros   1,556 + 4 x 234            = 2,492 um2
+   core     (3,360 + 2,492) / 0.53     = 11,042 um2
+   side     sqrt(11,042)               = 105 um
+
+The average cell area is an estimate of about one scan flop (0.36 um2) to
+four logic cells (about 0.08 um2 each). The first synthesis replaces it with a
+count, and LANES moves it most.
+
+In its own frame the partition has all ports on its south edge, which faces
+the spine. Index pins lie toward the west end, activation pins in the middle
+and drain pins toward the east end, following the data flow. Clock, reset and
+scan pins also lie on that edge.
+
+.. code-block:: text
+
+   north (far edge)
+   +--------------------------------------------------+
+   |                 +--------------+                 |
+   |                 |   codebook   |                 |
+   |+-----+          +--------------+          +-----+|
+   ||acc  |                                    |acc  ||
+   ||t0 p0|                                    |t0 p1||
+   |+-----+               lanes                +-----+|
+   ||acc  |                                    |acc  ||
+   ||t1 p0|                                    |t1 p1||
+   |+-----+                                    +-----+|
+   |                                                  |
+   +--------------------------------------------------+
+   south (spine edge): idx pins | act pins | drain pins
+
+The accumulator macros stand in two columns, flush with the core boundary.
+The macros of lanes 0 and 1 (u_acc_t0_p0, u_acc_t1_p0) are placed on the west
+edge and mirrored (MY), so that their pins face the lanes. Those of lanes 2 and
+3 (u_acc_t0_p1, u_acc_t1_p1) are placed on the east edge in R0. Each column is 2 x 28.0 = 56 um high. About 8 um is kept
+free in front of each macro pin edge for hold buffers. The codebook sits in
+the middle of the north edge, between the two columns, in R0. The lanes fill
+the middle, so each read-add-write loop stays within about 30 um of its
+macros.
+
+Top
+~~~
+
+The top is about 2:1, with its long side from west to east. The eight
+partitions stand in two rows of four on either side of a horizontal spine.
+The north row (u_partition_0 to u_partition_3, west to east) is placed in R0
+and the south row (u_partition_4 to u_partition_7) is mirrored about the
+x-axis (MX), so all partitions face the spine with their ports. Ingress, sequencer and
+APB slave fill a strip along the west edge, and the drain unit a strip of the
+same width along the east edge.
+
+.. code-block:: text
+
+   +------+-------+----+-------+----+-------+----+-------+------+
+   |      |   0   |    |   1   |    |   2   |    |   3   |      |
+   |      +-------+    +-------+    +-------+    +-------+      |
+   | west |                    spine                     | east |
+   |      +-------+    +-------+    +-------+    +-------+      |
+   |      |   4   |    |   5   |    |   6   |    |   7   |      |
+   +------+-------+----+-------+----+-------+----+-------+------+
+      south edge: APB, apb_clk, resets | scan | core_clk (centre)
+
+The outline follows from the partition side, the channels and the strips:
+
+.. code-block:: text
+
+   width    4 x 105 + 3 x 12 + 2 x 22  = 500 um
+   height   2 x 105 + 12 + 2 x 5       = 232 um
+
+Channels between partition columns and the spine are 12 um wide, the limit set
+by die cost. The strips are 22 um wide. The top logic of 16,000 cells
+takes about 16,000 x 0.14 = 2,240 um2, about 22% of the two strips
+(2 x 22 x 232 = 10,208 um2). The strips are kept this sparse because both
+256-bit streams and all spine buses converge on them. The 5 um bands along the
+north and south edges carry the south-edge pin routes to the strips and keep
+the partitions off the die edge.
+
+Spine
+~~~~~
+
+Partitions use M1 to M6 only, so all west-to-east signals run in the spine
+on the horizontal layers M2, M4 and M6. North-south wires may cross the
+partitions on M7. The busiest cross-section of the spine is the channel
+between the third and fourth columns:
+
+==============================================  =======  ======
+Bus                                             Wires    Count
+==============================================  =======  ======
+activation broadcast (act\_)                    41       41
+drain request (drain_req)                       3        3
+configuration (cfg\_)                           2        2
+index buses of the fourth column (idx\_)        2 x 19   38
+drain buses of the first three columns          6 x 33   198
+(drain\_)
+partition resets of the fourth column           2 x 1    2
+**total**                                                **284**
+==============================================  =======  ======
+
+The clock trunk runs beside them. Scan wires are not counted, because they
+reach the partitions from the south edge through the channels and on M7. In
+12 um, M4 (48 nm pitch) has 250 tracks and M6 (64 nm pitch) 187, so the 284
+wires fill about 65% of those two layers. M2 stays free for the repeaters'
+local wiring. Index buses are 16 bits wide for this reason. Each spine wire
+crosses in one cycle with repeaters, and a pipeline register may be added as
+described in section Spending the spare cycles.
+
+Layers
+~~~~~~
+
+==========  =================================================================
+Layers      Use
+==========  =================================================================
+M1 to M6    partition signals and partition grid, partition supply pins on M6
+M7          top signals and top straps
+M8, M9      top supply only
+==========  =================================================================
+
+Power grid
+----------
+
+The engine has one supply pair (VDD, VSS) and no power gating. The partition
+grid runs from M1 to M6 and ends in supply pins on M6. The top grid runs from
+M7 to M9, with M7 straps over each partition landing on those pins and wide
+straps on M8 and M9. It is fed at the cluster's bump sites. Each rail has a
+bump at 50 um pitch in both directions, the two rails offset by half a pitch, and
+each bump lands on the M9 straps under a 16 um pad.
+
+The static drop may be 2% of the supply on each rail. Because the drops of the
+two levels add, the budget is split:
+
+==========  =======  ==========================================
+Level       Share    Measured from
+==========  =======  ==========================================
+partition   0.5%     its M6 supply pins
+top         1.5%     the bumps
+==========  =======  ==========================================
+
+The macros alone draw 8 x 3 + 32 x 4 = 152 mW. Over the partitions'
+8 x 105 x 105 = 88,200 um2 that is about 1.7 W/mm2. A grid in the kit's usual pattern, with these bumps,
+has been seen to drop 1.3% at 1.6 W/mm2 (the sign-off manual, topic closing).
+Scaled to 1.7 W/mm2 that is about 1.4% from the macros before any standard cell
+switches, close to the top's whole share. The top grid is therefore denser
+than stock, and it is sized by an early drop run of the top at full power
+(macro power and the cells' power from the workload run) before the partition
+grid is frozen.
+
+Scan
+----
+
+All flops are scan flops, the reset synchronizers included, and no chain ends
+on a synchronizer's first stage. Each partition has 4 chains, and the top has
+separate chains, split by clock domain, so no chain crosses a domain or a level.
+Chains are stitched by location after the first global placement and enter and
+leave on the south edge. The kit's scan flop has only an inverted output, so
+the chains invert. Clock gates use the kit's ICG with its test enable on
+scan_en, and scan_en has a buffer tree of its own.
+
+=====================  =================================  ==========
+scan_in, scan_out bit  Chain                              Clock
+=====================  =================================  ==========
+4p to 4p + 3           chains 0 to 3 of u_partition_p     core_clk
+32 to 34               top chains                         core_clk
+35                     top chain                          apb_clk
+=====================  =================================  ==========
+
+Kit update
+----------
+
+After closure a late release of the kit fixes a foundry yield problem. It is
+applied by script from the installed kit at build time and changes two things:
+
+* It bans all XOR and XNOR cells of all threshold voltages, and the SLVT
+  buffers and inverters of unit drive or less (BUFx2, HB1xp67, INVx1, INVxp67,
+  INVxp33).
+* It raises unit wire capacitance by 8% on M1 to M3 and 5% on M4 to M7, both in
+  the extraction rules and in the layer RC.
+
+The update is delivered as an ECO on the frozen partition and top databases.
+The ECO script replaces each banned instance, repairs timing and reroutes,
+leaving outlines, pins and macro placement as they are. No banned instance may
+remain at any level. The frozen RTL and scripts stay unchanged, so the frozen
+databases can still be rebuilt. Any RTL or test change for the ECO is a patch
+that the build applies to a copy. The ECO has a separate sign-off configuration
+with the same limits, and the count of changed instances is reported per level.
+
+The multiplier and adder trees of the lanes take most of the change. To leave
+room for it, the frozen partition keeps free area in the lane region, and
+synthesis favours full-adder cells over XOR gates where timing allows.
+
+Verification
+------------
+
+This specification and the reference model come before the RTL. The model
+computes each exact sum with rational arithmetic and rounds it once, and it
+writes the directed and random cases in ``tests/cases`` that the testbench
+reads. The self-checking top-level testbench is written from this
+specification by someone other than the author of the RTL. It checks each
+result against the model, derives the drain format from LANES, and also checks
+each partition where it stands. Each run is selected by a plusarg:
+
+=========================  =========================================================
+Run                        What it shows
+=========================  =========================================================
++test=workload             sustained rate and both latencies, over 16 or more tiles
+                           of 8 steps in the full-rate order with the source always
+                           valid and the sink always ready. Its activity gives power
++test=smoke_and_formats    both formats and both index widths, and configuration
+                           writes while busy
++test=specials             the special values of section Arithmetic
++test=backpressure         random stalls on all three streams
++test=load_then_acc        a LOAD followed at once by an ACC of the new codebook, and
+                           the first ACC after idle and after reset
++test=drain_order          a DRAIN sent directly after the ACC of its tile
++test=unwritten            ACC without overwrite and DRAIN of a tile not written
+                           since reset
++test=core_reset           core reset alone in mid-traffic and while transfers are
+                           offered, short core resets during APB transfers, and an
+                           access in the first cycle after the reset ends
++test=apb_reset            APB reset during an APB transfer and while one is
+                           offered, and an access in the first cycle after it ends
++test=apb_only_reset       APB reset alone in mid-traffic, which leaves core traffic
+                           and registers untouched
+=========================  =========================================================
+
+The workload run prints three figures, which the sign-off limits of mpe_top
+hold to the throughput and to the latency limits above:
+
+=====================================  ==========================================
+Line                                   Meaning
+=====================================  ==========================================
+FIGURE macs_per_cycle                  MACs of tiles 2 to T-1 over the cycles
+                                       between the first operand beats of tiles
+                                       2 and T. It must reach 63.9
+FIGURE operand_latency_cycles          the largest operand latency of the run,
+                                       from the edge that accepts an ACC's last
+                                       operand beat to the edge at which its
+                                       cmd_done is sampled high
+FIGURE drain_latency_cycles            the largest drain latency of the run,
+                                       over DRAINs accepted with the result
+                                       stream empty and res_ready high
+=====================================  ==========================================
+
+The sign-off command checks the rest at both levels: the testbench
+on RTL and netlists, coverage and mutants, equivalence, clock-domain
+crossings, timing in both modes and at all corners, electrical rules, the
+layout and power grid, static drop, DRC and LVS. The project adds short
+scripts for a scan shift simulation through each chain, a short four-state
+simulation in which no control output is unknown after reset, flat timing
+across both levels, an early drop run of the top, and a check of the placed
+design against the floorplan and scan rules of this specification. Which of
+these have run, and with what result, is recorded in :doc:`design_review` and
+in ``runs/``.
