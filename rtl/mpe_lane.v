@@ -1,0 +1,244 @@
+// Lane dot product and accumulation
+
+`include "mpe_params.vh"
+
+module mpe_lane (
+  input  wire        core_clk,
+  input  wire        rst_n,
+  input  wire        scan_en,
+  input  wire        cfg_format,
+  input  wire        in_valid,
+  input  wire        in_zero,
+  input  wire [15:0] in_a0,
+  input  wire [15:0] in_a1,
+  input  wire [15:0] weight0,
+  input  wire [15:0] weight1,
+  input  wire [31:0] acc_rdata,
+  output wire [31:0] result
+);
+
+  // Decode the four operands
+  wire        a0_sign;
+  wire [10:0] a0_significand;
+  wire [4:0]  a0_exponent;
+  wire        a0_zero;
+  wire        a0_infinite;
+  wire        a0_nan;
+  wire        a1_sign;
+  wire [10:0] a1_significand;
+  wire [4:0]  a1_exponent;
+  wire        a1_zero;
+  wire        a1_infinite;
+  wire        a1_nan;
+  wire        w0_sign;
+  wire [10:0] w0_significand;
+  wire [4:0]  w0_exponent;
+  wire        w0_zero;
+  wire        w0_infinite;
+  wire        w0_nan;
+  wire        w1_sign;
+  wire [10:0] w1_significand;
+  wire [4:0]  w1_exponent;
+  wire        w1_zero;
+  wire        w1_infinite;
+  wire        w1_nan;
+
+  mpe_lane_operand u_operand_a0 (
+    .cfg_format  (cfg_format),
+    .value       (in_a0),
+    .sign        (a0_sign),
+    .significand (a0_significand),
+    .exponent    (a0_exponent),
+    .is_zero     (a0_zero),
+    .is_infinite (a0_infinite),
+    .is_nan      (a0_nan)
+  );
+
+  mpe_lane_operand u_operand_a1 (
+    .cfg_format  (cfg_format),
+    .value       (in_a1),
+    .sign        (a1_sign),
+    .significand (a1_significand),
+    .exponent    (a1_exponent),
+    .is_zero     (a1_zero),
+    .is_infinite (a1_infinite),
+    .is_nan      (a1_nan)
+  );
+
+  mpe_lane_operand u_operand_w0 (
+    .cfg_format  (cfg_format),
+    .value       (weight0),
+    .sign        (w0_sign),
+    .significand (w0_significand),
+    .exponent    (w0_exponent),
+    .is_zero     (w0_zero),
+    .is_infinite (w0_infinite),
+    .is_nan      (w0_nan)
+  );
+
+  mpe_lane_operand u_operand_w1 (
+    .cfg_format  (cfg_format),
+    .value       (weight1),
+    .sign        (w1_sign),
+    .significand (w1_significand),
+    .exponent    (w1_exponent),
+    .is_zero     (w1_zero),
+    .is_infinite (w1_infinite),
+    .is_nan      (w1_nan)
+  );
+
+  // Classify the products
+  wire product0_sign_next = a0_sign ^ w0_sign;
+  wire product1_sign_next = a1_sign ^ w1_sign;
+  wire product0_zero = a0_zero | w0_zero;
+  wire product1_zero = a1_zero | w1_zero;
+  wire product0_infinite = a0_infinite | w0_infinite;
+  wire product1_infinite = a1_infinite | w1_infinite;
+  wire product0_invalid = (a0_infinite & w0_zero) | (a0_zero & w0_infinite);
+  wire product1_invalid = (a1_infinite & w1_zero) | (a1_zero & w1_infinite);
+  wire infinity_clash = product0_infinite & product1_infinite & (product0_sign_next ^ product1_sign_next);
+  wire operand_nan = a0_nan | a1_nan | w0_nan | w1_nan;
+
+  // Product register (edge B+2)
+  reg [21:0] product0_magnitude;
+  reg [21:0] product1_magnitude;
+  reg        product0_sign;
+  reg        product1_sign;
+  reg [5:0]  product0_shift;
+  reg [5:0]  product1_shift;
+  reg        product_nan;
+  reg        product_infinite;
+  reg        product_infinite_sign;
+  reg        product_negative_zero;
+  reg        product_overwrite;
+
+  always @(posedge core_clk) begin
+    product0_magnitude <= a0_significand * w0_significand;
+    product1_magnitude <= a1_significand * w1_significand;
+    product0_sign <= product0_sign_next;
+    product1_sign <= product1_sign_next;
+    product0_shift <= a0_exponent + w0_exponent;
+    product1_shift <= a1_exponent + w1_exponent;
+    product_nan <= operand_nan | product0_invalid | product1_invalid | infinity_clash;
+    product_infinite <= product0_infinite | product1_infinite;
+    product_infinite_sign <= product0_infinite ? product0_sign_next : product1_sign_next;
+    product_negative_zero <= product0_zero & product0_sign_next & product1_zero & product1_sign_next;
+    product_overwrite <= in_zero;
+  end
+
+  // Expand the products to fixed point, LSB 2^-48
+  wire [79:0] term0 = {58'd0, product0_magnitude} << product0_shift;
+  wire [79:0] term1 = {58'd0, product1_magnitude} << product1_shift;
+  wire [81:0] term0_signed = product0_sign ? 82'd0 - {2'b00, term0} : {2'b00, term0};
+  wire [81:0] term1_signed = product1_sign ? 82'd0 - {2'b00, term1} : {2'b00, term1};
+
+  // Product sum register and accumulator capture (edge B+3)
+  reg [81:0] sum_value;
+  reg [31:0] accumulator;
+  reg        sum_nan;
+  reg        sum_infinite;
+  reg        sum_infinite_sign;
+  reg        sum_negative_zero;
+
+  always @(posedge core_clk) begin
+    sum_value <= term0_signed + term1_signed;
+    accumulator <= product_overwrite ? {~cfg_format, 31'd0} : acc_rdata;
+    sum_nan <= product_nan;
+    sum_infinite <= product_infinite;
+    sum_infinite_sign <= product_infinite_sign;
+    sum_negative_zero <= product_negative_zero;
+  end
+
+  // Decode the accumulator
+  wire       acc_sign = accumulator[31];
+  wire [7:0] acc_exponent_field = accumulator[30:23];
+  wire       acc_exponent_zero = acc_exponent_field == 8'd0;
+  wire       acc_exponent_full = &acc_exponent_field;
+  wire       acc_fraction_zero = accumulator[22:0] == 23'd0;
+  wire       acc_zero = acc_exponent_zero & acc_fraction_zero;
+  wire       acc_infinite = acc_exponent_full & acc_fraction_zero;
+  wire       acc_nan = acc_exponent_full & ~acc_fraction_zero;
+  wire [23:0] acc_significand = {~acc_exponent_zero, accumulator[22:0]};
+  wire [7:0]  acc_exponent = {acc_exponent_field[7:1], acc_exponent_field[0] | acc_exponent_zero};
+
+  // The window holds bit weights 2^-75 to 2^59, with the product sum at
+  // bits 108:27. An accumulator of exponent 185 or more is kept as it is,
+  // because the product sum (below 2^33) is then under a quarter of its ULP.
+  wire acc_large = acc_exponent >= 8'd185;
+  wire acc_small = acc_exponent < 8'd51;
+
+  // Align the accumulator, two guard words below the window
+  wire [7:0]   align_shift = 8'd184 - acc_exponent;
+  wire [158:0] acc_field = {2'b00, acc_significand, 133'd0} >> align_shift;
+  wire         acc_lost = acc_small ? ~acc_zero : |acc_field[23:0];
+  wire [134:0] acc_window = acc_small ? {134'd0, acc_lost} : {acc_field[158:25], acc_field[24] | acc_lost};
+
+  // Select the addend and its sign
+  wire [134:0] integer_addend = {{76{accumulator[31]}}, accumulator, 27'd0};
+  wire [134:0] float_addend = acc_sign ? ~acc_window : acc_window;
+  wire [134:0] addend = cfg_format ? integer_addend : float_addend;
+  wire         addend_carry = ~cfg_format & acc_sign;
+  wire [134:0] sum_window = {{26{sum_value[81]}}, sum_value, 27'd0};
+
+  // Results that bypass the rounder
+  wire sum_zero = sum_value == 82'd0;
+  wire special_nan = sum_nan | acc_nan | (sum_infinite & acc_infinite & (sum_infinite_sign ^ acc_sign));
+  wire special_infinite = sum_infinite | acc_infinite;
+  wire special_sign = sum_infinite ? sum_infinite_sign : acc_sign;
+  wire pass_accumulator = sum_zero | acc_large;
+  wire [31:0] passed_accumulator = acc_zero ? {acc_sign & sum_negative_zero, 31'd0} : accumulator;
+
+  // Aligned sum register (edge B+4)
+  reg [134:0] aligned_value;
+  reg         aligned_special;
+  reg [31:0]  aligned_special_value;
+
+  always @(posedge core_clk) begin
+    aligned_value <= sum_window + addend + {134'd0, addend_carry};
+    aligned_special <= special_nan | special_infinite | pass_accumulator;
+    if (special_nan) begin
+      aligned_special_value <= 32'h7fc00000;
+    end else if (special_infinite) begin
+      aligned_special_value <= {special_sign, 31'h7f800000};
+    end else begin
+      aligned_special_value <= passed_accumulator;
+    end
+  end
+
+  // Find the first bit that differs from the sign
+  wire         negative = aligned_value[134];
+  wire [133:0] sign_change = aligned_value[134:1] ^ aligned_value[133:0];
+  reg  [7:0]   leading_count;
+  integer      position;
+
+  always @(*) begin
+    leading_count = 8'd134;
+    for (position = 0; position < 134; position = position + 1) begin
+      if (sign_change[position]) begin
+        leading_count = 8'd133 - position[7:0];
+      end
+    end
+  end
+
+  // Normalize, then complement a negative sum. A negative sum is one below
+  // its magnitude here, so the missing one is added at the guard bit when
+  // every bit under it is zero.
+  wire [133:0] normalized = aligned_value[133:0] << leading_count;
+  wire [24:0]  significand = normalized[133:109] ^ {25{negative}};
+  wire         sticky = |normalized[108:0];
+  wire         complement_carry = negative & ~sticky;
+
+  // Round to nearest even
+  wire        round_up = complement_carry ? (significand[0] | significand[1]) : (significand[0] & (significand[1] | sticky));
+  wire [24:0] rounded = {1'b0, significand[24:1]} + {24'd0, round_up};
+  wire [7:0]  exponent = 8'd185 - leading_count + {7'd0, rounded[24]};
+  wire        exact_zero = (leading_count == 8'd134) & ~negative;
+  wire [31:0] float_result = exact_zero ? 32'd0 : {negative, exponent, rounded[22:0]};
+
+  // Select the write data
+  wire [31:0] integer_result = aligned_value[58:27];
+  wire [31:0] rounded_result = aligned_special ? aligned_special_value : float_result;
+
+  assign result = cfg_format ? integer_result : rounded_result;
+
+endmodule
