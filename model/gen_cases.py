@@ -296,8 +296,380 @@ def write_lane_cases():
     write_file("lane_int8.txt", [lane_line(model.FORMAT_INT8, *case) for case in int8_cases])
 
 
+# Scenarios
+
+class Scenario:
+    """Commands and operand beats of one scenario, built in stream order."""
+
+    def __init__(self, title, format, index_width, lanes):
+        self.title = title
+        self.format = format
+        self.index_width = index_width
+        self.lanes = lanes
+        self.columns = 8 * lanes
+        self.commands = []
+        self.operands = []
+
+    def load(self, partition, address, words):
+        self.commands.append(model.encode_load(partition, address, len(words)))
+        for entries in words:
+            self.operands.append(sum((entry & 0xFFFF) << (16 * number) for number, entry in enumerate(entries)))
+
+    def load_everywhere(self, address, words_of_partition):
+        for partition in range(model.PARTITIONS):
+            self.load(partition, address, words_of_partition(partition))
+
+    def accumulate(self, tile, codebook, steps, overwrite=0, spare_index_bits=0):
+        """steps: list of (indices[k][column], activations[row][k])."""
+        self.commands.append(model.encode_acc(tile, len(steps), codebook, overwrite))
+        for number, (indices, activations) in enumerate(steps):
+            if self.index_width == model.INDEX_FOUR_BIT:
+                self.operands.append(self.index_beat(indices, 4))
+            elif number % 2 == 0:
+                beat = self.index_beat(indices, 2)
+                if number + 1 < len(steps):
+                    beat |= self.index_beat(steps[number + 1][0], 2) << 128
+                else:
+                    beat |= spare_index_bits << 128
+                self.operands.append(beat)
+            for beat_number in range(4):
+                beat = 0
+                for r in range(8):
+                    a0, a1 = activations[8 * beat_number + r]
+                    beat |= (a0 | a1 << 16) << (32 * r)
+                self.operands.append(beat)
+
+    def index_beat(self, indices, width):
+        beat = 0
+        for column in range(self.columns):
+            for k in range(2):
+                beat |= indices[k][column] << (width * (2 * column + k))
+        return beat
+
+    def drain(self, tile):
+        self.commands.append(model.encode_drain(tile))
+
+    def reserved(self):
+        self.commands.append(model.OPCODE_RESERVED)
+
+    def lines(self, engine):
+        results, done = engine.run(self.format, self.index_width, self.commands, self.operands)
+        text = ["# %s\n" % self.title, "config %d %d\n" % (self.format, self.index_width)]
+        text += ["cmd %016x\n" % command for command in self.commands]
+        text += ["op %064x\n" % operand for operand in self.operands]
+        text += ["res %064x %d\n" % result for result in results]
+        text += ["done %d\n" % tile for tile in done]
+        text.append("end\n")
+        return text
+
+
+RESET = "reset"
+
+
+def write_scenarios(name, lanes, scenarios):
+    engine = model.Engine(lanes)
+    lines = ["lanes %d\n" % lanes]
+    for scenario in scenarios:
+        if scenario == RESET:
+            engine.reset()
+            lines.append("reset\n")
+        else:
+            lines += scenario.lines(engine)
+    write_file(name, lines)
+
+
+def random_indices(generator, columns, width):
+    return [[generator.getrandbits(width) for _ in range(columns)] for _ in range(2)]
+
+
+def random_steps(generator, columns, width, count, activation):
+    return [(random_indices(generator, columns, width),
+             [(activation(generator), activation(generator)) for _ in range(model.ROWS)])
+            for _ in range(count)]
+
+
+def moderate_fp16(generator):
+    """Finite FP16 near unity, with zeros and subnormals now and then."""
+    choice = generator.random()
+    if choice < 0.03:
+        return generator.choice([FP16_POSITIVE_ZERO, FP16_NEGATIVE_ZERO])
+    if choice < 0.06:
+        return generator.getrandbits(1) << 15 | generator.randrange(1, 0x400)
+    if choice < 0.15:
+        return random_fp16_finite(generator)
+    return fp16(generator.getrandbits(1), generator.randint(-8, 8), generator.getrandbits(10))
+
+
+def random_codebook(generator, entry):
+    return [[entry(generator) for _ in range(model.ENTRIES)]]
+
+
+def random_int8_slot(generator):
+    return generator.getrandbits(16)
+
+
+def extreme_int8_slot(generator):
+    return generator.getrandbits(8) << 8 | generator.choice([0x80, 0x7F, 0x81, 0xFF])
+
+
+def smoke(lanes):
+    columns = 8 * lanes
+    fp16_scenario = Scenario("FP16: one word a partition, one step, one drain", model.FORMAT_FP16,
+                             model.INDEX_FOUR_BIT, lanes)
+    fp16_scenario.load_everywhere(0, lambda p: [[fp16_integer(16 * p + e) for e in range(16)]])
+    indices = [[(column + k) % 16 for column in range(columns)] for k in range(2)]
+    activations = [(fp16_integer(row + 1), 0x3800) for row in range(model.ROWS)]
+    fp16_scenario.accumulate(0, 0, [(indices, activations)], overwrite=1)
+    fp16_scenario.drain(0)
+
+    int8_scenario = Scenario("INT8: one word a partition, one step, one drain", model.FORMAT_INT8,
+                             model.INDEX_FOUR_BIT, lanes)
+    int8_scenario.load_everywhere(1, lambda p: [[(e - 8 + p) & 0xFF for e in range(16)]])
+    activations = [(row + 1, (0x100 - row) & 0xFF) for row in range(model.ROWS)]
+    int8_scenario.accumulate(1, 1, [(indices, activations)], overwrite=1)
+    int8_scenario.drain(1)
+    return [fp16_scenario, int8_scenario]
+
+
+def fp16_integer(value):
+    """FP16 bits of a small non-negative integer."""
+    if value == 0:
+        return 0
+    exponent = value.bit_length() - 1
+    return (exponent + 15) << 10 | ((value << (10 - exponent)) & 0x3FF)
+
+
+def fp16_random(lanes):
+    generator = random.Random(1602)
+    columns = 8 * lanes
+    scenarios = []
+
+    mixed = Scenario("FP16: both tiles, accumulation onto drained data, a reserved opcode",
+                     model.FORMAT_FP16, model.INDEX_FOUR_BIT, lanes)
+    mixed.load_everywhere(0, lambda p: [random_codebook(generator, moderate_fp16)[0] for _ in range(4)])
+    mixed.accumulate(0, 0, random_steps(generator, columns, 4, 3, moderate_fp16), overwrite=1)
+    mixed.accumulate(1, 1, random_steps(generator, columns, 4, 2, moderate_fp16), overwrite=1)
+    mixed.drain(0)
+    mixed.accumulate(0, 2, random_steps(generator, columns, 4, 4, moderate_fp16))
+    mixed.drain(1)
+    mixed.reserved()
+    mixed.drain(0)
+    scenarios.append(mixed)
+
+    own_tile = Scenario("FP16: DRAIN straight after the ACC of its own tile",
+                        model.FORMAT_FP16, model.INDEX_FOUR_BIT, lanes)
+    own_tile.load_everywhere(10, lambda p: [random_codebook(generator, random_fp16_finite)[0] for _ in range(2)])
+    own_tile.accumulate(1, 10, random_steps(generator, columns, 4, 1, moderate_fp16), overwrite=1)
+    own_tile.drain(1)
+    own_tile.accumulate(0, 11, random_steps(generator, columns, 4, 5, random_fp16_finite), overwrite=1)
+    own_tile.drain(0)
+    scenarios.append(own_tile)
+    return scenarios
+
+
+def int8_random(lanes):
+    generator = random.Random(802)
+    columns = 8 * lanes
+    scenarios = []
+
+    mixed = Scenario("INT8: both tiles, random high bytes, accumulation onto drained data",
+                     model.FORMAT_INT8, model.INDEX_FOUR_BIT, lanes)
+    mixed.load_everywhere(60, lambda p: [random_codebook(generator, random_int8_slot)[0] for _ in range(4)])
+    mixed.accumulate(1, 60, random_steps(generator, columns, 4, 2, random_int8_slot), overwrite=1)
+    mixed.accumulate(0, 61, random_steps(generator, columns, 4, 3, random_int8_slot), overwrite=1)
+    mixed.drain(1)
+    mixed.accumulate(1, 63, random_steps(generator, columns, 4, 2, random_int8_slot))
+    mixed.drain(0)
+    mixed.drain(1)
+    scenarios.append(mixed)
+
+    longest = Scenario("INT8: the longest ACC (256 steps) of extreme values",
+                       model.FORMAT_INT8, model.INDEX_FOUR_BIT, lanes)
+    longest.load_everywhere(7, lambda p: [random_codebook(generator, extreme_int8_slot)[0]])
+    longest.accumulate(0, 7, random_steps(generator, columns, 4, 256, extreme_int8_slot), overwrite=1)
+    longest.drain(0)
+    scenarios.append(longest)
+    return scenarios
+
+
+def idx2(lanes):
+    generator = random.Random(1603)
+    columns = 8 * lanes
+    scenarios = []
+    for format, entry in ((model.FORMAT_FP16, moderate_fp16), (model.FORMAT_INT8, random_int8_slot)):
+        name = "FP16" if format == model.FORMAT_FP16 else "INT8"
+        scenario = Scenario("%s: two-bit indices, odd and even step counts" % name,
+                            format, model.INDEX_TWO_BIT, lanes)
+        scenario.load_everywhere(20, lambda p: [random_codebook(generator, entry)[0] for _ in range(2)])
+        scenario.accumulate(0, 20, random_steps(generator, columns, 2, 1, entry), overwrite=1,
+                            spare_index_bits=generator.getrandbits(128))
+        scenario.accumulate(1, 21, random_steps(generator, columns, 2, 4, entry), overwrite=1)
+        scenario.drain(0)
+        scenario.accumulate(0, 21, random_steps(generator, columns, 2, 3, entry),
+                            spare_index_bits=generator.getrandbits(128))
+        scenario.drain(1)
+        scenario.drain(0)
+        scenarios.append(scenario)
+    return scenarios
+
+
+SPECIAL_ENTRIES = [FP16_POSITIVE_ZERO, FP16_NEGATIVE_ZERO, FP16_INFINITY, negate16(FP16_INFINITY),
+                   FP16_QUIET_NAN, FP16_SIGNALING_NAN, FP16_MIN_SUBNORMAL, negate16(FP16_MAX_SUBNORMAL),
+                   FP16_MIN_NORMAL, FP16_MAX, negate16(FP16_MAX), FP16_ONE, negate16(FP16_ONE),
+                   0x3555, 0x0200, 0x7BFE]
+
+
+def special_fp16(generator):
+    if generator.random() < 0.4:
+        return generator.choice(SPECIAL_ENTRIES)
+    return moderate_fp16(generator)
+
+
+def specials(lanes):
+    generator = random.Random(1604)
+    columns = 8 * lanes
+    scenarios = []
+
+    mixed = Scenario("FP16: NaN, infinities, zeros and subnormals through full tiles",
+                     model.FORMAT_FP16, model.INDEX_FOUR_BIT, lanes)
+    mixed.load_everywhere(30, lambda p: [SPECIAL_ENTRIES[p:] + SPECIAL_ENTRIES[:p]])
+    mixed.accumulate(0, 30, random_steps(generator, columns, 4, 2, special_fp16), overwrite=1)
+    mixed.drain(0)
+    mixed.accumulate(0, 30, random_steps(generator, columns, 4, 1, moderate_fp16))
+    mixed.drain(0)
+    scenarios.append(mixed)
+
+    # finite entries only, so most elements stay finite and exact zeros cancel
+    zeros = Scenario("FP16: signed zeros, cancellation and subnormal operands",
+                     model.FORMAT_FP16, model.INDEX_FOUR_BIT, lanes)
+    finite = [FP16_POSITIVE_ZERO, FP16_NEGATIVE_ZERO, FP16_MIN_SUBNORMAL, negate16(FP16_MIN_SUBNORMAL),
+              FP16_MAX_SUBNORMAL, negate16(FP16_MAX_SUBNORMAL), FP16_ONE, negate16(FP16_ONE),
+              FP16_MAX, negate16(FP16_MAX), 0x3555, negate16(0x3555), 0x0400, 0x8400, 0x2400, 0xA400]
+    zeros.load_everywhere(31, lambda p: [finite])
+    negative_zero_products = [([[0] * columns, [0] * columns],
+                               [(FP16_NEGATIVE_ZERO, FP16_NEGATIVE_ZERO)] * model.ROWS)]
+    zeros.accumulate(1, 31, negative_zero_products, overwrite=1)
+    zeros.drain(1)
+    zeros.accumulate(1, 31, random_steps(generator, columns, 4, 3, lambda g: g.choice(finite)))
+    zeros.drain(1)
+    scenarios.append(zeros)
+    return scenarios
+
+
+def load_then_acc(lanes):
+    generator = random.Random(1605)
+    columns = 8 * lanes
+    scenarios = []
+
+    fresh = Scenario("FP16: LOAD then ACC at once on the new codebook, first ACC after idle",
+                     model.FORMAT_FP16, model.INDEX_FOUR_BIT, lanes)
+    fresh.load_everywhere(5, lambda p: random_codebook(generator, moderate_fp16))
+    fresh.accumulate(0, 5, random_steps(generator, columns, 4, 1, moderate_fp16), overwrite=1)
+    fresh.load(0, 5, random_codebook(generator, moderate_fp16))
+    fresh.accumulate(1, 5, random_steps(generator, columns, 4, 2, moderate_fp16), overwrite=1)
+    fresh.drain(0)
+    fresh.load(7, 5, random_codebook(generator, moderate_fp16))
+    fresh.drain(1)
+    fresh.accumulate(0, 5, random_steps(generator, columns, 4, 1, moderate_fp16))
+    fresh.drain(0)
+    scenarios.append(fresh)
+
+    wrap = Scenario("FP16: a LOAD that wraps from address 63 to 0, used at once",
+                    model.FORMAT_FP16, model.INDEX_FOUR_BIT, lanes)
+    wrap.load_everywhere(62, lambda p: [random_codebook(generator, moderate_fp16)[0] for _ in range(3)])
+    wrap.accumulate(1, 0, random_steps(generator, columns, 4, 1, moderate_fp16), overwrite=1)
+    wrap.accumulate(0, 63, random_steps(generator, columns, 4, 1, moderate_fp16), overwrite=1)
+    wrap.drain(1)
+    wrap.drain(0)
+    scenarios.append(wrap)
+
+    int8 = Scenario("INT8: LOAD then ACC at once, then a reload of the same codebook",
+                    model.FORMAT_INT8, model.INDEX_FOUR_BIT, lanes)
+    int8.load_everywhere(40, lambda p: random_codebook(generator, random_int8_slot))
+    int8.accumulate(0, 40, random_steps(generator, columns, 4, 2, random_int8_slot), overwrite=1)
+    int8.load_everywhere(40, lambda p: random_codebook(generator, random_int8_slot))
+    int8.accumulate(0, 40, random_steps(generator, columns, 4, 1, random_int8_slot))
+    int8.drain(0)
+    scenarios.append(int8)
+    return scenarios
+
+
+def unwritten(lanes):
+    generator = random.Random(1606)
+    columns = 8 * lanes
+    scenarios = []
+
+    first = Scenario("FP16 after reset: ACC without overwrite into an unwritten tile, DRAIN of an unwritten tile",
+                     model.FORMAT_FP16, model.INDEX_FOUR_BIT, lanes)
+    first.load_everywhere(0, lambda p: random_codebook(generator, moderate_fp16))
+    first.accumulate(1, 0, random_steps(generator, columns, 4, 2, moderate_fp16))
+    first.drain(1)
+    first.drain(0)
+    scenarios.append(first)
+
+    filled = Scenario("FP16: fill both tiles before the reset",
+                      model.FORMAT_FP16, model.INDEX_FOUR_BIT, lanes)
+    filled.load_everywhere(0, lambda p: random_codebook(generator, moderate_fp16))
+    filled.accumulate(0, 0, random_steps(generator, columns, 4, 1, moderate_fp16))
+    filled.accumulate(1, 0, random_steps(generator, columns, 4, 1, moderate_fp16))
+    filled.drain(0)
+    filled.drain(1)
+    scenarios.append(filled)
+    scenarios.append(RESET)
+
+    after = Scenario("FP16 after a core reset: written tiles read as zero and take no stale data",
+                     model.FORMAT_FP16, model.INDEX_FOUR_BIT, lanes)
+    after.load_everywhere(0, lambda p: random_codebook(generator, moderate_fp16))
+    after.drain(0)
+    after.accumulate(0, 0, random_steps(generator, columns, 4, 1, moderate_fp16))
+    after.drain(0)
+    after.drain(1)
+    scenarios.append(after)
+    scenarios.append(RESET)
+
+    int8 = Scenario("INT8 after a core reset: ACC without overwrite into an unwritten tile",
+                    model.FORMAT_INT8, model.INDEX_FOUR_BIT, lanes)
+    int8.load_everywhere(3, lambda p: random_codebook(generator, random_int8_slot))
+    int8.accumulate(1, 3, random_steps(generator, columns, 4, 1, random_int8_slot))
+    int8.drain(1)
+    int8.drain(0)
+    scenarios.append(int8)
+    return scenarios
+
+
+WORKLOAD_TILES = 18
+
+
+def workload(lanes):
+    generator = random.Random(1607)
+    columns = 8 * lanes
+    scenario = Scenario("FP16 sustained workload: %d tiles of 8 steps in the full-rate order" % WORKLOAD_TILES,
+                        model.FORMAT_FP16, model.INDEX_FOUR_BIT, lanes)
+    scenario.load_everywhere(0, lambda p: [random_codebook(generator, moderate_fp16)[0] for _ in range(4)])
+    for tile_number in range(WORKLOAD_TILES):
+        scenario.accumulate(tile_number % 2, tile_number % 4,
+                            random_steps(generator, columns, 4, 8, moderate_fp16), overwrite=1)
+        if tile_number >= 1:
+            scenario.drain((tile_number - 1) % 2)
+    scenario.drain((WORKLOAD_TILES - 1) % 2)
+    return [scenario]
+
+
+def write_all_scenarios():
+    lanes = model.read_lanes()
+    write_scenarios("smoke.txt", lanes, smoke(lanes))
+    write_scenarios("fp16_random.txt", lanes, fp16_random(lanes))
+    write_scenarios("int8_random.txt", lanes, int8_random(lanes))
+    write_scenarios("idx2.txt", lanes, idx2(lanes))
+    write_scenarios("specials.txt", lanes, specials(lanes))
+    write_scenarios("load_then_acc.txt", lanes, load_then_acc(lanes))
+    write_scenarios("unwritten.txt", lanes, unwritten(lanes))
+    write_scenarios("workload.txt", lanes, workload(lanes))
+
+
 def main():
     write_lane_cases()
+    write_all_scenarios()
 
 
 if __name__ == "__main__":
