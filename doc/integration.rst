@@ -85,10 +85,10 @@ To bring the block up, you follow this sequence:
    its clock. A shorter pulse may be missed, and one that is seen still
    resets the domain completely.
 #. Release the resets in either order. op_ready rises once the partitions are
-   out of reset. APB transfers complete with PSLVERR until the APB side sees the
-   core domain out of reset.
-#. Write CTRL over APB with the format, the index width and the enable. cmd_ready
-   stays low until the enable is set.
+   out of reset. APB transfers complete with PSLVERR until the APB side sees
+   the core domain out of reset.
+#. Write CTRL over APB with the format, the index width and the enable.
+   cmd_ready stays low until the enable is set.
 
 Either domain can be reset alone at any time. What that does to traffic and
 registers is given in :doc:`specification`, section Resets. After a core reset
@@ -130,8 +130,8 @@ all, in shift          its clock   2.5 ns        2.5 ns
 
 Minimum input and output delays are 0. Each input is driven by a
 BUFx4_ASAP7_75t_R, and each output drives 10 fF. The cluster's logic must fit
-in the delays above. The block keeps the rest of the core_clk period, 611 ps after a
-west input and 666 ps after an east input. The resets are asynchronous
+in the delays above. The block keeps the rest of the core_clk period, 611 ps
+after a west input and 666 ps after an east input. The resets are asynchronous
 and have no budget. scan_en is static in func.
 
 Open items

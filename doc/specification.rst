@@ -75,9 +75,9 @@ ordering rules are:
   stale weights after a LOAD or after idle.
 
 For the full rate you send each DRAIN after the next ACC of the other tile:
-ACC 0, ACC 1, DRAIN 0, ACC 0, DRAIN 1, and so on. A DRAIN that follows the
-ACC of its tile directly is correct but holds the command channel until that ACC's last row
-is written.
+ACC 0, ACC 1, DRAIN 0, ACC 0, DRAIN 1, and so on. A DRAIN that follows the ACC of
+its tile directly is correct but holds the command channel until that ACC's
+last row is written.
 
 Each tile has a written-since-reset flag. While the flag is clear the tile
 reads as zero, so the first step of an ACC into it overwrites whatever the
@@ -87,8 +87,8 @@ row.
 
 The drain sends a finished tile as 32 x LANES beats in row-major order. Beat
 LANES x i + l holds row i, columns 8l to 8l + 7, with column 8l + p in bits
-32p + 31 to 32p, so each beat carries lane l of all eight partitions. res_last marks
-the last beat of a tile.
+32p + 31 to 32p, so each beat carries lane l of all eight partitions.
+res_last marks the last beat of a tile.
 
 Arithmetic
 ~~~~~~~~~~
@@ -96,8 +96,8 @@ Arithmetic
 The lanes follow the mixed-precision dot product of "Floating-Point in
 Transition: Bridging Scientific Computation and AI Acceleration" (section
 "Mixed Precision: Small Floats Accumulating to Larger FP Formats"). Each lane
-forms both products without rounding, expands them to fixed point, adds them to the
-accumulator without loss and rounds the sum once to FP32, to nearest even.
+forms both products without rounding, expands them to fixed point, adds them to
+the accumulator without loss and rounds the sum once to FP32, to nearest even.
 Subnormal inputs and results are kept. These cases have fixed results:
 
 ==========================================  ===================================
@@ -155,8 +155,8 @@ normalize and round into the macro's write port         1
 One cycle is spare. To keep the bound, ingress accepts an activation beat only
 at the edge that issues the last row of the previous beat, so at most one beat
 ever waits. Index beats are taken whenever the shadow register is free. Because
-cmd_done is high in the cycle that ends with the last write, the latency read at
-cmd_done is the write edge itself.
+cmd_done is high in the cycle that ends with the last write, the latency read
+at cmd_done is the write edge itself.
 
 Drain latency
 ~~~~~~~~~~~~~
@@ -232,8 +232,8 @@ The codebook is single-port with one read a step. It is driven from the
 partition's index register, which carries one command a cycle, so a write and
 a read cannot meet in one cycle. Each accumulator macro holds two lanes of one
 tile at 32 bits a lane. Lanes 0 and 1 share one macro per tile and lanes 2 and
-3 another. Rows use addresses 0 to 31. The kit has no 32-word register file
-64 bits wide, so the upper half of each macro stays unused.
+3 another. The kit has no 32-word register file 64 bits wide, so the upper
+half of each macro stays unused.
 
 Both macros have typical Liberty only, which sign-off derates by 10%. Their
 clock-to-output is 218 ps, and their inputs need about 50 ps of hold. Timing
@@ -260,10 +260,11 @@ apb_clk      5 ns, asynchronous to core_clk      10 ns         APB slave and its
 Setup uncertainty is 33 ps and hold uncertainty 8 ps on both clocks, with 5%
 OCV. Setup is met at SS (0.63 V, 100 C), and hold at SS and at FF (0.77 V,
 0 C). The APB slave crosses to the sequencer with a four-phase request and
-acknowledge, and no other path joins the two domains.
+acknowledge. The only other crossing is the core domain's reset state, which a
+level synchronizer brings into the APB domain.
 
-The core_clk pin is at the centre of the south edge. Its trunk rises through the
-centre channel to the spine and runs both ways along it, which balances the
+The core_clk pin is at the centre of the south edge. Its trunk rises through
+the centre channel to the spine and runs both ways along it, which balances the
 port registers in the west and east strips against the partitions' clock pins.
 The top tree is balanced to the partitions' insertion delay, so flat timing
 rather than the partition views sets the hold margin at the boundary. apb_clk
@@ -313,8 +314,7 @@ APB transfer                       refused with PSLVERR and no  apb_pready low w
                                                                 or not at all
 =================================  ===========================  =============================
 
-The core domain's reset state is synchronized into the APB domain. After its
-own reset the core side answers a request that is still raised with an error
+After its own reset the core side answers a request that is still raised with an error
 and does not execute it. A core reset that is too short for the APB side to see
 can therefore neither hang the bus nor repeat a write. The APB side's request
 address and data registers are not reset, which is what makes a cut transfer
@@ -355,14 +355,14 @@ out of          778 ps: the spine wire and the top    333 ps: output register
                                                       and the uncertainty
 ==============  ====================================  ====================================
 
-The partition's share is small because each port has its register next to
-the pin. The kit's SS Liberty gives a scan flop (SDFHx1, RVT) about 45 ps of
-setup and about 100 ps of clock-to-output. After an input the partition
-therefore keeps about 444 - 33 - 45 = 366 ps for the pin buffer and wire, and
-before an output about 333 - 33 - 100 = 200 ps. The top gets the rest for the
-spine wire, which is longest (about 400 um) from the west strip to the far
-column and from the first column to the east strip. That leaves the repeated wire about 570 ps on the way in and
-about 730 ps on the way out.
+The partition's share is small because each port has its register next to the
+pin. The kit's SS Liberty gives a scan flop (SDFHx1, RVT) about 45 ps of setup
+and about 100 ps of clock-to-output. After an input the partition therefore
+keeps about 444 - 33 - 45 = 366 ps for the pin buffer and wire, and before an
+output about 333 - 33 - 100 = 200 ps. The top gets the rest for the spine wire,
+which is longest (about 400 um) from the west strip to the far column and from
+the first column to the east strip. That leaves the repeated wire about 570 ps
+on the way in and about 730 ps on the way out.
 
 The top's port budgets toward the cluster are given in :doc:`integration`.
 
@@ -420,23 +420,23 @@ scan pins also lie on that edge.
    +--------------------------------------------------+
    south (spine edge): idx pins | act pins | drain pins
 
-The accumulator macros stand in two columns, flush with the core boundary.
-The macros of lanes 0 and 1 (u_acc_t0_p0, u_acc_t1_p0) are placed on the west
-edge and mirrored (MY), so that their pins face the lanes. Those of lanes 2 and
-3 (u_acc_t0_p1, u_acc_t1_p1) are placed on the east edge in R0. Each column is 2 x 28.0 = 56 um high. About 8 um is kept
-free in front of each macro pin edge for hold buffers. The codebook sits in
-the middle of the north edge, between the two columns, in R0. The lanes fill
-the middle, so each read-add-write loop stays within about 30 um of its
-macros.
+The accumulator macros stand in two columns, flush with the core boundary. The
+macros of lanes 0 and 1 (u_acc_t0_p0, u_acc_t1_p0) are placed on the west edge
+and mirrored (MY), so that their pins face the lanes. Those of lanes 2 and 3
+(u_acc_t0_p1, u_acc_t1_p1) are placed on the east edge in R0. Each column is
+2 x 28.0 = 56 um high. About 8 um is kept free in front of each macro pin edge
+for hold buffers. The codebook sits in the middle of the north edge, between
+the two columns, in R0. The lanes fill the middle, so each read-add-write loop
+stays within about 30 um of its macros.
 
 Top
 ~~~
 
 The top is about 2:1, with its long side from west to east. The eight
-partitions stand in two rows of four on either side of a horizontal spine.
-The north row (u_partition_0 to u_partition_3, west to east) is placed in R0
-and the south row (u_partition_4 to u_partition_7) is mirrored about the
-x-axis (MX), so all partitions face the spine with their ports. Ingress, sequencer and
+partitions stand in two rows of four on either side of a horizontal spine. The
+north row (u_partition_0 to u_partition_3, west to east) is placed in R0 and
+the south row (u_partition_4 to u_partition_7) is mirrored about the x-axis
+(MX), so all partitions face the spine with their ports. Ingress, sequencer and
 APB slave fill a strip along the west edge, and the drain unit a strip of the
 same width along the east edge.
 
@@ -513,8 +513,8 @@ The engine has one supply pair (VDD, VSS) and no power gating. The partition
 grid runs from M1 to M6 and ends in supply pins on M6. The top grid runs from
 M7 to M9, with M7 straps over each partition landing on those pins and wide
 straps on M8 and M9. It is fed at the cluster's bump sites. Each rail has a
-bump at 50 um pitch in both directions, the two rails offset by half a pitch, and
-each bump lands on the M9 straps under a 16 um pad.
+bump at 50 um pitch in both directions, the two rails offset by half a pitch,
+and each bump lands on the M9 straps under a 16 um pad.
 
 The static drop may be 2% of the supply on each rail. Because the drops of the
 two levels add, the budget is split:
@@ -526,25 +526,25 @@ partition   0.5%     its M6 supply pins
 top         1.5%     the bumps
 ==========  =======  ==========================================
 
-The macros alone draw 8 x 3 + 32 x 4 = 152 mW. Over the partitions'
-8 x 105 x 105 = 88,200 um2 that is about 1.7 W/mm2. A grid in the kit's usual pattern, with these bumps,
-has been seen to drop 1.3% at 1.6 W/mm2 (the sign-off manual, topic closing).
-Scaled to 1.7 W/mm2 that is about 1.4% from the macros before any standard cell
-switches, close to the top's whole share. The top grid is therefore denser
-than stock, and it is sized by an early drop run of the top at full power
-(macro power and the cells' power from the workload run) before the partition
-grid is frozen.
+The macros alone draw 8 x 3 + 32 x 4 = 152 mW. Over the partitions' 8 x 105 x
+105 = 88,200 um2 that is about 1.7 W/mm2. A grid in the kit's usual pattern,
+with these bumps, has been seen to drop 1.3% at 1.6 W/mm2 (the sign-off manual,
+topic closing). Scaled to 1.7 W/mm2 that is about 1.4% from the macros before
+any standard cell switches, close to the top's whole share. The top grid is
+therefore denser than stock, and it is sized by an early drop run of the top at
+full power (macro power and the cells' power from the workload run) before the
+partition grid is frozen.
 
 Scan
 ----
 
 All flops are scan flops, the reset synchronizers included, and no chain ends
 on a synchronizer's first stage. Each partition has 4 chains, and the top has
-separate chains, split by clock domain, so no chain crosses a domain or a level.
-Chains are stitched by location after the first global placement and enter and
-leave on the south edge. The kit's scan flop has only an inverted output, so
-the chains invert. Clock gates use the kit's ICG with its test enable on
-scan_en, and scan_en has a buffer tree of its own.
+separate chains, split by clock domain, so no chain crosses a domain or a
+level. Chains are stitched by location after the first global placement and
+enter and leave on the south edge. The kit's scan flop has only an inverted
+output, so the chains invert. Clock gates use the kit's ICG with its test
+enable on scan_en, and scan_en has a buffer tree of its own.
 
 =====================  =================================  ==========
 scan_in, scan_out bit  Chain                              Clock
