@@ -372,9 +372,10 @@ Hold and threshold voltage
 The partition is closed with 10 ps of hold margin inside it. Flat timing has
 been seen to read hold 4 to 6 ps worse inside a block than the block alone
 does (the sign-off manual, topic closing), so a path closed at a few
-picoseconds would fail flat. At most 32% of the
-cells may be SLVT, at each level and over the whole engine, which is the
-cluster's leakage budget.
+picoseconds would fail flat.
+
+At most 32% of the cells may be SLVT, at each level and over the whole engine,
+which is the cluster's leakage budget.
 
 Floorplan
 ---------
@@ -491,7 +492,8 @@ The clock trunk runs beside them. Scan wires are not counted, because they
 reach the partitions from the south edge through the channels and on M7. In
 12 um, M4 (48 nm pitch) has 250 tracks and M6 (64 nm pitch) 187, so the 284
 wires fill about 65% of those two layers. M2 stays free for the repeaters'
-local wiring. Index buses are 16 bits wide for this reason. Each spine wire
+local wiring. The index buses are kept to 16 bits a partition to hold this
+count down. Each spine wire
 crosses in one cycle with repeaters, and a pipeline register may be added as
 described in section Spending the spare cycles.
 
@@ -526,8 +528,8 @@ partition   0.5%     its M6 supply pins
 top         1.5%     the bumps
 ==========  =======  ==========================================
 
-The macros alone draw 8 x 3 + 32 x 4 = 152 mW. Over the partitions' 8 x 105 x
-105 = 88,200 um2 that is about 1.7 W/mm2. A grid in the kit's usual pattern,
+The macros alone draw 8 x 3 + 32 x 4 = 152 mW. Over the partitions'
+8 x 105 x 105 = 88,200 um2 that is about 1.7 W/mm2. A grid in the kit's usual pattern,
 with these bumps, has been seen to drop 1.3% at 1.6 W/mm2 (the sign-off manual,
 topic closing). Scaled to 1.7 W/mm2 that is about 1.4% from the macros before
 any standard cell switches, close to the top's whole share. The top grid is
@@ -549,7 +551,8 @@ enable on scan_en, and scan_en has a buffer tree of its own.
 =====================  =================================  ==========
 scan_in, scan_out bit  Chain                              Clock
 =====================  =================================  ==========
-4p to 4p + 3           chains 0 to 3 of u_partition_p     core_clk
+4p to 4p + 3           chains 0 to 3 of u_partition_p    core_clk
+                       (p = 0 to 7)
 32 to 34               top chains                         core_clk
 35                     top chain                          apb_clk
 =====================  =================================  ==========
