@@ -551,7 +551,7 @@ enable on scan_en, and scan_en has a buffer tree of its own.
 =====================  =================================  ==========
 scan_in, scan_out bit  Chain                              Clock
 =====================  =================================  ==========
-4p to 4p + 3           chains 0 to 3 of u_partition_p    core_clk
+4p to 4p + 3           chains 0 to 3 of u_partition_p     core_clk
                        (p = 0 to 7)
 32 to 34               top chains                         core_clk
 35                     top chain                          apb_clk
