@@ -2,10 +2,10 @@ Design review
 =============
 
 Before design work started, the plan was reviewed by engineers who had no part
-in it and who had only the customer's requirements and the plan. They worked
-concrete cases through it, recomputed its budgets and reported only faults they
-could show with a failing case. Each finding was fixed in the plan, and the
-fixes stand in :doc:`specification`. No limit was relaxed.
+in it and who had only the customer's statement of work and the plan. They
+worked concrete cases through it, recomputed its budgets and reported only
+faults they could show with a failing case. Each finding was fixed in the plan,
+and the fixes stand in :doc:`specification`. No limit was relaxed.
 
 The last column names the testbench run or the project run that must show the
 fix. None of these tests or runs has been made yet, so each is marked planned
