@@ -7,9 +7,9 @@ worked concrete cases through it, recomputed its budgets and reported only
 faults they could show with a failing case. Each finding was fixed in the plan,
 and the fixes stand in :doc:`specification`. No limit was relaxed.
 
-The last column names the testbench run or the project run that must show the
-fix. None of these tests or runs has been made yet, so each is marked planned
-until its result is recorded here.
+The column "Covered by" names the testbench run or the project run that must
+show the fix. None of these tests or runs has been made yet, so each is marked
+planned until its result is recorded here.
 
 .. list-table::
    :header-rows: 1
