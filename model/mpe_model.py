@@ -3,6 +3,7 @@
 import os
 import re
 from fractions import Fraction
+from functools import lru_cache
 
 CANONICAL_NAN = 0x7FC00000
 POSITIVE_INFINITY = 0x7F800000
@@ -46,13 +47,21 @@ def fp16_is_infinity(bits):
     return (bits & 0x7FFF) == 0x7C00
 
 
+@lru_cache(maxsize=None)
 def fp16_value(bits):
     sign = -1 if bits & 0x8000 else 1
     exponent = (bits >> 10) & 0x1F
     mantissa = bits & 0x03FF
     if exponent == 0:
-        return sign * Fraction(mantissa, 1 << 24)
-    return sign * Fraction(mantissa | 0x0400) * Fraction(2) ** (exponent - 25)
+        return Fraction(sign * mantissa, 1 << 24)
+    return scaled_fraction(sign * (mantissa | 0x0400), exponent - 25)
+
+
+def scaled_fraction(integer, power):
+    """integer * 2^power as an exact fraction."""
+    if power >= 0:
+        return Fraction(integer << power)
+    return Fraction(integer, 1 << -power)
 
 
 def fp32_is_nan(bits):
@@ -68,26 +77,30 @@ def fp32_value(bits):
     exponent = (bits >> 23) & 0xFF
     mantissa = bits & 0x007FFFFF
     if exponent == 0:
-        return sign * Fraction(mantissa) * Fraction(2) ** -149
-    return sign * Fraction(mantissa | 0x00800000) * Fraction(2) ** (exponent - 150)
+        return scaled_fraction(sign * mantissa, -149)
+    return scaled_fraction(sign * (mantissa | 0x00800000), exponent - 150)
 
 
 def round_fp32(value):
     """Round an exact nonzero rational to FP32 bits, nearest even."""
     sign = 0x80000000 if value < 0 else 0
-    magnitude = abs(value)
+    numerator = abs(value.numerator)
+    denominator = value.denominator
 
     # find exponent with 2^e <= magnitude < 2^(e+1)
-    exponent = magnitude.numerator.bit_length() - magnitude.denominator.bit_length()
-    if magnitude < Fraction(2) ** exponent:
+    exponent = numerator.bit_length() - denominator.bit_length()
+    if scaled_fraction(denominator, exponent) > numerator:
         exponent -= 1
     exponent = max(exponent, -126)
 
     # round the significand to 24 bits
-    scaled = magnitude / Fraction(2) ** (exponent - 23)
-    significand = scaled.numerator // scaled.denominator
-    remainder = scaled - significand
-    if remainder > Fraction(1, 2) or (remainder == Fraction(1, 2) and significand & 1):
+    shift = 23 - exponent
+    if shift >= 0:
+        numerator <<= shift
+    else:
+        denominator <<= -shift
+    significand, remainder = divmod(numerator, denominator)
+    if 2 * remainder > denominator or (2 * remainder == denominator and significand & 1):
         significand += 1
     if significand == 1 << 24:
         significand = 1 << 23
