@@ -328,11 +328,12 @@ Each domain can be reset alone, at any time, by its own reset port. Hold a
 reset low across at least two rising edges of its clock, with the clock
 running, to be sure that the domain sees it.
 
-The domain's synchronized reset is asserted within three rising edges of its
-clock after the reset port falls. From the next edge until the domain leaves
-reset, none of op_ready, cmd_ready, res_valid, cmd_done and apb_pready is
-high, so no transfer completes. A transfer that completes at one of those
-first three edges is discarded with the rest of the traffic. Once the domain
+The domain's synchronized reset is asserted at the second rising edge of its
+clock after the reset port falls, or at the third when the fall comes too
+close to an edge to be sampled there. From the next edge until the domain
+leaves reset, none of op_ready, cmd_ready, res_valid, cmd_done and apb_pready
+is high, so no transfer completes. A transfer that completes at one of the
+edges before is discarded with the rest of the traffic. Once the domain
 and the partitions have left reset, the ports follow the rules above again,
 and an offer that is still standing is a new transfer.
 
