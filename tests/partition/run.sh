@@ -1,5 +1,5 @@
 #!/bin/sh
-# Partition bench: builds with Verilator and runs the INT8 checks
+# Build and run the partition bench
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
