@@ -151,27 +151,49 @@ module mpe_lane (
 
   // Decode the accumulator
   wire       acc_sign = accumulator[31];
-  wire [7:0] acc_exponent_field = accumulator[30:23];
-  wire       acc_exponent_zero = acc_exponent_field == 8'd0;
-  wire       acc_exponent_full = &acc_exponent_field;
+  wire [7:0] acc_exponent = accumulator[30:23];
+  wire       acc_exponent_full = &acc_exponent;
   wire       acc_fraction_zero = accumulator[22:0] == 23'd0;
-  wire       acc_zero = acc_exponent_zero & acc_fraction_zero;
+  wire       acc_zero = (acc_exponent == 8'd0) & acc_fraction_zero;
   wire       acc_infinite = acc_exponent_full & acc_fraction_zero;
   wire       acc_nan = acc_exponent_full & ~acc_fraction_zero;
-  wire [23:0] acc_significand = {~acc_exponent_zero, accumulator[22:0]};
-  wire [7:0]  acc_exponent = {acc_exponent_field[7:1], acc_exponent_field[0] | acc_exponent_zero};
 
   // The window holds bit weights 2^-75 to 2^59, with the product sum at
   // bits 108:27. An accumulator of exponent 185 or more is kept as it is,
   // because the product sum (below 2^33) is then under a quarter of its ULP.
+  // Below exponent 51 the accumulator (subnormals included) only sets the
+  // sticky bit, because a nonzero product sum is then over 2^4 times larger.
   wire acc_large = acc_exponent >= 8'd185;
   wire acc_small = acc_exponent < 8'd51;
 
-  // Align the accumulator, two guard words below the window
-  wire [7:0]   align_shift = 8'd184 - acc_exponent;
-  wire [158:0] acc_field = {2'b00, acc_significand, 133'd0} >> align_shift;
-  wire         acc_lost = acc_small ? ~acc_zero : |acc_field[23:0];
-  wire [134:0] acc_window = acc_small ? {134'd0, acc_lost} : {acc_field[158:25], acc_field[24] | acc_lost};
+  // Align the accumulator by its exponent field
+  wire [23:0]  acc_significand = {1'b1, accumulator[22:0]};
+  wire [209:0] acc_field = {186'd0, acc_significand} << acc_exponent;
+
+  // Find the bits below the window from the trailing zeros, in parallel
+  wire [31:0] acc_reversed;
+  wire [5:0]  acc_trailing;
+
+  genvar bit_index;
+
+  generate
+    for (bit_index = 0; bit_index < 24; bit_index = bit_index + 1) begin : g_acc_reverse
+      assign acc_reversed[31 - bit_index] = acc_significand[bit_index];
+    end
+  endgenerate
+
+  assign acc_reversed[7:0] = 8'hff;
+
+  mpe_lane_zero_count #(
+    .LEVELS (5)
+  ) u_acc_trailing (
+    .value (acc_reversed),
+    .count (acc_trailing)
+  );
+
+  wire [8:0]   acc_lowest = {3'd0, acc_trailing} + {1'b0, acc_exponent};
+  wire         acc_lost = acc_small ? ~acc_zero : acc_lowest < 9'd75;
+  wire [134:0] acc_window = acc_small ? {134'd0, acc_lost} : {acc_field[209:76], acc_field[75] | acc_lost};
 
   // Select the addend and its sign
   wire [134:0] integer_addend = {{76{accumulator[31]}}, accumulator, 27'd0};
@@ -208,25 +230,63 @@ module mpe_lane (
   // Find the first bit that differs from the sign
   wire         negative = aligned_value[134];
   wire [133:0] sign_change = aligned_value[134:1] ^ aligned_value[133:0];
-  reg  [7:0]   leading_count;
-  integer      position;
+  wire [8:0]   leading_zeros;
+
+  mpe_lane_zero_count #(
+    .LEVELS (8)
+  ) u_leading (
+    .value ({sign_change, 1'b1, 121'd0}),
+    .count (leading_zeros)
+  );
+
+  wire [7:0] leading_count = leading_zeros[7:0];
+
+  // Find the lowest set bit that can fall below the guard bit
+  wire [127:0] reversed_low;
+  wire [7:0]   trailing_zeros;
+
+  generate
+    for (bit_index = 0; bit_index < 109; bit_index = bit_index + 1) begin : g_reverse
+      assign reversed_low[127 - bit_index] = aligned_value[bit_index];
+    end
+  endgenerate
+
+  assign reversed_low[18:0] = 19'd0;
+
+  mpe_lane_zero_count #(
+    .LEVELS (7)
+  ) u_trailing (
+    .value (reversed_low),
+    .count (trailing_zeros)
+  );
+
+  // Shift the leading bit to the top in steps of 16, then of 1
+  wire [173:0] padded_value = {aligned_value[133:0], 40'd0};
+  reg  [39:0]  coarse_value;
 
   always @(*) begin
-    leading_count = 8'd134;
-    for (position = 0; position < 134; position = position + 1) begin
-      if (sign_change[position]) begin
-        leading_count = 8'd133 - position[7:0];
-      end
-    end
+    case (leading_count[7:4])
+      4'd0: coarse_value = padded_value[134 +: 40];
+      4'd1: coarse_value = padded_value[118 +: 40];
+      4'd2: coarse_value = padded_value[102 +: 40];
+      4'd3: coarse_value = padded_value[86 +: 40];
+      4'd4: coarse_value = padded_value[70 +: 40];
+      4'd5: coarse_value = padded_value[54 +: 40];
+      4'd6: coarse_value = padded_value[38 +: 40];
+      4'd7: coarse_value = padded_value[22 +: 40];
+      default: coarse_value = padded_value[6 +: 40];
+    endcase
   end
 
-  // Normalize, then complement a negative sum. A negative sum is one below
-  // its magnitude here, so the missing one is added at the guard bit when
-  // every bit under it is zero.
-  wire [133:0] normalized = aligned_value[133:0] << leading_count;
-  wire [24:0]  significand = normalized[133:109] ^ {25{negative}};
-  wire         sticky = |normalized[108:0];
-  wire         complement_carry = negative & ~sticky;
+  wire [39:0] fine_value = coarse_value << leading_count[3:0];
+
+  // Complement a negative sum. A negative sum is one below its magnitude
+  // here, so the missing one is added at the guard bit when every bit under
+  // it is zero.
+  wire [24:0] significand = fine_value[39:15] ^ {25{negative}};
+  wire [8:0]  sticky_sum = {1'b0, trailing_zeros} + {1'b0, leading_count};
+  wire        sticky = sticky_sum < 9'd109;
+  wire        complement_carry = negative & ~sticky;
 
   // Round to nearest even
   wire        round_up = complement_carry ? (significand[0] | significand[1]) : (significand[0] & (significand[1] | sticky));
