@@ -53,6 +53,8 @@ module mpe_drain_reader (
   end
 
   // Read a pair's macro for its even lane only
+  // The macro keeps its read data until its next read, so the odd lane's
+  // word is taken from the same read one cycle later.
   wire macro_read = request_read & ~request_zero & ~lane_count[0];
 
   genvar pair;
@@ -72,7 +74,6 @@ module mpe_drain_reader (
   reg word_zero;
   reg word_tile;
   reg word_odd;
-  reg word_read;
 
   always @(posedge core_clk) begin
     if (!reset_n) begin
@@ -80,13 +81,11 @@ module mpe_drain_reader (
       word_zero <= 1'b0;
       word_tile <= 1'b0;
       word_odd <= 1'b0;
-      word_read <= 1'b0;
     end else begin
       word_valid <= request_read;
       word_zero <= request_zero;
       word_tile <= request_tile;
       word_odd <= lane_count[0];
-      word_read <= macro_read;
     end
   end
 
@@ -115,25 +114,6 @@ module mpe_drain_reader (
 
   wire [63:0] read_word = word_tile ? tile1_word : tile0_word;
 
-  // Hold the odd lane's half for the next word
-  wire hold_clk;
-  reg [31:0] hold_word;
-
-  mpe_clock_gate u_hold_gate (
-    .clk       (core_clk),
-    .enable    (word_read),
-    .reset_n   (reset_n),
-    .scan_en   (scan_en),
-    .gated_clk (hold_clk)
-  );
-
-  always @(posedge hold_clk) begin
-    if (!reset_n)
-      hold_word <= 32'd0;
-    else
-      hold_word <= read_word[63:32];
-  end
-
   // Output register
   wire output_clk;
   reg output_valid;
@@ -160,7 +140,7 @@ module mpe_drain_reader (
     else if (word_zero)
       output_data <= 32'd0;
     else if (word_odd)
-      output_data <= hold_word;
+      output_data <= read_word[63:32];
     else
       output_data <= read_word[31:0];
   end
