@@ -50,7 +50,10 @@ Module                   Level      Contents
 Instance names inside the partition: ``u_codebook``, ``u_lane_0`` to
 ``u_lane_3``, ``u_acc_t0_p0`` (tile 0, lanes 0 and 1), ``u_acc_t0_p1`` (tile 0,
 lanes 2 and 3), ``u_acc_t1_p0``, ``u_acc_t1_p1``, ``u_drain_reader``. The macro
-instance inside each RAM wrapper is ``u_macro``.
+instance inside each RAM wrapper is ``u_macro``. The units that exist only for
+larger LANES stand in generate blocks, so their full names are
+``pair_1.u_lane_2``, ``pair_1.u_acc_t0_p1``, ``pair_1.u_acc_t1_p1`` and
+``lane_3.u_lane_3``. Layout scripts find them by pattern.
 
 Partition ports
 ---------------
@@ -152,7 +155,8 @@ Edge        Action
 D           top drain request register
 D+1         partition request register
 D+2         macro read (lane 0 and 2 words; the lane 1 and 3 words come from
-            the same read, held one cycle)
+            the same read, because the macro keeps its read data until its
+            next read)
 D+3         partition output register: ``drain_valid`` and ``drain_data``
 D+4         top drain input register (all eight partitions together: one beat)
 D+5         result register (head of the credit buffer)
