@@ -19,72 +19,72 @@ module mpe_lane (
 
   // Decode the four operands
   wire        a0_sign;
-  wire [10:0] a0_significand;
+  wire signed [11:0] a0_multiplicand;
   wire [4:0]  a0_exponent;
   wire        a0_zero;
   wire        a0_infinite;
   wire        a0_nan;
   wire        a1_sign;
-  wire [10:0] a1_significand;
+  wire signed [11:0] a1_multiplicand;
   wire [4:0]  a1_exponent;
   wire        a1_zero;
   wire        a1_infinite;
   wire        a1_nan;
   wire        w0_sign;
-  wire [10:0] w0_significand;
+  wire signed [11:0] w0_multiplicand;
   wire [4:0]  w0_exponent;
   wire        w0_zero;
   wire        w0_infinite;
   wire        w0_nan;
   wire        w1_sign;
-  wire [10:0] w1_significand;
+  wire signed [11:0] w1_multiplicand;
   wire [4:0]  w1_exponent;
   wire        w1_zero;
   wire        w1_infinite;
   wire        w1_nan;
 
   mpe_lane_operand u_operand_a0 (
-    .cfg_format  (cfg_format),
-    .value       (in_a0),
-    .sign        (a0_sign),
-    .significand (a0_significand),
-    .exponent    (a0_exponent),
-    .is_zero     (a0_zero),
-    .is_infinite (a0_infinite),
-    .is_nan      (a0_nan)
+    .cfg_format   (cfg_format),
+    .value        (in_a0),
+    .sign         (a0_sign),
+    .multiplicand (a0_multiplicand),
+    .exponent     (a0_exponent),
+    .is_zero      (a0_zero),
+    .is_infinite  (a0_infinite),
+    .is_nan       (a0_nan)
   );
 
   mpe_lane_operand u_operand_a1 (
-    .cfg_format  (cfg_format),
-    .value       (in_a1),
-    .sign        (a1_sign),
-    .significand (a1_significand),
-    .exponent    (a1_exponent),
-    .is_zero     (a1_zero),
-    .is_infinite (a1_infinite),
-    .is_nan      (a1_nan)
+    .cfg_format   (cfg_format),
+    .value        (in_a1),
+    .sign         (a1_sign),
+    .multiplicand (a1_multiplicand),
+    .exponent     (a1_exponent),
+    .is_zero      (a1_zero),
+    .is_infinite  (a1_infinite),
+    .is_nan       (a1_nan)
   );
 
   mpe_lane_operand u_operand_w0 (
-    .cfg_format  (cfg_format),
-    .value       (weight0),
-    .sign        (w0_sign),
-    .significand (w0_significand),
-    .exponent    (w0_exponent),
-    .is_zero     (w0_zero),
-    .is_infinite (w0_infinite),
-    .is_nan      (w0_nan)
+    .cfg_format   (cfg_format),
+    .value        (weight0),
+    .sign         (w0_sign),
+    .multiplicand (w0_multiplicand),
+    .exponent     (w0_exponent),
+    .is_zero      (w0_zero),
+    .is_infinite  (w0_infinite),
+    .is_nan       (w0_nan)
   );
 
   mpe_lane_operand u_operand_w1 (
-    .cfg_format  (cfg_format),
-    .value       (weight1),
-    .sign        (w1_sign),
-    .significand (w1_significand),
-    .exponent    (w1_exponent),
-    .is_zero     (w1_zero),
-    .is_infinite (w1_infinite),
-    .is_nan      (w1_nan)
+    .cfg_format   (cfg_format),
+    .value        (weight1),
+    .sign         (w1_sign),
+    .multiplicand (w1_multiplicand),
+    .exponent     (w1_exponent),
+    .is_zero      (w1_zero),
+    .is_infinite  (w1_infinite),
+    .is_nan       (w1_nan)
   );
 
   // Classify the products
@@ -99,9 +99,50 @@ module mpe_lane (
   wire infinity_clash = product0_infinite & product1_infinite & (product0_sign_next ^ product1_sign_next);
   wire operand_nan = a0_nan | a1_nan | w0_nan | w1_nan;
 
+  // Gate each stage by the valid of the row it takes
+  reg  product_valid;
+  reg  sum_valid;
+  wire product_clk;
+  wire sum_clk;
+  wire aligned_clk;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      sum_valid <= 1'b0;
+    end else begin
+      product_valid <= in_valid;
+      sum_valid <= product_valid;
+    end
+  end
+
+  mpe_clock_gate u_product_gate (
+    .clk       (core_clk),
+    .enable    (in_valid),
+    .reset_n   (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  mpe_clock_gate u_sum_gate (
+    .clk       (core_clk),
+    .enable    (product_valid),
+    .reset_n   (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  mpe_clock_gate u_aligned_gate (
+    .clk       (core_clk),
+    .enable    (sum_valid),
+    .reset_n   (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (aligned_clk)
+  );
+
   // Product register (edge B+2)
-  reg [21:0] product0_magnitude;
-  reg [21:0] product1_magnitude;
+  reg signed [22:0] product0_value;
+  reg signed [22:0] product1_value;
   reg        product0_sign;
   reg        product1_sign;
   reg [5:0]  product0_shift;
@@ -112,9 +153,9 @@ module mpe_lane (
   reg        product_negative_zero;
   reg        product_overwrite;
 
-  always @(posedge core_clk) begin
-    product0_magnitude <= a0_significand * w0_significand;
-    product1_magnitude <= a1_significand * w1_significand;
+  always @(posedge product_clk) begin
+    product0_value <= a0_multiplicand * w0_multiplicand;
+    product1_value <= a1_multiplicand * w1_multiplicand;
     product0_sign <= product0_sign_next;
     product1_sign <= product1_sign_next;
     product0_shift <= a0_exponent + w0_exponent;
@@ -126,11 +167,14 @@ module mpe_lane (
     product_overwrite <= in_zero;
   end
 
-  // Expand the products to fixed point, LSB 2^-48
-  wire [79:0] term0 = {58'd0, product0_magnitude} << product0_shift;
-  wire [79:0] term1 = {58'd0, product1_magnitude} << product1_shift;
-  wire [81:0] term0_signed = product0_sign ? 82'd0 - {2'b00, term0} : {2'b00, term0};
-  wire [81:0] term1_signed = product1_sign ? 82'd0 - {2'b00, term1} : {2'b00, term1};
+  // Expand the products to fixed point, LSB 2^-48. Only INT8 products can be
+  // negative here, and those are never shifted.
+  wire [81:0] term0_shifted = {60'd0, product0_value[21:0]} << product0_shift;
+  wire [81:0] term1_shifted = {60'd0, product1_value[21:0]} << product1_shift;
+  wire [81:0] term0 = term0_shifted | {{60{product0_value[22]}}, 22'd0};
+  wire [81:0] term1 = term1_shifted | {{60{product1_value[22]}}, 22'd0};
+  wire [81:0] term0_signed = product0_sign ? 82'd0 - term0 : term0;
+  wire [81:0] term1_signed = product1_sign ? 82'd0 - term1 : term1;
 
   // Product sum register and accumulator capture (edge B+3)
   reg [81:0] sum_value;
@@ -140,7 +184,7 @@ module mpe_lane (
   reg        sum_infinite_sign;
   reg        sum_negative_zero;
 
-  always @(posedge core_clk) begin
+  always @(posedge sum_clk) begin
     sum_value <= term0_signed + term1_signed;
     accumulator <= product_overwrite ? {~cfg_format, 31'd0} : acc_rdata;
     sum_nan <= product_nan;
@@ -215,7 +259,7 @@ module mpe_lane (
   reg         aligned_special;
   reg [31:0]  aligned_special_value;
 
-  always @(posedge core_clk) begin
+  always @(posedge aligned_clk) begin
     aligned_value <= sum_window + addend + {134'd0, addend_carry};
     aligned_special <= special_nan | special_infinite | pass_accumulator;
     if (special_nan) begin

@@ -89,11 +89,14 @@ module tb_lane;
     $fclose(file);
   endtask
 
-  // Stream one file through the lane, one case a cycle
+  // Stream one file through the lane, with random idle cycles between cases
   task automatic run_cases(input string path);
     int count;
     int file_failed;
     int index;
+    int next_case;
+    int idle;
+    int case_at[int];
 
     read_cases(path);
     count = cases.size();
@@ -101,43 +104,57 @@ module tb_lane;
       $fatal(1, "%s holds no cases", path);
     end
     file_failed = 0;
+    next_case = 0;
+    idle = 0;
     cfg_format = cases[0].format;
 
     // Let the format settle through the pipeline
     repeat (WriteEdge + 2) @(posedge core_clk);
 
-    for (int cycle = 0; cycle < count + WriteEdge; cycle++) begin
+    for (int cycle = 0; next_case < count || case_at.exists(cycle - WriteEdge + 1) ||
+         cycle < WriteEdge; cycle++) begin
       @(posedge core_clk);
       #1;
 
-      // Present case `cycle` as the partition input register would
-      if (cycle < count) begin
-        if (cases[cycle].format != cfg_format) begin
-          $fatal(1, "%s:%0d: format differs from the first case", path, cases[cycle].line);
+      // Present the next case as the partition input register would, or an idle row
+      if (next_case < count && idle == 0) begin
+        if (cases[next_case].format != cfg_format) begin
+          $fatal(1, "%s:%0d: format differs from the first case", path, cases[next_case].line);
         end
+        case_at[cycle] = next_case;
         in_valid = 1'b1;
-        in_zero = cases[cycle].zero;
-        in_a0 = cases[cycle].a0;
-        in_a1 = cases[cycle].a1;
-        weight0 = cases[cycle].w0;
-        weight1 = cases[cycle].w1;
+        in_zero = cases[next_case].zero;
+        in_a0 = cases[next_case].a0;
+        in_a1 = cases[next_case].a1;
+        weight0 = cases[next_case].w0;
+        weight1 = cases[next_case].w1;
+        next_case++;
+        if ($urandom_range(7) == 0) begin
+          idle = $urandom_range(3, 1);
+        end
       end else begin
         in_valid = 1'b0;
-        in_zero = 1'b0;
+        in_zero = 1'($urandom);
+        in_a0 = 16'($urandom);
+        in_a1 = 16'($urandom);
+        weight0 = 16'($urandom);
+        weight1 = 16'($urandom);
+        if (idle > 0) begin
+          idle--;
+        end
       end
 
       // Return the accumulator word one cycle later, as the macro does
-      index = cycle - 1;
-      if (index >= 0 && index < count) begin
-        acc_rdata = cases[index].zero ? 32'hxxxxxxxx : cases[index].acc;
+      if (case_at.exists(cycle - 1) && !cases[case_at[cycle - 1]].zero) begin
+        acc_rdata = cases[case_at[cycle - 1]].acc;
       end else begin
         acc_rdata = 32'hxxxxxxxx;
       end
 
       // Check the write data in the cycle before the write edge
-      index = cycle - (WriteEdge - 1);
       #3;
-      if (index >= 0 && index < count) begin
+      if (case_at.exists(cycle - WriteEdge + 1)) begin
+        index = case_at[cycle - WriteEdge + 1];
         if (result === cases[index].expected) begin
           passed++;
         end else begin
