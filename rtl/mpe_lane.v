@@ -342,7 +342,39 @@ module mpe_lane (
   // Select the write data
   wire [31:0] integer_result = aligned_value[58:27];
   wire [31:0] rounded_result = aligned_special ? aligned_special_value : float_result;
+  wire [31:0] write_data = cfg_format ? integer_result : rounded_result;
 
-  assign result = cfg_format ? integer_result : rounded_result;
+  // Register the write data when the write lands one edge later
+  generate
+    if (`MPE_LANE_WRITE_EDGE == 5) begin : g_result_register
+      reg        aligned_valid;
+      reg [31:0] result_value;
+      wire       result_clk;
+
+      always @(posedge core_clk) begin
+        if (!rst_n) begin
+          aligned_valid <= 1'b0;
+        end else begin
+          aligned_valid <= sum_valid;
+        end
+      end
+
+      mpe_clock_gate u_result_gate (
+        .clk       (core_clk),
+        .enable    (aligned_valid),
+        .reset_n   (rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (result_clk)
+      );
+
+      always @(posedge result_clk) begin
+        result_value <= write_data;
+      end
+
+      assign result = result_value;
+    end else begin : g_result_direct
+      assign result = write_data;
+    end
+  endgenerate
 
 endmodule

@@ -96,6 +96,8 @@ module tb_lane;
     int index;
     int next_case;
     int idle;
+    int last_issue;
+    int checked;
     int case_at[int];
 
     read_cases(path);
@@ -106,13 +108,14 @@ module tb_lane;
     file_failed = 0;
     next_case = 0;
     idle = 0;
+    last_issue = 0;
+    checked = 0;
     cfg_format = cases[0].format;
 
     // Let the format settle through the pipeline
     repeat (WriteEdge + 2) @(posedge core_clk);
 
-    for (int cycle = 0; next_case < count || case_at.exists(cycle - WriteEdge + 1) ||
-         cycle < WriteEdge; cycle++) begin
+    for (int cycle = 0; next_case < count || cycle < last_issue + WriteEdge; cycle++) begin
       @(posedge core_clk);
       #1;
 
@@ -122,6 +125,7 @@ module tb_lane;
           $fatal(1, "%s:%0d: format differs from the first case", path, cases[next_case].line);
         end
         case_at[cycle] = next_case;
+        last_issue = cycle;
         in_valid = 1'b1;
         in_zero = cases[next_case].zero;
         in_a0 = cases[next_case].a0;
@@ -155,6 +159,7 @@ module tb_lane;
       #3;
       if (case_at.exists(cycle - WriteEdge + 1)) begin
         index = case_at[cycle - WriteEdge + 1];
+        checked++;
         if (result === cases[index].expected) begin
           passed++;
         end else begin
@@ -168,6 +173,9 @@ module tb_lane;
           end
         end
       end
+    end
+    if (checked != count) begin
+      $fatal(1, "%s: checked %0d of %0d cases", path, checked, count);
     end
     $display("%s: %0d cases, %0d failed", path, count, file_failed);
   endtask
