@@ -1,0 +1,49 @@
+# Top power grid
+
+source [file join [file dirname [info script]] bumps.tcl]
+
+# Supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+
+# Rails and the strip grid, as in the partitions
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
+
+# M7 straps over the whole die, partitions included
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
+
+# M8 and M9 straps under each pad, five of each rail's to a bump row or column
+foreach net {VDD VSS} {
+    lassign $bump_origin($net) bump_x bump_y
+    for {set strap 0} {$strap < $bump_straps} {incr strap} {
+        set shift [expr {($strap - ($bump_straps - 1) / 2.0) * $bump_strap_pitch - $bump_strap_width / 2}]
+        set offset_x [expr {fmod($bump_x + $shift - $core_x + $bump_pitch, $bump_pitch)}]
+        set offset_y [expr {fmod($bump_y + $shift - $core_y + $bump_pitch, $bump_pitch)}]
+        add_pdn_stripe -grid top -layer M9 -nets $net -width $bump_strap_width -pitch $bump_pitch -offset $offset_x
+        add_pdn_stripe -grid top -layer M8 -nets $net -width $bump_strap_width -pitch $bump_pitch -offset $offset_y
+    }
+}
+
+# Vias, with cut pitches that keep the V6 and V8 arrays legal
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions, fed from the M7 straps at their M6 supply pins
+define_pdn_grid -name partitions -macro -cells {mpe_partition} -halo {1.08 0.54} -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
