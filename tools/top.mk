@@ -1,0 +1,55 @@
+# Top level flow steps: gatesyn synthesis, laypnr layout
+
+TOP_BUILD := $(abspath build/mpe_top)
+TOP_THREADS := 4
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_THRESHOLDS ?= RVT LVT
+TOP_PARTITION_VIEWS ?= $(abspath build/mpe_partition/views)
+TOP_PARTITION_LEF := $(TOP_PARTITION_VIEWS)/mpe_partition.lef
+TOP_PARTITION_LIB := $(TOP_PARTITION_VIEWS)/mpe_partition_ss.lib
+TOP_RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
+TOP_SDC := constraints/mpe_top.sdc
+TOP_LAYOUT_FILES := $(wildcard flow/top/*.tcl flow/top/*.mk)
+
+TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/mpe_top/base
+TOP_ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_BUILD)/orfs \
+	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_THREADS) \
+	PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) ASAP7_USE_VT="$(TOP_THRESHOLDS)"
+
+.PHONY: top-synth top-place top-check
+
+top-synth: $(TOP_BUILD)/synth.v
+
+$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) tools/top_synth.tcl
+	@mkdir -p $(TOP_BUILD) $(TOP_RESULTS)
+	@echo "top-synth: synthesizing mpe_top with gatesyn on $(TOP_THREADS) threads"
+	TOP_THREADS=$(TOP_THREADS) PLATFORM_DIR=$(TOP_PLATFORM) TOP_THRESHOLDS="$(TOP_THRESHOLDS)" \
+	TOP_PARTITION_LIB=$(TOP_PARTITION_LIB) TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) \
+	TOP_RTL="$(TOP_RTL)" TOP_RTL_INCLUDE=rtl TOP_SDC=$(TOP_SDC) TOP_NETLIST=$@.part \
+	gatesyn tools/top_synth.tcl > $(TOP_BUILD)/synth.log 2>&1 || (tail -30 $(TOP_BUILD)/synth.log; exit 1)
+	mv $@.part $@
+	cp $@ $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	@grep -A3 "Chip area" $(TOP_BUILD)/synth.log
+
+# Every stage writes its own database under $(TOP_RESULTS)
+top-place: $(TOP_BUILD)/placed.def
+
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/synth.v $(TOP_LAYOUT_FILES) signoff/mpe_top.power.toml
+	@echo "top-place: floorplan, grid and global placement with laypnr"
+	$(TOP_ORFS) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	TOP_DATABASE=$(TOP_RESULTS)/3_3_place_gp.odb TOP_DEF=$@ \
+	/usr/local/bin/laypnr -exit -threads $(TOP_THREADS) flow/top/write_def.tcl
+	@echo "top-place: wrote $@"
+
+# Floorplan, pin, layer, tap and chain checks of the placed top, in OpenROAD
+TOP_CHECK_DEF ?= $(TOP_BUILD)/placed.def
+TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach threshold,$(TOP_THRESHOLDS),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(threshold))_1x_220121a.lef) \
+	$(TOP_PARTITION_LEF)
+
+top-check: $(TOP_CHECK_DEF)
+	@echo "top-check: checking $(TOP_CHECK_DEF)"
+	TOP_DEF=$(TOP_CHECK_DEF) TOP_CONFIG=flow/top/config.mk TOP_LEFS="$(TOP_LEFS)" \
+	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit scripts/check_top_floorplan.tcl
