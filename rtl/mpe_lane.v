@@ -173,11 +173,14 @@ module mpe_lane (
   wire [81:0] term1_shifted = {60'd0, product1_value[21:0]} << product1_shift;
   wire [81:0] term0 = term0_shifted | {{60{product0_value[22]}}, 22'd0};
   wire [81:0] term1 = term1_shifted | {{60{product1_value[22]}}, 22'd0};
-  wire [81:0] term0_signed = product0_sign ? 82'd0 - term0 : term0;
-  wire [81:0] term1_signed = product1_sign ? 82'd0 - term1 : term1;
+
+  // Sum the products under the sign of the first, which is applied later
+  wire        signs_differ = product0_sign ^ product1_sign;
+  wire [81:0] term1_relative = signs_differ ? ~term1 : term1;
 
   // Product sum register and accumulator capture (edge B+3)
   reg [81:0] sum_value;
+  reg        sum_sign;
   reg [31:0] accumulator;
   reg        sum_nan;
   reg        sum_infinite;
@@ -185,7 +188,8 @@ module mpe_lane (
   reg        sum_negative_zero;
 
   always @(posedge sum_clk) begin
-    sum_value <= term0_signed + term1_signed;
+    sum_value <= term0 + term1_relative + {81'd0, signs_differ};
+    sum_sign <= product0_sign;
     accumulator <= product_overwrite ? {~cfg_format, 31'd0} : acc_rdata;
     sum_nan <= product_nan;
     sum_infinite <= product_infinite;
@@ -239,11 +243,12 @@ module mpe_lane (
   wire         acc_lost = acc_small ? ~acc_zero : acc_lowest < 9'd75;
   wire [134:0] acc_window = acc_small ? {134'd0, acc_lost} : {acc_field[209:76], acc_field[75] | acc_lost};
 
-  // Select the addend and its sign
+  // Select the addend and its sign relative to the product sum
+  wire         addend_negative = acc_sign ^ sum_sign;
   wire [134:0] integer_addend = {{76{accumulator[31]}}, accumulator, 27'd0};
-  wire [134:0] float_addend = acc_sign ? ~acc_window : acc_window;
+  wire [134:0] float_addend = addend_negative ? ~acc_window : acc_window;
   wire [134:0] addend = cfg_format ? integer_addend : float_addend;
-  wire         addend_carry = ~cfg_format & acc_sign;
+  wire         addend_carry = ~cfg_format & addend_negative;
   wire [134:0] sum_window = {{26{sum_value[81]}}, sum_value, 27'd0};
 
   // Results that bypass the rounder
@@ -256,11 +261,13 @@ module mpe_lane (
 
   // Aligned sum register (edge B+4)
   reg [134:0] aligned_value;
+  reg         aligned_sign;
   reg         aligned_special;
   reg [31:0]  aligned_special_value;
 
   always @(posedge aligned_clk) begin
     aligned_value <= sum_window + addend + {134'd0, addend_carry};
+    aligned_sign <= sum_sign;
     aligned_special <= special_nan | special_infinite | pass_accumulator;
     if (special_nan) begin
       aligned_special_value <= 32'h7fc00000;
@@ -285,25 +292,6 @@ module mpe_lane (
 
   wire [7:0] leading_count = leading_zeros[7:0];
 
-  // Find the lowest set bit that can fall below the guard bit
-  wire [127:0] reversed_low;
-  wire [7:0]   trailing_zeros;
-
-  generate
-    for (bit_index = 0; bit_index < 109; bit_index = bit_index + 1) begin : g_reverse
-      assign reversed_low[127 - bit_index] = aligned_value[bit_index];
-    end
-  endgenerate
-
-  assign reversed_low[18:0] = 19'd0;
-
-  mpe_lane_zero_count #(
-    .LEVELS (7)
-  ) u_trailing (
-    .value (reversed_low),
-    .count (trailing_zeros)
-  );
-
   // Shift the leading bit to the top in steps of 16, then of 1
   wire [173:0] padded_value = {aligned_value[133:0], 40'd0};
   reg  [39:0]  coarse_value;
@@ -324,12 +312,35 @@ module mpe_lane (
 
   wire [39:0] fine_value = coarse_value << leading_count[3:0];
 
+  // Collect the sticky bit from the bits under the coarse window and those
+  // under the guard bit inside it
+  wire [5:0] block_nonzero;
+  reg        coarse_sticky;
+
+  assign block_nonzero[0] = |aligned_value[13:0];
+  assign block_nonzero[1] = |aligned_value[29:14];
+  assign block_nonzero[2] = |aligned_value[45:30];
+  assign block_nonzero[3] = |aligned_value[61:46];
+  assign block_nonzero[4] = |aligned_value[77:62];
+  assign block_nonzero[5] = |aligned_value[93:78];
+
+  always @(*) begin
+    case (leading_count[7:4])
+      4'd0: coarse_sticky = |block_nonzero[5:0];
+      4'd1: coarse_sticky = |block_nonzero[4:0];
+      4'd2: coarse_sticky = |block_nonzero[3:0];
+      4'd3: coarse_sticky = |block_nonzero[2:0];
+      4'd4: coarse_sticky = |block_nonzero[1:0];
+      4'd5: coarse_sticky = block_nonzero[0];
+      default: coarse_sticky = 1'b0;
+    endcase
+  end
+
   // Complement a negative sum. A negative sum is one below its magnitude
   // here, so the missing one is added at the guard bit when every bit under
   // it is zero.
   wire [24:0] significand = fine_value[39:15] ^ {25{negative}};
-  wire [8:0]  sticky_sum = {1'b0, trailing_zeros} + {1'b0, leading_count};
-  wire        sticky = sticky_sum < 9'd109;
+  wire        sticky = coarse_sticky | (|fine_value[14:0]);
   wire        complement_carry = negative & ~sticky;
 
   // Round to nearest even
@@ -337,7 +348,8 @@ module mpe_lane (
   wire [24:0] rounded = {1'b0, significand[24:1]} + {24'd0, round_up};
   wire [7:0]  exponent = 8'd185 - leading_count + {7'd0, rounded[24]};
   wire        exact_zero = (leading_count == 8'd134) & ~negative;
-  wire [31:0] float_result = exact_zero ? 32'd0 : {negative, exponent, rounded[22:0]};
+  wire        result_sign = negative ^ aligned_sign;
+  wire [31:0] float_result = exact_zero ? 32'd0 : {result_sign, exponent, rounded[22:0]};
 
   // Select the write data
   wire [31:0] integer_result = aligned_value[58:27];
