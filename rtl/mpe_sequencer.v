@@ -1,0 +1,339 @@
+// Command sequencer
+
+`include "mpe_params.vh"
+
+module mpe_sequencer #(
+  parameter CREDITS = 7
+) (
+  input         clk,
+  input         reset_n,
+  input         active,
+
+  input         cmd_valid,
+  output        cmd_ready,
+  input  [17:0] cmd_data,
+  output        cmd_done,
+  output        cmd_done_tile,
+  input         op_valid,
+  output        op_ready,
+
+  output        index_accept,
+  output        upper_start,
+  output        load_accept,
+  output        load_first,
+  output [2:0]  load_partition,
+  output [5:0]  load_address,
+  output [5:0]  codebook,
+  output        act_accept,
+  output [1:0]  act_beat,
+  output        act_beat_zero,
+  output        act_beat_tile,
+  input         serial_idle,
+  input         serial_free,
+  input         read_issue,
+  input         act_free,
+  input         start_issue,
+  input         ingress_busy,
+
+  output [2:0]  drain_req,
+  input         credit_return,
+
+  output        cfg_format,
+  output        cfg_index_width,
+
+  input         reg_access,
+  input         reg_write,
+  input  [11:0] reg_address,
+  input  [2:0]  reg_write_data,
+  output [31:0] reg_read_data,
+  output        reg_error
+);
+
+  localparam LANES = `MPE_LANES;
+  localparam DRAIN_WORDS = 32 * LANES;
+  localparam [3:0] DONE_DELAY = 8 + `MPE_LANE_WRITE_EDGE;
+  localparam [31:0] ID_VALUE = 32'h4D50_0000 + LANES;
+  localparam [2:0] CREDIT_COUNT = CREDITS;
+
+  localparam [1:0] OPCODE_ACC = 2'd0;
+  localparam [1:0] OPCODE_DRAIN = 2'd1;
+  localparam [1:0] OPCODE_RESERVED = 2'd3;
+
+  // Registers
+  reg        ctrl_enable;
+  reg        ctrl_format;
+  reg        ctrl_index_width;
+
+  reg        cmd_ready_reg;
+  reg        op_ready_reg;
+
+  reg        head_valid;
+  reg [17:1] head;
+  reg        tail_valid;
+  reg [17:1] tail;
+
+  reg [7:0]  step;
+  reg [1:0]  beat;
+  reg        expect_index;
+  reg        upper_pending;
+  reg        acc_zero;
+  reg [5:0]  word;
+  reg        load_started;
+
+  reg        shadow_full;
+  reg [1:0]  read_wait;
+
+  reg [1:0]  written;
+  reg [1:0]  pending_0;
+  reg [1:0]  pending_1;
+
+  reg [3:0]  done_timer;
+  reg        done_tile;
+  reg        done_reg;
+  reg        done_tile_reg;
+
+  reg        drain_active;
+  reg        drain_tile;
+  reg        drain_zero;
+  reg [6:0]  drain_word;
+  reg [2:0]  credits;
+  reg        drain_read;
+
+  // Head command fields, in cmd_data bit positions
+  wire       head_load = head[1];
+  wire       head_tile = head[2];
+  wire       head_overwrite = head[3];
+  wire [7:0] head_last_step = head[11:4];
+  wire [5:0] head_codebook = head[17:12];
+  wire [2:0] head_partition = head[4:2];
+  wire [5:0] head_address = head[10:5];
+  wire [5:0] head_last_word = head[16:11];
+
+  // Handshakes
+  wire [1:0] opcode = cmd_data[1:0];
+  wire cmd_accept = cmd_valid & cmd_ready;
+  wire push = cmd_accept & ~opcode[0];
+  wire push_acc = cmd_accept & opcode == OPCODE_ACC;
+  wire drain_start = cmd_accept & opcode == OPCODE_DRAIN;
+
+  wire op_accept = op_valid & op_ready;
+  wire expect_act = head_valid & ~head_load & ~expect_index;
+  assign load_accept = op_accept & head_valid & head_load;
+  assign index_accept = op_accept & head_valid & ~head_load & expect_index;
+  assign act_accept = op_accept & expect_act;
+
+  wire last_word = word == head_last_word;
+  wire last_step = step == head_last_step;
+  wire last_beat = beat == 2'd3;
+  wire acc_end = act_accept & last_beat & last_step;
+  wire pop = load_accept & last_word | acc_end;
+
+  // Command queue
+  wire head_take = ~head_valid | pop;
+  wire head_valid_next = head_take ? tail_valid | push : 1'b1;
+  wire [17:1] head_next = head_take ? (tail_valid ? tail : cmd_data[17:1]) : head;
+  wire tail_valid_next = tail_valid ? ~pop : push & ~head_take;
+
+  // Step progress of the head command
+  reg [7:0] step_next;
+  reg [1:0] beat_next;
+  reg       expect_index_next;
+  reg       upper_pending_next;
+  reg [5:0] word_next;
+
+  always @(*) begin
+    step_next = step;
+    beat_next = beat;
+    expect_index_next = expect_index;
+    upper_pending_next = upper_pending & ~upper_start;
+    word_next = word;
+    if (pop) begin
+      step_next = 8'd0;
+      beat_next = 2'd0;
+      expect_index_next = 1'b1;
+      word_next = 6'd0;
+    end else if (load_accept) begin
+      word_next = word + 6'd1;
+    end else if (index_accept) begin
+      expect_index_next = 1'b0;
+      upper_pending_next = ctrl_index_width & ~last_step;
+    end else if (act_accept) begin
+      beat_next = beat + 2'd1;
+      if (last_beat) begin
+        step_next = step + 8'd1;
+        expect_index_next = ~ctrl_index_width | step[0];
+      end
+    end
+  end
+
+  // Send the second half of a two-bit index beat once the first step's
+  // weights have left the shadow register.
+  assign upper_start = upper_pending & ~shadow_full & serial_idle;
+
+  // Weights count as present three edges after the read code goes out
+  wire shadow_full_next = read_issue | shadow_full & ~start_issue;
+  wire [1:0] read_wait_next = read_issue ? 2'd2 : read_wait - {1'b0, read_wait != 2'd0};
+  wire weights_present_next = shadow_full_next & read_wait_next == 2'd0;
+
+  // Tile bookkeeping
+  wire first_beat = step == 8'd0 & beat == 2'd0;
+  wire [1:0] written_next = written | {2{act_accept & first_beat}} & {head_tile, ~head_tile};
+
+  wire done_event = done_timer == 4'd1;
+  wire [1:0] pending_0_next = pending_0 + {1'b0, push_acc & ~cmd_data[2]} - {1'b0, done_event & ~done_tile};
+  wire [1:0] pending_1_next = pending_1 + {1'b0, push_acc & cmd_data[2]} - {1'b0, done_event & done_tile};
+
+  // Drain requests, one word a cycle while credit lasts
+  wire drain_issue = drain_active & (credits != 3'd0 | credit_return);
+  wire last_read = drain_word == DRAIN_WORDS - 1;
+  wire drain_active_next = drain_start | drain_active & ~(drain_issue & last_read);
+  wire drain_tile_next = drain_start ? cmd_data[2] : drain_tile;
+  wire drain_busy = drain_active | credits != CREDIT_COUNT;
+
+  // Register access
+  wire select_ctrl = reg_address == 12'h000;
+  wire select_status = reg_address == 12'h004;
+  wire select_id = reg_address == 12'h008;
+  wire engine_busy = head_valid | tail_valid | pending_0 != 2'd0 | pending_1 != 2'd0 | drain_busy | ingress_busy;
+  wire ctrl_write = reg_access & reg_write & select_ctrl & ~engine_busy;
+  wire ctrl_enable_next = ctrl_write ? reg_write_data[0] : ctrl_enable;
+
+  assign reg_error = ~(select_ctrl | select_status | select_id) | select_ctrl & reg_write & engine_busy;
+  assign reg_read_data = {32{select_ctrl}} & {29'd0, ctrl_index_width, ctrl_format, ctrl_enable}
+                       | {32{select_status}} & {28'd0, drain_busy, written, engine_busy}
+                       | {32{select_id}} & ID_VALUE;
+
+  // Take a command at the next edge if any command would fit, or if the one
+  // presented now fits. cmd_ready may therefore wait for cmd_valid.
+  wire queue_free_next = ~tail_valid_next;
+  wire drain_free_next = ~drain_active_next;
+  wire tiles_settled_next = pending_0_next == 2'd0 & pending_1_next == 2'd0;
+  wire tile_settled_next = cmd_data[2] ? pending_1_next == 2'd0 : pending_0_next == 2'd0;
+  wire any_fits = queue_free_next & drain_free_next & tiles_settled_next;
+  wire presented_fits = opcode == OPCODE_RESERVED | (opcode == OPCODE_DRAIN ? drain_free_next & tile_settled_next : queue_free_next);
+  wire cmd_ready_next = ctrl_enable_next & (any_fits | cmd_valid & ~cmd_accept & presented_fits);
+
+  // Take an operand beat at the next edge if the head command can use it
+  wire first_beat_next = step_next == 8'd0 & beat_next == 2'd0;
+  wire tile_draining_next = drain_active_next & drain_tile_next == head_next[2];
+  wire act_fits = act_free & (beat_next != 2'd0 | weights_present_next & ~(first_beat_next & tile_draining_next));
+  wire index_fits = serial_free & ~shadow_full_next;
+  wire op_ready_next = head_valid_next & (head_next[1] ? serial_free : expect_index_next ? index_fits : act_fits);
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      ctrl_enable <= 1'b0;
+      ctrl_format <= 1'b0;
+      ctrl_index_width <= 1'b0;
+      cmd_ready_reg <= 1'b0;
+      op_ready_reg <= 1'b0;
+      head_valid <= 1'b0;
+      head <= 17'd0;
+      tail_valid <= 1'b0;
+      tail <= 17'd0;
+      step <= 8'd0;
+      beat <= 2'd0;
+      expect_index <= 1'b1;
+      upper_pending <= 1'b0;
+      acc_zero <= 1'b0;
+      word <= 6'd0;
+      load_started <= 1'b0;
+      shadow_full <= 1'b0;
+      read_wait <= 2'd0;
+      written <= 2'd0;
+      pending_0 <= 2'd0;
+      pending_1 <= 2'd0;
+      done_timer <= 4'd0;
+      done_tile <= 1'b0;
+      done_reg <= 1'b0;
+      done_tile_reg <= 1'b0;
+      drain_active <= 1'b0;
+      drain_tile <= 1'b0;
+      drain_zero <= 1'b0;
+      drain_word <= 7'd0;
+      credits <= CREDIT_COUNT;
+      drain_read <= 1'b0;
+    end else begin
+      // Configuration
+      if (ctrl_write) begin
+        ctrl_enable <= reg_write_data[0];
+        ctrl_format <= reg_write_data[1];
+        ctrl_index_width <= reg_write_data[2];
+      end
+
+      // Port ready registers
+      cmd_ready_reg <= cmd_ready_next;
+      op_ready_reg <= op_ready_next;
+
+      // Queue and progress
+      head_valid <= head_valid_next;
+      head <= head_next;
+      tail_valid <= tail_valid_next;
+      if (push & ~head_take)
+        tail <= cmd_data[17:1];
+      step <= step_next;
+      beat <= beat_next;
+      expect_index <= expect_index_next;
+      upper_pending <= upper_pending_next;
+      word <= word_next;
+      if (pop)
+        load_started <= 1'b0;
+      else if (load_accept)
+        load_started <= 1'b1;
+
+      // Latch the zero decision for the first step before its first row
+      if (index_accept & step == 8'd0)
+        acc_zero <= head_overwrite | ~(head_tile ? written[1] : written[0]);
+
+      // Weights in the shadow register
+      shadow_full <= shadow_full_next;
+      read_wait <= read_wait_next;
+
+      // Tiles
+      written <= written_next;
+      pending_0 <= pending_0_next;
+      pending_1 <= pending_1_next;
+
+      // Count the ACC's last row to its write edge
+      if (acc_end) begin
+        done_timer <= DONE_DELAY;
+        done_tile <= head_tile;
+      end else if (done_timer != 4'd0) begin
+        done_timer <= done_timer - 4'd1;
+      end
+      done_reg <= done_event;
+      done_tile_reg <= done_tile;
+
+      // Drain
+      drain_active <= drain_active_next;
+      drain_tile <= drain_tile_next;
+      if (drain_start) begin
+        drain_zero <= ~(cmd_data[2] ? written[1] : written[0]);
+        drain_word <= 7'd0;
+      end else if (drain_issue) begin
+        drain_word <= drain_word + 7'd1;
+      end
+      credits <= credits - {2'd0, drain_issue} + {2'd0, credit_return};
+      drain_read <= drain_issue;
+    end
+  end
+
+  assign cmd_ready = cmd_ready_reg & active;
+  assign op_ready = op_ready_reg & active;
+  assign cmd_done = done_reg & active;
+  assign cmd_done_tile = done_tile_reg;
+
+  assign load_first = ~load_started;
+  assign load_partition = head_partition;
+  assign load_address = head_address;
+  assign codebook = head_codebook;
+  assign act_beat = beat;
+  assign act_beat_zero = step == 8'd0 & acc_zero;
+  assign act_beat_tile = head_tile;
+
+  assign drain_req = {drain_zero, drain_tile, drain_read};
+
+  assign cfg_format = ctrl_format;
+  assign cfg_index_width = ctrl_index_width;
+
+endmodule
