@@ -83,17 +83,15 @@ if {$mode eq "func"} {
     set_output_delay {*}$apb_reference -max 2250 $apb_outputs
     set_output_delay {*}$apb_reference -min 0 $apb_outputs
 
-    # Scan pins carry nothing in functional operation. Half a period keeps them timed.
-    set scan_delay [expr {$core_period / 2.0}]
-    set_input_delay {*}$core_reference -max $scan_delay $core_scan_inputs
-    set_input_delay {*}$core_reference -min 0 $core_scan_inputs
-    set_output_delay {*}$core_reference -max $scan_delay $core_scan_outputs
-    set_output_delay {*}$core_reference -min 0 $core_scan_outputs
-    set scan_delay [expr {$apb_period / 2.0}]
-    set_input_delay {*}$apb_reference -max $scan_delay $apb_scan_inputs
-    set_input_delay {*}$apb_reference -min 0 $apb_scan_inputs
-    set_output_delay {*}$apb_reference -max $scan_delay $apb_scan_outputs
-    set_output_delay {*}$apb_reference -min 0 $apb_scan_outputs
+    set_input_delay {*}$core_reference 0 $core_scan_inputs
+    set_output_delay {*}$core_reference 0 $core_scan_outputs
+    set_input_delay {*}$apb_reference 0 $apb_scan_inputs
+    set_output_delay {*}$apb_reference 0 $apb_scan_outputs
+
+    # Scan pins carry data only in shift, where they are timed at 10 ns, so their
+    # setup is dropped in functional operation and their hold is kept.
+    set_false_path -setup -from [concat $core_scan_inputs $apb_scan_inputs]
+    set_false_path -setup -to [concat $core_scan_outputs $apb_scan_outputs]
 }
 
 # Shift port budgets

@@ -90,16 +90,17 @@ lappend placed {*}[place_edge core_clk M5 south $middle $middle]
 lappend placed {*}[place_edge {core_rst_n scan_en} M5 south [expr {$middle - 4.0}] [expr {$middle - 3.0}]]
 lappend placed {*}[place_edge {scan_in[33] scan_out[33]} M5 south [expr {$middle + 3.0}] [expr {$middle + 4.0}]]
 
-# South edge, each column's chains under it, the top's west and east chains beside them
+# South edge, the west and east chains of the top at the ends of the edge
+set apb_end [expr {8.0 + $pitch * [llength $apb]}]
+lappend placed {*}[place_edge {scan_in[32] scan_out[32]} M5 south [expr {$apb_end + 2.0}] [expr {$apb_end + 3.0}]]
+lappend placed {*}[place_edge {scan_in[34] scan_out[34]} M5 south [expr {$die_width - 12.0}] [expr {$die_width - 11.0}]]
+
+# South edge, each column's partition chains under it
 for {set column 0} {$column < 4} {incr column} {
     set names {}
     foreach index [list $column [expr {$column + 4}]] {
         lappend names {*}[bit_range $ports scan_in [expr {4 * $index}] [expr {4 * $index + 3}]]
         lappend names {*}[bit_range $ports scan_out [expr {4 * $index}] [expr {4 * $index + 3}]]
-    }
-    set chain [lindex {32 {} {} 34} $column]
-    if {$chain ne ""} {
-        lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
     }
     set centre [expr {$die_width / 4 * ($column + 0.5)}]
     set from [expr {$centre - $pitch * ([llength $names] - 1) / 2}]

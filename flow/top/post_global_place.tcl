@@ -2,3 +2,5 @@
 
 source [file join [file dirname [info script]] clear_partitions.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+set report_name 3_3_top_global_place
+source [file join [file dirname [info script]] report_place.tcl]

@@ -216,24 +216,42 @@ dict for {clock members} $flops {
 }
 puts "Found [dict size $stages] synchronizers"
 
-# Order each domain's flops in columns, up one column and down the next, and
-# cut the order into the domain's chains from west to east
-set chain_flops [dict create]
+# Share each domain's flops out to its chains from west to east, a synchronizer
+# counting as one flop at its first stage
+set chain_units [dict create]
 dict for {clock members} $flops {
     set units {}
     foreach inst $members {
-        if {[dict exists $later_stage $inst]} {
-            continue
+        if {![dict exists $later_stage $inst]} {
+            lappend units [list {*}[centre $inst] $inst]
         }
-        lassign [centre $inst] x y
-        set column [expr {$x / $column_width}]
-        set key [expr {$column % 2 ? -$y : $y}]
-        lappend units [list $column $key $inst]
     }
-    set units [lsort -integer -index 1 $units]
     set units [lsort -integer -index 0 $units]
-    set ordered {}
+    set numbers [dict get $chains $clock]
+    set length [expr {([llength $units] + [llength $numbers] - 1) / [llength $numbers]}]
+    foreach number $numbers {
+        dict set chain_units $number [lrange $units 0 [expr {$length - 1}]]
+        set units [lrange $units $length end]
+    }
+}
+
+# Order each chain in 8 um columns, up one and down the next, so that it ends at
+# the south edge beside its scan_out port
+set chain_flops [dict create]
+dict for {number units} $chain_units {
+    set columns [lsort -integer -unique [lmap unit $units {expr {[lindex $unit 0] / $column_width}}]]
+    set keyed {}
     foreach unit $units {
+        lassign $unit x y inst
+        set column [expr {$x / $column_width}]
+        set rank [lsearch -sorted -integer $columns $column]
+        set descending [expr {([llength $columns] - $rank) % 2 == 1}]
+        lappend keyed [list $rank [expr {$descending ? -$y : $y}] $inst]
+    }
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    set ordered {}
+    foreach unit $keyed {
         set inst [lindex $unit 2]
         if {[dict exists $stages $inst]} {
             lappend ordered {*}[dict get $stages $inst]
@@ -241,19 +259,7 @@ dict for {clock members} $flops {
             lappend ordered $inst
         }
     }
-    set numbers [dict get $chains $clock]
-    set count [llength $numbers]
-    set length [expr {([llength $ordered] + $count - 1) / $count}]
-    set start 0
-    foreach number $numbers {
-        set end [expr {min($start + $length, [llength $ordered])}]
-        # Keep a synchronizer whole at the cut
-        while {$end < [llength $ordered] && [dict exists $later_stage [lindex $ordered $end]]} {
-            incr end
-        }
-        dict set chain_flops $number [lrange $ordered $start [expr {$end - 1}]]
-        set start $end
-    }
+    dict set chain_flops $number $ordered
 }
 
 # Stitch each chain from its scan_in port to its scan_out port, with a buffer at each port
@@ -285,8 +291,8 @@ dict for {number members} $chain_flops {
         $input connect $in_net
     }
     set previous [odb::dbNet_create $block "scan_chain_${number}_in"]
-    lassign [centre [lindex $members 0]] x y
-    add_buffer $block $port_buffer "scan_chain_${number}_in_buffer" $in_net $previous $x $y
+    lassign [$input getFirstPinLocation] found x y
+    add_buffer $block $port_buffer "scan_chain_${number}_in_buffer" $in_net $previous $x [expr {$y + $dbu}]
 
     foreach inst $members {
         [$inst findITerm SI] connect $previous
@@ -296,8 +302,8 @@ dict for {number members} $chain_flops {
             [$inst findITerm QN] connect $previous
         }
     }
-    lassign [centre [lindex $members end]] x y
-    add_buffer $block $port_buffer "scan_chain_${number}_out_buffer" $previous $port_net $x $y
+    lassign [$output getFirstPinLocation] found x y
+    add_buffer $block $port_buffer "scan_chain_${number}_out_buffer" $previous $port_net $x [expr {$y + $dbu}]
     puts "Chain $number: [llength $members] flops"
 }
 
