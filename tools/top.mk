@@ -37,9 +37,9 @@ $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION
 top-place: $(TOP_BUILD)/placed.def
 
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/synth.v $(TOP_LAYOUT_FILES) signoff/mpe_top.power.toml
-	@echo "top-place: floorplan, grid and global placement with laypnr"
-	$(TOP_ORFS) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	TOP_DATABASE=$(TOP_RESULTS)/3_3_place_gp.odb TOP_DEF=$@ \
+	@echo "top-place: floorplan, grid, global placement, repair and detailed placement with laypnr"
+	$(TOP_ORFS) do-1_synth do-floorplan do-place
+	TOP_DATABASE=$(TOP_RESULTS)/3_place.odb TOP_DEF=$@ \
 	/usr/local/bin/laypnr -exit -threads $(TOP_THREADS) flow/top/write_def.tcl
 	@echo "top-place: wrote $@"
 
