@@ -1,0 +1,40 @@
+{
+  "top": "mpe_partition",
+  "files": [
+    "rtl/mpe_partition.v",
+    "rtl/mpe_codebook.v",
+    "rtl/mpe_codebook_ram.v",
+    "rtl/mpe_acc_ram.v",
+    "rtl/mpe_drain_reader.v",
+    "rtl/mpe_lane*.v",
+    "rtl/mpe_clock_gate.v"
+  ],
+  "inc": ["rtl"],
+  "clocks": [{"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111}],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "mpe_tb",
+    "instance": "dut.u_partition_0",
+    "files": [
+      "rtl/mpe_top.v",
+      "rtl/mpe_ingress.v",
+      "rtl/mpe_sequencer.v",
+      "rtl/mpe_apb_slave.v",
+      "rtl/mpe_drain.v",
+      "rtl/mpe_reset_sync.v",
+      "rtl/mpe_sync_bit.v",
+      "tb/mpe_tb.sv"
+    ],
+    "inc": ["rtl", "tb"],
+    "data": ["tests/cases/*.txt"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mpe_model.py",
+  "macros": ["fakeram7_64x256", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/partition/config.mk", "sdc": ["constraints/mpe_partition.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
