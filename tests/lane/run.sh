@@ -1,6 +1,5 @@
 #!/bin/sh
-# Lane unit test: builds the testbench and streams the case files through it.
-# Usage: tests/lane/run.sh [CASE_FILE...]
+# Lane unit test
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -24,7 +23,8 @@ mkdir -p "$build"
 verilator --binary --timing -j "$threads" --x-assign unique --x-initial unique \
   -Wno-fatal -Wno-WIDTHTRUNC -Wno-UNUSEDSIGNAL \
   -I"$root/rtl" --top-module tb_lane -Mdir "$build" -o tb_lane \
-  "$root/tests/lane/tb_lane.sv" "$root/rtl/mpe_lane.v" "$root/rtl/mpe_lane_operand.v" "$root/rtl/mpe_lane_zero_count.v" "$root/rtl/mpe_clock_gate.v" "$root/tests/lane/icg_model.v" \
+  "$root/tests/lane/tb_lane.sv" "$root"/rtl/mpe_lane*.v "$root/rtl/mpe_clock_gate.v" \
+  "$root/tests/lane/icg_model.v" \
   > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
 echo "lane test: running $#" "case file(s)"
