@@ -45,11 +45,11 @@ module mpe_drain #(
   end
 
   // Buffer control
-  reg       head_valid;
-  reg [2:0] fill;
-  reg [2:0] write_pointer;
-  reg [2:0] read_pointer;
-  reg       transferred;
+  reg             head_valid;
+  reg [2:0]       fill;
+  reg [DEPTH-1:0] write_select;
+  reg [DEPTH-1:0] read_select;
+  reg             transferred;
 
   wire transfer = res_valid & res_ready;
   wire head_free = ~head_valid | transfer;
@@ -61,37 +61,37 @@ module mpe_drain #(
     if (!reset_n) begin
       head_valid <= 1'b0;
       fill <= 3'd0;
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
+      write_select <= {{DEPTH-1{1'b0}}, 1'b1};
+      read_select <= {{DEPTH-1{1'b0}}, 1'b1};
       transferred <= 1'b0;
     end else begin
       if (head_free)
         head_valid <= input_valid | ~buffer_empty;
       fill <= fill + {2'd0, buffer_write} - {2'd0, buffer_read};
       if (buffer_write)
-        write_pointer <= write_pointer == DEPTH - 1 ? 3'd0 : write_pointer + 3'd1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       if (buffer_read)
-        read_pointer <= read_pointer == DEPTH - 1 ? 3'd0 : read_pointer + 3'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       transferred <= transfer;
     end
   end
 
-  // Buffer entries, each behind its own clock gate
-  wire [256*DEPTH-1:0] entry_data;
+  // Buffer entries, each behind its own clock gate, read through an AND-OR
+  // tree selected by the one-hot read pointer
   wire [DEPTH-1:0]     entry_last;
+  wire [256*DEPTH-1:0] entry_selected;
 
   genvar entry;
 
   generate
     for (entry = 0; entry < DEPTH; entry = entry + 1) begin : buffer_entry
-      localparam [2:0] NUMBER = entry;
       wire entry_clk;
       reg [255:0] data;
       reg last;
 
       mpe_clock_gate u_gate (
         .clk       (clk),
-        .enable    (buffer_write & write_pointer == NUMBER),
+        .enable    (buffer_write & write_select[entry]),
         .reset_n   (reset_n),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
@@ -107,10 +107,17 @@ module mpe_drain #(
         end
       end
 
-      assign entry_data[256*entry +: 256] = data;
       assign entry_last[entry] = last;
+      if (entry == 0) begin : first
+        assign entry_selected[255:0] = {256{read_select[0]}} & data;
+      end else begin : next
+        assign entry_selected[256*entry +: 256] = entry_selected[256*(entry-1) +: 256] | {256{read_select[entry]}} & data;
+      end
     end
   endgenerate
+
+  wire [255:0] read_data = entry_selected[256*DEPTH-1 -: 256];
+  wire read_last = |(entry_last & read_select);
 
   // Head register, which drives the result port
   wire head_clk;
@@ -133,8 +140,8 @@ module mpe_drain #(
       head_data <= input_data;
       head_last <= input_last;
     end else begin
-      head_data <= entry_data[256*read_pointer +: 256];
-      head_last <= entry_last[read_pointer];
+      head_data <= read_data;
+      head_last <= read_last;
     end
   end
 

@@ -125,46 +125,12 @@ module mpe_sequencer #(
   wire last_word = word == head_last_word;
   wire last_step = step == head_last_step;
   wire last_beat = beat == 2'd3;
+  wire head_ends = head_valid & (head_load ? last_word : ~expect_index & last_beat & last_step);
   wire acc_end = act_accept & last_beat & last_step;
-  wire pop = load_accept & last_word | acc_end;
+  wire pop = op_accept & head_ends;
 
   // Command queue
   wire head_take = ~head_valid | pop;
-  wire head_valid_next = head_take ? tail_valid | push : 1'b1;
-  wire [17:1] head_next = head_take ? (tail_valid ? tail : cmd_data[17:1]) : head;
-  wire tail_valid_next = tail_valid ? ~pop : push & ~head_take;
-
-  // Step progress of the head command
-  reg [7:0] step_next;
-  reg [1:0] beat_next;
-  reg       expect_index_next;
-  reg       upper_pending_next;
-  reg [5:0] word_next;
-
-  always @(*) begin
-    step_next = step;
-    beat_next = beat;
-    expect_index_next = expect_index;
-    upper_pending_next = upper_pending & ~upper_start;
-    word_next = word;
-    if (pop) begin
-      step_next = 8'd0;
-      beat_next = 2'd0;
-      expect_index_next = 1'b1;
-      word_next = 6'd0;
-    end else if (load_accept) begin
-      word_next = word + 6'd1;
-    end else if (index_accept) begin
-      expect_index_next = 1'b0;
-      upper_pending_next = ctrl_index_width & ~last_step;
-    end else if (act_accept) begin
-      beat_next = beat + 2'd1;
-      if (last_beat) begin
-        step_next = step + 8'd1;
-        expect_index_next = ~ctrl_index_width | step[0];
-      end
-    end
-  end
 
   // Send the second half of a two-bit index beat once the first step's
   // weights have left the shadow register.
@@ -187,7 +153,6 @@ module mpe_sequencer #(
   wire drain_issue = drain_active & (credits != 3'd0 | credit_return);
   wire last_read = drain_word == DRAIN_WORDS - 1;
   wire drain_active_next = drain_start | drain_active & ~(drain_issue & last_read);
-  wire drain_tile_next = drain_start ? cmd_data[2] : drain_tile;
   wire drain_busy = drain_active | credits != CREDIT_COUNT;
 
   // Register access
@@ -203,22 +168,28 @@ module mpe_sequencer #(
                        | {32{select_status}} & {28'd0, drain_busy, written, engine_busy}
                        | {32{select_id}} & ID_VALUE;
 
+  // Decide both ready registers from the state alone and close them for one
+  // cycle after a transfer, which keeps the 500 ps input delay off the
+  // decision. The rate is unaffected, because operand beats are never taken
+  // at consecutive edges at full rate.
+  wire [1:0] pending_0_settling = pending_0 - {1'b0, done_event & ~done_tile};
+  wire [1:0] pending_1_settling = pending_1 - {1'b0, done_event & done_tile};
+  wire drain_still_active = drain_active & ~(drain_issue & last_read);
+  wire queue_free = ~tail_valid;
+  wire tiles_settled = pending_0_settling == 2'd0 & pending_1_settling == 2'd0;
+  wire tile_settled = cmd_data[2] ? pending_1_settling == 2'd0 : pending_0_settling == 2'd0;
+
   // Take a command at the next edge if any command would fit, or if the one
-  // presented now fits. cmd_ready may therefore wait for cmd_valid.
-  wire queue_free_next = ~tail_valid_next;
-  wire drain_free_next = ~drain_active_next;
-  wire tiles_settled_next = pending_0_next == 2'd0 & pending_1_next == 2'd0;
-  wire tile_settled_next = cmd_data[2] ? pending_1_next == 2'd0 : pending_0_next == 2'd0;
-  wire any_fits = queue_free_next & drain_free_next & tiles_settled_next;
-  wire presented_fits = opcode == OPCODE_RESERVED | (opcode == OPCODE_DRAIN ? drain_free_next & tile_settled_next : queue_free_next);
-  wire cmd_ready_next = ctrl_enable_next & (any_fits | cmd_valid & ~cmd_accept & presented_fits);
+  // presented now fits, so cmd_ready may wait for cmd_valid.
+  wire any_fits = queue_free & ~drain_still_active & tiles_settled;
+  wire presented_fits = opcode == OPCODE_RESERVED | (opcode == OPCODE_DRAIN ? ~drain_still_active & tile_settled : queue_free);
+  wire cmd_ready_next = ~cmd_accept & ctrl_enable_next & (any_fits | cmd_valid & presented_fits);
 
   // Take an operand beat at the next edge if the head command can use it
-  wire first_beat_next = step_next == 8'd0 & beat_next == 2'd0;
-  wire tile_draining_next = drain_active_next & drain_tile_next == head_next[2];
-  wire act_fits = act_free & (beat_next != 2'd0 | weights_present_next & ~(first_beat_next & tile_draining_next));
+  wire tile_draining = drain_still_active & drain_tile == head_tile;
+  wire act_fits = act_free & (beat != 2'd0 | weights_present_next & ~(first_beat & tile_draining));
   wire index_fits = serial_free & ~shadow_full_next;
-  wire op_ready_next = head_valid_next & (head_next[1] ? serial_free : expect_index_next ? index_fits : act_fits);
+  wire op_ready_next = ~op_accept & head_valid & (head_load ? serial_free : expect_index ? index_fits : act_fits);
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -266,20 +237,42 @@ module mpe_sequencer #(
       op_ready_reg <= op_ready_next;
 
       // Queue and progress
-      head_valid <= head_valid_next;
-      head <= head_next;
-      tail_valid <= tail_valid_next;
-      if (push & ~head_take)
+      if (head_take) begin
+        head_valid <= tail_valid | push;
+        head <= tail_valid ? tail : cmd_data[17:1];
+      end
+      if (tail_valid)
+        tail_valid <= ~pop;
+      else
+        tail_valid <= push & ~head_take;
+      if (push)
         tail <= cmd_data[17:1];
-      step <= step_next;
-      beat <= beat_next;
-      expect_index <= expect_index_next;
-      upper_pending <= upper_pending_next;
-      word <= word_next;
-      if (pop)
+
+      // Step progress of the head command
+      if (pop) begin
+        step <= 8'd0;
+        beat <= 2'd0;
+        expect_index <= 1'b1;
+        word <= 6'd0;
         load_started <= 1'b0;
-      else if (load_accept)
-        load_started <= 1'b1;
+      end else begin
+        if (load_accept) begin
+          word <= word + 6'd1;
+          load_started <= 1'b1;
+        end
+        if (index_accept)
+          expect_index <= 1'b0;
+        if (act_accept)
+          beat <= beat + 2'd1;
+        if (act_accept & last_beat) begin
+          step <= step + 8'd1;
+          expect_index <= ~ctrl_index_width | step[0];
+        end
+      end
+      if (index_accept)
+        upper_pending <= ctrl_index_width & ~last_step;
+      else if (upper_start)
+        upper_pending <= 1'b0;
 
       // Latch the zero decision for the first step before its first row
       if (index_accept & step == 8'd0)
@@ -306,7 +299,8 @@ module mpe_sequencer #(
 
       // Drain
       drain_active <= drain_active_next;
-      drain_tile <= drain_tile_next;
+      if (drain_start)
+        drain_tile <= cmd_data[2];
       if (drain_start) begin
         drain_zero <= ~(cmd_data[2] ? written[1] : written[0]);
         drain_word <= 7'd0;
