@@ -8,9 +8,9 @@ on the south edge sets the number format, the index width and the enable, and
 reports status. The streams and the command channel are clocked by core_clk,
 and the APB port by apb_clk.
 
-This document gives what you see at those ports. The arithmetic of each tile
-element is given in :doc:`specification`, section Arithmetic, and the reference
-model in ``model/`` computes it bit for bit.
+The arithmetic of each tile element is given in :doc:`specification`, section
+Arithmetic, and the reference model in ``model/`` computes it bit for bit. The
+test cases in ``tests/cases/`` are generated from that model.
 
 Ports
 -----
@@ -127,9 +127,9 @@ times W (2 x 8 x LANES) to the tile. Element (i, j) becomes the lane result of
 activations A[i][0] and A[i][1], weights W[0][j] and W[1][j] and the old
 element as accumulator.
 
-Column j belongs to partition j mod 8. W[k][j] is the entry, picked by the
-index of W[k][j], of the named codebook in that partition. In INT8 format only
-the low byte of each activation and each entry is used.
+Column j belongs to lane j div 8 of partition j mod 8. W[k][j] is the entry
+of the named codebook in that partition which the index of W[k][j] selects. In
+INT8 format only the low byte of each activation and each entry is used.
 
 The first step overwrites the tile when the overwrite bit is set or when the
 tile has not been written since the last core reset. Overwriting replaces the
