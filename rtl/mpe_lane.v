@@ -343,10 +343,14 @@ module mpe_lane (
   wire        sticky = coarse_sticky | (|fine_value[14:0]);
   wire        complement_carry = negative & ~sticky;
 
-  // Round to nearest even
+  // Round to nearest even, with the increment formed before the decision
   wire        round_up = complement_carry ? (significand[0] | significand[1]) : (significand[0] & (significand[1] | sticky));
-  wire [24:0] rounded = {1'b0, significand[24:1]} + {24'd0, round_up};
-  wire [7:0]  exponent = 8'd185 - leading_count + {7'd0, rounded[24]};
+  wire [24:0] truncated = {1'b0, significand[24:1]};
+  wire [24:0] incremented = truncated + 25'd1;
+  wire [24:0] rounded = round_up ? incremented : truncated;
+  wire [7:0]  exponent_base = 8'd185 - leading_count;
+  wire [7:0]  exponent_carried = 8'd186 - leading_count;
+  wire [7:0]  exponent = rounded[24] ? exponent_carried : exponent_base;
   wire        exact_zero = (leading_count == 8'd134) & ~negative;
   wire        result_sign = negative ^ aligned_sign;
   wire [31:0] float_result = exact_zero ? 32'd0 : {result_sign, exponent, rounded[22:0]};
