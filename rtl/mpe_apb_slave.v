@@ -53,7 +53,10 @@ module mpe_apb_slave (
     .data_out (core_running)
   );
 
-  // Start an access once the previous handshake has fully returned to idle
+  // Start an access once the previous handshake has fully returned to idle.
+  // A raised request always waits for the acknowledge, even through a core
+  // reset, because the core may have executed it before the reset was seen
+  // here, and only the acknowledge tells.
   wire access = apb_psel & apb_penable & ~response;
   wire start = access & ~request & ~acknowledge_synced;
   wire raise = start & core_running;
@@ -75,11 +78,6 @@ module mpe_apb_slave (
       response <= 1'b1;
       response_error <= core_error;
       response_data <= core_read_data;
-    end else if (request & ~core_running) begin
-      request <= 1'b0;
-      response <= 1'b1;
-      response_error <= 1'b1;
-      response_data <= 32'd0;
     end else begin
       response <= 1'b0;
     end
