@@ -117,10 +117,9 @@ module mpe_sequencer #(
   wire drain_start = cmd_accept & opcode == OPCODE_DRAIN;
 
   wire op_accept = op_valid & op_ready;
-  wire expect_act = head_valid & ~head_load & ~expect_index;
   assign load_accept = op_accept & head_valid & head_load;
   assign index_accept = op_accept & head_valid & ~head_load & expect_index;
-  assign act_accept = op_accept & expect_act;
+  assign act_accept = op_accept & head_valid & ~head_load & ~expect_index;
 
   wire last_word = word == head_last_word;
   wire last_step = step == head_last_step;
@@ -128,8 +127,6 @@ module mpe_sequencer #(
   wire head_ends = head_valid & (head_load ? last_word : ~expect_index & last_beat & last_step);
   wire acc_end = act_accept & last_beat & last_step;
   wire pop = op_accept & head_ends;
-
-  // Command queue
   wire head_take = ~head_valid | pop;
 
   // Send the second half of a two-bit index beat once the first step's
@@ -145,14 +142,17 @@ module mpe_sequencer #(
   wire first_beat = step == 8'd0 & beat == 2'd0;
   wire [1:0] written_next = written | {2{act_accept & first_beat}} & {head_tile, ~head_tile};
 
+  // Count the ACCs of each tile whose last row is not yet written
   wire done_event = done_timer == 4'd1;
-  wire [1:0] pending_0_next = pending_0 + {1'b0, push_acc & ~cmd_data[2]} - {1'b0, done_event & ~done_tile};
-  wire [1:0] pending_1_next = pending_1 + {1'b0, push_acc & cmd_data[2]} - {1'b0, done_event & done_tile};
+  wire [1:0] pending_0_settling = pending_0 - {1'b0, done_event & ~done_tile};
+  wire [1:0] pending_1_settling = pending_1 - {1'b0, done_event & done_tile};
+  wire [1:0] pending_0_next = pending_0_settling + {1'b0, push_acc & ~cmd_data[2]};
+  wire [1:0] pending_1_next = pending_1_settling + {1'b0, push_acc & cmd_data[2]};
 
   // Drain requests, one word a cycle while credit lasts
   wire drain_issue = drain_active & (credits != 3'd0 | credit_return);
   wire last_read = drain_word == DRAIN_WORDS - 1;
-  wire drain_active_next = drain_start | drain_active & ~(drain_issue & last_read);
+  wire drain_still_active = drain_active & ~(drain_issue & last_read);
   wire drain_busy = drain_active | credits != CREDIT_COUNT;
 
   // Register access
@@ -169,12 +169,10 @@ module mpe_sequencer #(
                        | {32{select_id}} & ID_VALUE;
 
   // Decide both ready registers from the state alone and close them for one
-  // cycle after a transfer, which keeps the 500 ps input delay off the
-  // decision. The rate is unaffected, because operand beats are never taken
-  // at consecutive edges at full rate.
-  wire [1:0] pending_0_settling = pending_0 - {1'b0, done_event & ~done_tile};
-  wire [1:0] pending_1_settling = pending_1 - {1'b0, done_event & done_tile};
-  wire drain_still_active = drain_active & ~(drain_issue & last_read);
+  // cycle after each transfer, which keeps the 500 ps input delay off the
+  // decision. The rate holds, because the index beat that follows a step's
+  // last activation beat one cycle later still has its weights in place
+  // when the next activation beat is due.
   wire queue_free = ~tail_valid;
   wire tiles_settled = pending_0_settling == 2'd0 & pending_1_settling == 2'd0;
   wire tile_settled = cmd_data[2] ? pending_1_settling == 2'd0 : pending_0_settling == 2'd0;
@@ -298,7 +296,7 @@ module mpe_sequencer #(
       done_tile_reg <= done_tile;
 
       // Drain
-      drain_active <= drain_active_next;
+      drain_active <= drain_start | drain_still_active;
       if (drain_start)
         drain_tile <= cmd_data[2];
       if (drain_start) begin
