@@ -9,10 +9,12 @@ DIE_HEIGHT = 232.0
 BUMP_PITCH = 50.0
 PAD_SIZE = 16.0
 STRAP_WIDTH = 1.6
-STRAP_PITCH = 3.2
-STRAPS_PER_PAD = 5
+STRAP_PITCH = 4.0
+STRAPS_PER_GROUP = 5
 
-# The two rails are offset by half a pitch in x and y.
+# The two rails are offset by half a pitch in x and y. The grid drops straps of
+# one rail that stand 2 um apart or less, so straps repeat every 4 um, five to a
+# bump row or column, and the three whose full width lies under a pad feed it.
 ORIGINS = {"VDD": (25.0, 16.0), "VSS": (50.0, 41.0)}
 
 
@@ -32,8 +34,9 @@ def sites(origin):
 
 
 def strap_centres(centre):
-    first = centre - STRAP_PITCH * (STRAPS_PER_PAD - 1) / 2
-    return [first + STRAP_PITCH * k for k in range(STRAPS_PER_PAD)]
+    first = centre - STRAP_PITCH * (STRAPS_PER_GROUP - 1) / 2
+    found = [first + STRAP_PITCH * k for k in range(STRAPS_PER_GROUP)]
+    return [x for x in found if abs(x - centre) + STRAP_WIDTH / 2 <= PAD_SIZE / 2]
 
 
 def main():
@@ -50,7 +53,7 @@ def main():
     lines.append(f"set bump_pad {PAD_SIZE}")
     lines.append(f"set bump_strap_width {STRAP_WIDTH}")
     lines.append(f"set bump_strap_pitch {STRAP_PITCH}")
-    lines.append(f"set bump_straps {STRAPS_PER_PAD}")
+    lines.append(f"set bump_straps {STRAPS_PER_GROUP}")
     for net, origin in ORIGINS.items():
         lines.append(f"set bump_origin({net}) {{{origin[0]} {origin[1]}}}")
     for net, found in bumps.items():

@@ -14,21 +14,22 @@ set core [$block getCoreArea]
 set core_x [expr {double([$core xMin]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
 
-# Rails and the strip grid, as in the partitions
+# Rails, and M5 and M6 straps at twice the partitions' density, which the clock
+# gates that cluster in the strips and the spine need
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 1.062 -pitch 2.7 -offset 0.513
 
 # M7 straps over the whole die, partitions included
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
 
-# M8 and M9 straps under each pad, five of each rail's to a bump row or column
+# M8 and M9 straps, five of each rail's to a bump row or column
 foreach net {VDD VSS} {
     lassign $bump_origin($net) bump_x bump_y
     for {set strap 0} {$strap < $bump_straps} {incr strap} {
-        set shift [expr {($strap - ($bump_straps - 1) / 2.0) * $bump_strap_pitch - $bump_strap_width / 2}]
+        set shift [expr {($strap - ($bump_straps - 1) / 2.0) * $bump_strap_pitch}]
         set offset_x [expr {fmod($bump_x + $shift - $core_x + $bump_pitch, $bump_pitch)}]
         set offset_y [expr {fmod($bump_y + $shift - $core_y + $bump_pitch, $bump_pitch)}]
         add_pdn_stripe -grid top -layer M9 -nets $net -width $bump_strap_width -pitch $bump_pitch -offset $offset_x
