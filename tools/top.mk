@@ -17,7 +17,7 @@ TOP_ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HO
 	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_THREADS) \
 	PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) ASAP7_USE_VT="$(TOP_THRESHOLDS)"
 
-.PHONY: top-synth top-place top-check
+.PHONY: top-synth top-place top-check top-ir top-picture
 
 top-synth: $(TOP_BUILD)/synth.v
 
@@ -53,3 +53,19 @@ top-check: $(TOP_CHECK_DEF)
 	@echo "top-check: checking $(TOP_CHECK_DEF)"
 	TOP_DEF=$(TOP_CHECK_DEF) TOP_CONFIG=flow/top/config.mk TOP_LEFS="$(TOP_LEFS)" \
 	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit scripts/check_top_floorplan.tcl
+
+# Early static drop at the typical corner, with each partition at its macros' full power
+TOP_PARTITION_LOGIC_MW ?= 6
+top-ir: $(TOP_BUILD)/placed.def
+	@mkdir -p $(TOP_BUILD)/ir
+	@echo "top-ir: static drop of VDD and VSS fed at the bumps"
+	TOP_LIBS="$(foreach threshold,$(TOP_THRESHOLDS),$(sort $(wildcard $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(threshold)_TT_nldm_2*.lib*))) $(TOP_PARTITION_VIEWS)/mpe_partition_tt.lib" \
+	TOP_DATABASE=$(TOP_RESULTS)/3_place.odb TOP_SDC=$(TOP_SDC) PLATFORM_DIR=$(TOP_PLATFORM) \
+	TOP_PARTITION_LOGIC_MW=$(TOP_PARTITION_LOGIC_MW) TOP_SUPPLY_V=0.7 TOP_IR_DIR=$(TOP_BUILD)/ir TOP_IR_REPORT=$(TOP_BUILD)/ir/drop.txt \
+	/usr/local/bin/laypnr -exit -threads $(TOP_THREADS) flow/top/ir_early.tcl 2>&1 | tee $(TOP_BUILD)/ir/ir.log | grep -E "PSM-9|worst"
+
+# Picture of the placed top with its M8 and M9 straps, drawn by OpenROAD
+top-picture: $(TOP_BUILD)/placed.def
+	TOP_DEF=$(TOP_BUILD)/placed.def TOP_LEFS="$(TOP_LEFS)" TOP_PICTURE=$(TOP_BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit scripts/top_picture.tcl
+	@echo "top-picture: wrote $(TOP_BUILD)/placed.png"
