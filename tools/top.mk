@@ -19,24 +19,26 @@ TOP_ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HO
 
 .PHONY: top-synth top-place top-check top-ir top-picture
 
-top-synth: $(TOP_BUILD)/synth.v
+TOP_NETLIST := $(TOP_BUILD)/synth/mpe_top.v
 
-$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) tools/top_synth.tcl
-	@mkdir -p $(TOP_BUILD) $(TOP_RESULTS)
+top-synth: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) tools/top_synth.tcl
+	@mkdir -p $(TOP_BUILD)/synth $(TOP_RESULTS)
 	@echo "top-synth: synthesizing mpe_top with gatesyn on $(TOP_THREADS) threads"
 	TOP_THREADS=$(TOP_THREADS) PLATFORM_DIR=$(TOP_PLATFORM) TOP_THRESHOLDS="$(TOP_THRESHOLDS)" \
 	TOP_PARTITION_LIB=$(TOP_PARTITION_LIB) TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) \
 	TOP_RTL="$(TOP_RTL)" TOP_RTL_INCLUDE=rtl TOP_SDC=$(TOP_SDC) TOP_NETLIST=$@.part \
-	gatesyn tools/top_synth.tcl > $(TOP_BUILD)/synth.log 2>&1 || (tail -30 $(TOP_BUILD)/synth.log; exit 1)
+	gatesyn tools/top_synth.tcl > $(TOP_BUILD)/synth/synth.log 2>&1 || (tail -30 $(TOP_BUILD)/synth/synth.log; exit 1)
 	mv $@.part $@
 	cp $@ $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
-	@grep -A3 "Chip area" $(TOP_BUILD)/synth.log
+	@grep -A1 "Chip area" $(TOP_BUILD)/synth/synth.log
 
 # Every stage writes its own database under $(TOP_RESULTS)
 top-place: $(TOP_BUILD)/placed.def
 
-$(TOP_BUILD)/placed.def: $(TOP_BUILD)/synth.v $(TOP_LAYOUT_FILES) signoff/mpe_top.power.toml
+$(TOP_BUILD)/placed.def: $(TOP_NETLIST) $(TOP_LAYOUT_FILES) signoff/mpe_top.power.toml
 	@echo "top-place: floorplan, grid, global placement, repair and detailed placement with laypnr"
 	$(TOP_ORFS) do-1_synth do-floorplan do-place
 	TOP_DATABASE=$(TOP_RESULTS)/3_place.odb TOP_DEF=$@ \
