@@ -66,8 +66,13 @@ module mpe_sequencer #(
 
   reg        cmd_ready_reg;
   reg        op_ready_reg;
+  reg        load_ready;
+  reg        index_ready;
+  reg        act_ready;
+  reg        end_ready;
 
   reg        head_valid;
+  reg        head_finished;
   reg [17:1] head;
   reg        tail_valid;
   reg [17:1] tail;
@@ -79,6 +84,8 @@ module mpe_sequencer #(
   reg        acc_zero;
   reg [5:0]  word;
   reg        load_started;
+  reg        step_advance;
+  reg        word_advance;
 
   reg        shadow_full;
   reg [1:0]  read_wait;
@@ -116,18 +123,23 @@ module mpe_sequencer #(
   wire push_acc = cmd_accept & opcode == OPCODE_ACC;
   wire drain_start = cmd_accept & opcode == OPCODE_DRAIN;
 
+  // Each kind of operand beat has its own copy of the ready register, so
+  // that op_valid meets one gate before it enables the registers it moves.
+  wire op_taken = op_valid & active;
   wire op_accept = op_valid & op_ready;
-  assign load_accept = op_accept & head_valid & head_load;
-  assign index_accept = op_accept & head_valid & ~head_load & expect_index;
-  assign act_accept = op_accept & head_valid & ~head_load & ~expect_index;
+  assign load_accept = op_taken & load_ready;
+  assign index_accept = op_taken & index_ready;
+  assign act_accept = op_taken & act_ready;
+  wire pop = op_taken & end_ready;
 
-  wire last_word = word == head_last_word;
   wire last_step = step == head_last_step;
   wire last_beat = beat == 2'd3;
-  wire head_ends = head_valid & (head_load ? last_word : ~expect_index & last_beat & last_step);
-  wire acc_end = act_accept & last_beat & last_step;
-  wire pop = op_accept & head_ends;
-  wire head_take = ~head_valid | pop;
+  wire acc_end = act_accept & end_ready;
+
+  // Advance the queue one edge after the head's last beat, which keeps
+  // op_valid off the queue registers. No beat can be taken in between.
+  wire head_take = ~head_valid | head_finished;
+  wire tail_load = tail[1];
 
   // Send the second half of a two-bit index beat once the first step's
   // weights have left the shadow register.
@@ -187,7 +199,14 @@ module mpe_sequencer #(
   wire tile_draining = drain_still_active & drain_tile == head_tile;
   wire act_fits = act_free & (beat != 2'd0 | weights_present_next & ~(first_beat & tile_draining));
   wire index_fits = serial_free & ~shadow_full_next;
-  wire op_ready_next = ~op_accept & head_valid & (head_load ? serial_free : expect_index ? index_fits : act_fits);
+  wire next_valid = head_finished ? tail_valid : head_valid;
+  wire next_load = head_finished ? tail_load : head_load;
+  wire [5:0] next_last_word = head_finished ? tail[16:11] : head_last_word;
+  wire load_ready_next = ~op_accept & next_valid & next_load & serial_free;
+  wire index_ready_next = ~op_accept & next_valid & ~next_load & expect_index & index_fits;
+  wire act_ready_next = ~op_accept & ~head_finished & head_valid & ~head_load & ~expect_index & act_fits;
+  wire end_ready_next = load_ready_next & word == next_last_word | act_ready_next & last_beat & last_step;
+  wire op_ready_next = load_ready_next | index_ready_next | act_ready_next;
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -196,7 +215,12 @@ module mpe_sequencer #(
       ctrl_index_width <= 1'b0;
       cmd_ready_reg <= 1'b0;
       op_ready_reg <= 1'b0;
+      load_ready <= 1'b0;
+      index_ready <= 1'b0;
+      act_ready <= 1'b0;
+      end_ready <= 1'b0;
       head_valid <= 1'b0;
+      head_finished <= 1'b0;
       head <= 17'd0;
       tail_valid <= 1'b0;
       tail <= 17'd0;
@@ -207,6 +231,8 @@ module mpe_sequencer #(
       acc_zero <= 1'b0;
       word <= 6'd0;
       load_started <= 1'b0;
+      step_advance <= 1'b0;
+      word_advance <= 1'b0;
       shadow_full <= 1'b0;
       read_wait <= 2'd0;
       written <= 2'd0;
@@ -233,14 +259,19 @@ module mpe_sequencer #(
       // Port ready registers
       cmd_ready_reg <= cmd_ready_next;
       op_ready_reg <= op_ready_next;
+      load_ready <= load_ready_next;
+      index_ready <= index_ready_next;
+      act_ready <= act_ready_next;
+      end_ready <= end_ready_next;
 
       // Queue and progress
+      head_finished <= pop;
       if (head_take) begin
         head_valid <= tail_valid | push;
         head <= tail_valid ? tail : cmd_data[17:1];
       end
       if (tail_valid)
-        tail_valid <= ~pop;
+        tail_valid <= ~head_finished;
       else
         tail_valid <= push & ~head_take;
       if (push)
@@ -254,19 +285,25 @@ module mpe_sequencer #(
         word <= 6'd0;
         load_started <= 1'b0;
       end else begin
-        if (load_accept) begin
-          word <= word + 6'd1;
+        if (load_accept)
           load_started <= 1'b1;
-        end
+        if (word_advance)
+          word <= word + 6'd1;
         if (index_accept)
           expect_index <= 1'b0;
         if (act_accept)
           beat <= beat + 2'd1;
-        if (act_accept & last_beat) begin
-          step <= step + 8'd1;
+        if (act_accept & last_beat)
           expect_index <= ~ctrl_index_width | step[0];
-        end
+        if (step_advance)
+          step <= step + 8'd1;
       end
+
+      // Count words and steps one edge late, from a register, so that
+      // op_valid does not become the carry into the counters. No beat can be
+      // taken at that edge.
+      word_advance <= load_accept & ~end_ready;
+      step_advance <= act_accept & last_beat & ~end_ready;
       if (index_accept)
         upper_pending <= ctrl_index_width & ~last_step;
       else if (upper_start)
