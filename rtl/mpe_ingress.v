@@ -116,8 +116,8 @@ module mpe_ingress (
     end
   end
 
-  // A new beat may start at the edge after next if that edge sends the last
-  // code. The sequencer only asks while no beat is accepted at this edge.
+  // A beat may be taken at the next edge if that edge sends the last code
+  // or none. The sequencer asks only while no beat is taken at this edge.
   wire code_ends = code == CODE_IDLE || code == CODE_READ || (code == CODE_LOAD_DATA && chunk == 4'd15);
   wire code_ends_next = code == CODE_INDEX_HIGH || (code == CODE_INDEX_LOW && !index_high_needed) || (code == CODE_LOAD_DATA && chunk == 4'd14);
 
@@ -232,8 +232,8 @@ module mpe_ingress (
     end
   end
 
-  // A beat may be taken at the edge after next if that edge issues row 7 or
-  // nothing, provided that no beat is accepted at this edge.
+  // A beat may be taken at the next edge if that edge issues row 7 or none,
+  // again while no beat is taken at this edge
   assign act_free = ~rows_active | row[2:1] == 2'b11;
   assign start_issue = rows_active & row_beat == 2'd0 & row == 3'd0;
   assign busy = rows_active | ~serial_idle;
