@@ -84,14 +84,14 @@ To bring the block up, you follow this sequence:
 #. Assert both resets and hold each low across at least two rising edges of
    its clock. A shorter pulse may be missed, and one that is seen still
    resets the domain completely.
-#. Release the resets in either order. op_ready rises once the partitions are
-   out of reset. APB transfers complete with PSLVERR until the APB side sees
-   the core domain out of reset.
+#. Release the resets in either order. The core ports stay closed until the
+   partitions are out of reset, and APB transfers complete with PSLVERR until
+   the APB side sees the core domain out of reset.
 #. Write CTRL over APB with the format, the index width and the enable.
    cmd_ready stays low until the enable is set.
 
 Either domain can be reset alone at any time. What that does to traffic and
-registers is given in :doc:`specification`, section Resets. After a core reset
+registers is given in :doc:`interface`, section Resets. After a core reset
 alone you must write CTRL again, because the APB registers live in the core
 domain.
 

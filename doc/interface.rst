@@ -66,16 +66,27 @@ at which both valid and ready are high.
 
 * A source must not wait for ready before it raises valid. Once valid is high,
   the source holds valid and the data unchanged until the transfer.
-* The engine's ready can depend on valid and on the offered data. cmd_ready,
-  for example, can rise only once a command is offered that fits.
+* op_ready and cmd_ready are driven from registers and decided from the
+  engine's state, so neither depends on valid or on the offered data in the
+  same cycle. Each is low for one cycle after every transfer on its port.
+* cmd_ready can wait for cmd_valid. While some command would not fit,
+  cmd_ready rises only in the cycle after a command that fits is offered.
 * res_valid never depends on res_ready. Once res_valid is high, res_data and
   res_last hold until the transfer.
 * res_ready can be low for any number of cycles. The engine stalls the drain
   behind it and keeps accumulating the other tile.
 
+The cycle without op_ready after each beat costs no throughput, because an
+activation beat is taken at most every eight cycles and the index beat fits
+between two of them. Commands can be taken at most every second cycle.
+
 cmd_ready is low while CTRL's enable bit is clear. op_ready is low while no
 accepted command waits for the next beat, so beats that you send ahead of
 their command wait on the stream.
+
+The engine holds up to 7 result beats, in six buffer entries and the register
+that drives res_data. The drain reads a tile only against free places in this
+buffer, so a stalled result stream loses no beat.
 
 Commands
 --------
@@ -245,9 +256,10 @@ fixed as follows.
 ===================================  ==========================================
 Case                                 Outcome
 ===================================  ==========================================
-DRAIN of a tile that an earlier      cmd_ready holds the DRAIN until the ACC's
-ACC still accumulates                last row is written. The DRAIN returns the
-                                     tile with that ACC included
+DRAIN of a tile that an earlier      cmd_ready holds the DRAIN, which is
+ACC still accumulates                accepted no earlier than the edge that
+                                     writes the ACC's last row. The DRAIN
+                                     returns the tile with that ACC included
 DRAIN while an earlier DRAIN still   cmd_ready holds the second DRAIN until the
 reads its tile                       first has issued its last read
 ACC into a tile that is draining     the ACC is accepted, and op_ready holds its
@@ -265,11 +277,11 @@ DRAIN of a tile not written since    the beats are zero
 reset
 reserved opcode                      accepted with no effect
 CTRL write while the engine is busy  PSLVERR, no effect
-CTRL write that meets a command on   the order is free. Either the write takes
-the command channel                  effect first (the command then runs under
-                                     the new value, or waits if enable is now
-                                     clear), or the command is accepted first
-                                     and the write fails with PSLVERR
+CTRL write at the edge that accepts  both take effect. The write completes
+a command                            without error, and the command runs under
+                                     the written format and index width. A
+                                     write that clears enable holds only the
+                                     commands after it
 ===================================  ==========================================
 
 Commands that you send after the command channel has stopped because of a
@@ -286,28 +298,27 @@ Address   Name      Access  Fields
 ========  ========  ======  ===================================================
 0x000     CTRL      RW      bit 0 enable (reset 0), bit 1 format (0 FP16,
                             1 INT8, reset 0), bit 2 index width (0 four-bit,
-                            1 two-bit, reset 0). A write while the engine is
-                            busy completes with PSLVERR and has no effect.
+                            1 two-bit, reset 0)
 0x004     STATUS    RO      bit 0 busy, bit 1 tile 0 written since reset,
                             bit 2 tile 1 written since reset, bit 3 drain
                             in progress
 0x008     ID        RO      0x4D50_0000 + LANES
-other               --      PSLVERR, read data zero, no effect
+other               none    PSLVERR, read data zero, no effect
 ========  ========  ======  ===================================================
 
 The engine is busy while a command is running or queued, a drain is issuing
 or its beats are not yet all transferred, an accepted operand beat is not yet
-consumed, or an ACC's rows are not yet written. With enable clear,
-``cmd_ready`` is low.
+consumed, or an ACC's rows are not yet written. A CTRL write while the
+engine is busy fails, as given in section Ordering and conflicts.
 
 The whole 12-bit address is decoded, so an address with bits 1:0 set is an
 unmapped address. A write to STATUS or ID completes without error and has no
 effect. The format and index width in CTRL apply to every command accepted
-after the write takes effect.
+from the edge at which the write takes effect.
 
-A tile's written flag is set when the first activation beat of an ACC into it
-is accepted, and only a core reset clears it. The drain flag is set from the
-acceptance of a DRAIN until its last beat is transferred.
+A tile's written flag is set at the edge that accepts the first activation
+beat of an ACC into it, and only a core reset clears it. The drain flag is set
+from the acceptance of a DRAIN until its last beat is transferred.
 
 APB transfers
 ~~~~~~~~~~~~~
@@ -316,7 +327,8 @@ The port follows the APB protocol with wait states and error response. A
 transfer has a setup cycle with apb_psel high and apb_penable low, then access
 cycles with both high until apb_pready is high. apb_prdata and apb_pslverr are
 valid in that last cycle. While both domains are out of reset, an access phase
-ends within 16 apb_clk cycles. The register access crosses into the core
+ends within 16 apb_clk cycles. A core reset can hold a transfer longer, as
+described in section Resets. The register access crosses into the core
 domain, so a transfer always takes several cycles.
 
 A failed transfer reads zero. A failed write has no effect.
@@ -350,9 +362,14 @@ codebook contents              unknown                        unaffected
 CTRL                           reset values, so cmd_ready     unaffected
                                stays low until you set
                                enable
-APB transfer in progress       completes with PSLVERR and no  cut, see below
-                               effect, or completed before
-                               the reset
+APB transfer in progress       completes normally if the      cut, see below
+                               core side answered it before
+                               the reset. Otherwise it waits
+                               until the core leaves reset,
+                               then completes with PSLVERR
+                               and no effect, or normally if
+                               its request reaches the core
+                               side only after the reset
 =============================  =============================  ====================
 
 After a core reset, the operand stream restarts with the first beat of the
@@ -360,10 +377,11 @@ first command accepted after the reset. You must drop any beat that belongs to
 a command accepted before it, and any result beat and cmd_done that you still
 expected.
 
-While the APB side sees the core domain in reset, APB transfers complete with
-PSLVERR and have no effect. From 8 apb_clk cycles after core_rst_n rises,
-transfers are executed again. A core reset never leaves a transfer hanging,
-and never executes a write twice.
+A transfer that starts while the APB side sees the core domain in reset
+completes at once with PSLVERR and has no effect. From 8 apb_clk cycles after
+core_rst_n rises, transfers are executed again. A core reset never executes a
+write twice, and a transfer that waits for the core completes within 16
+apb_clk cycles after core_rst_n rises.
 
 An APB reset cuts any transfer in progress, and apb_pready stays low during
 the reset. A write cut this way takes effect completely or not at all. Read

@@ -22,9 +22,9 @@ Tiles and lanes
 ~~~~~~~~~~~~~~~
 
 The engine holds two tiles (0 and 1). A step adds A (32 x 2) times W (2 x
-8 x LANES) to one tile, so each element gains a 2-way dot product. Column j
-belongs to lane j div 8 of partition j mod 8, which gives each lane one column
-and spreads neighbouring columns over all eight partitions. During a step each
+8 x LANES) to one tile, so each element gains a 2-way dot product. The column
+mapping of :doc:`interface`, section ACC, gives each lane one column and
+spreads neighbouring columns over all eight partitions. During a step each
 lane keeps its two weights and sees one activation row per cycle, rows 0 to 31
 in order.
 
@@ -47,48 +47,27 @@ Commands
 ~~~~~~~~
 
 The command channel takes three commands, which are executed in the order
-received:
-
-* ACC names a tile, a step count (1 to 256), a codebook number and whether the
-  first step overwrites the tile instead of adding to it.
-* DRAIN names a tile and sends it on the result stream.
-* LOAD names a partition, a codebook address and a word count, and writes that
-  many codebook words into the partition.
-
-The operand stream carries, in order, what the commands consume. An ACC step
-takes one index beat and four activation beats, and two steps share one index
-beat when indices are two bits wide. A LOAD takes one 256-bit codebook word per
-beat. The number format, the index width and an enable are APB registers, which
-can be written only while the engine is idle.
+received. ACC accumulates steps into a tile, DRAIN sends a tile on the result
+stream and LOAD writes codebook words into one partition. The operand stream
+carries, in order, the index, activation and codebook beats that the commands
+consume. The number format, the index width and an enable are APB registers.
+The encodings, the beat layouts and the outcome of every conflict are given
+in :doc:`interface`.
 
 The sequencer holds one ACC behind the running one, so that the next tile's
-operands can follow the last beat of the current tile without a gap. The
-ordering rules are:
-
-* A DRAIN is accepted only once the last row of its tile is written and the
-  previous drain has issued its last read.
-* An ACC into a tile that is still draining waits until that drain has issued
-  its last read.
-* The codebook read of an ACC follows the writes of all earlier LOADs.
-* A step's first activation beat is accepted only when the step's weights
-  stand in the shadow register of all eight partitions, so no step starts on
-  stale weights after a LOAD or after idle.
+operands can follow the last beat of the current tile without a gap. It keeps
+the ordering rules by holding cmd_ready or op_ready low, and it also holds a
+step's first activation beat until the step's weights stand in the shadow
+register of all eight partitions. No step can therefore start on stale
+weights after a LOAD or after idle.
 
 For the full rate you send each DRAIN after the next ACC of the other tile:
-ACC 0, ACC 1, DRAIN 0, ACC 0, DRAIN 1, and so on. A DRAIN that follows the ACC of
-its tile directly is correct but holds the command channel until that ACC's
+ACC 0, ACC 1, DRAIN 0, ACC 0, DRAIN 1, and so on. A DRAIN that follows the ACC
+of its tile directly is correct but holds the command channel until that ACC's
 last row is written.
 
-Each tile has a written-since-reset flag. While the flag is clear the tile
-reads as zero, so the first step of an ACC into it overwrites whatever the
-overwrite bit says, and a DRAIN of it returns zeros without reading the
-macros. cmd_done is high in the cycle that ends with the write of an ACC's last
-row.
-
-The drain sends a finished tile as 32 x LANES beats in row-major order. Beat
-LANES x i + l holds row i, columns 8l to 8l + 7, with column 8l + p in bits
-32p + 31 to 32p, so each beat carries lane l of all eight partitions.
-res_last marks the last beat of a tile.
+A tile whose written-since-reset flag is clear is drained as zeros without a
+macro read, and the first step of an ACC into it overwrites.
 
 Arithmetic
 ~~~~~~~~~~
@@ -114,6 +93,19 @@ exact zero sum                              +0, or -0 if every term is -0 (the
                                             -0)
 ==========================================  ===================================
 
+A lane cannot overflow from finite inputs. Every FP16 product is below 2^32,
+and the largest FP32 value plus two such products rounds back to the largest
+value, so only an infinite input gives an infinite result.
+
+FP16 values are multiples of 2^-24, so every product, every sum and every
+rounded result in FP16 format is a multiple of 2^-48 (a sum below 2^-24
+rounds exactly). A nonzero accumulator is therefore at least 2^-48 in
+magnitude, far above the smallest FP32 normal (2^-126). A subnormal
+accumulator can reach a lane only as the raw bits of an INT32 result, when an
+ACC in FP16 format adds to a tile last written in INT8 format. The lane's own
+test vectors (``tests/cases/lane_fp16.txt``) apply subnormal accumulators
+directly.
+
 In INT8 mode the activation is the low byte of its FP16 slot and the weight is
 the low byte of its 16-bit codebook entry, both signed. The INT32 sum wraps.
 
@@ -131,14 +123,15 @@ Pipeline and latency
 --------------------
 
 The scoreboard of the core sets two latency limits, which the engine meets with
-cycles to spare. Both are counted in core_clk edges.
+cycles to spare. How each latency is counted, and its limit, are given in
+:doc:`interface`, section Latency and rate. The tables below show where the
+cycles go.
 
 Operand latency
 ~~~~~~~~~~~~~~~
 
-The operand latency runs from the edge that accepts the last activation beat
-of a step to the edge at which the accumulator macros capture that step's last
-row. It must be 14 cycles at most.
+The operand latency ends at the edge at which the accumulator macros capture
+the step's last row.
 
 ======================================================  ======
 Stage                                                   Edges
@@ -152,18 +145,14 @@ normalize and round into the macro's write port         1
 **total**                                               **13**
 ======================================================  ======
 
-One cycle is spare. To keep the bound, ingress accepts an activation beat only
-at the edge that issues the last row of the previous beat, so at most one beat
-ever waits. Index beats are taken whenever the shadow register is free. Because
-cmd_done is high in the cycle that ends with the last write, the latency read
-at cmd_done is the write edge itself.
+One cycle is spare against the limit. To keep the bound, ingress accepts an
+activation beat only at the edge that issues the last row of the previous
+beat, so at most one beat ever waits. Index beats are taken whenever the
+shadow register is free. Because cmd_done is high in the cycle that ends with
+the last write, the latency read at cmd_done is the write edge itself.
 
 Drain latency
 ~~~~~~~~~~~~~
-
-The drain latency runs from the edge that accepts a DRAIN to the edge that
-transfers the first result beat, with no earlier beat waiting and res_ready
-high. It must be 9 cycles at most.
 
 ======================================================  ======
 Stage                                                   Edges
@@ -178,11 +167,12 @@ transfer                                                1
 **total**                                               **7**
 ======================================================  ======
 
-Two cycles are spare. The sequencer issues the reads and the drain unit
-returns credits, so a drain crosses from west to east only once. The credit
-buffer in the drain unit must cover the loop from the sequencer's request
-register to the result register (6 cycles) and the credit's way back (1
-cycle), which gives 7 beats.
+Two cycles are spare against the limit. The sequencer issues the reads and
+the drain unit returns credits, so a drain crosses from west to east only
+once. For reads one a cycle, the credit buffer in the drain unit must cover
+the loop from the sequencer's request register to the result register (6
+cycles) and the credit's way back (1 cycle). Its size is given in
+:doc:`interface`, section Stream transfers.
 
 Spending the spare cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -285,40 +275,20 @@ The top's synchronized core reset drives one register per partition, and the
 partition registers it once more. The partitions therefore leave reset two
 edges after the top does, and the top keeps its ports closed until then.
 
-No port accepts a transfer while the logic behind it is in reset. op_ready,
-cmd_ready, res_valid, cmd_done and apb_pready are gated by their domain's
-synchronized reset after the port register. From the first edge at which the
-domain is in reset, none of them is high, so no handshake completes. The
-port's ready or valid tells you when the domain is out of reset, and the
-synchronizer depth is not part of the interface.
+op_ready, cmd_ready, res_valid, cmd_done and apb_pready are gated by their
+domain's synchronized reset after the port register, so no port accepts a
+transfer while the logic behind it is in reset. The APB registers live in the
+core domain, so a core reset returns them to their reset values and an APB
+reset alone leaves them untouched. What each reset alone does at the ports is
+given in :doc:`interface`, section Resets.
 
-Both domains can be reset alone. The APB registers live in the core domain,
-which sets what each reset does:
-
-=================================  ===========================  =============================
-Item                               Core reset alone             APB reset alone
-=================================  ===========================  =============================
-op_ready, cmd_ready, res_valid,    low until the partitions     unaffected
-cmd_done                           leave reset
-queued and running commands,       discarded                    unaffected
-accepted operand beats, result
-beats not yet transferred
-tile contents                      written flags cleared, both  unaffected
-                                   tiles read as zero
-CTRL (enable, format, index        reset values, so cmd_ready   unaffected
-width)                             stays low until enable is
-                                   written again
-APB transfer                       refused with PSLVERR and no  apb_pready low while in
-                                   effect while the APB side    reset. A transfer cut by the
-                                   sees the core in reset       reset takes effect completely
-                                                                or not at all
-=================================  ===========================  =============================
-
-After its own reset the core side answers a request that is still raised with an error
-and does not execute it. A core reset that is too short for the APB side to see
-can therefore neither hang the bus nor repeat a write. The APB side's request
-address and data registers are not reset, which is what makes a cut transfer
-all or nothing.
+The APB side keeps a raised request until the core side acknowledges it, even
+across a core reset, because only the acknowledge tells whether the core
+executed it. After its own reset the core side answers a request that it
+already sees raised with an error and does not execute it, so a core reset
+can neither hang the bus nor repeat a write. The APB side's request
+address and data registers are not reset, which makes a transfer cut by an
+APB reset all or nothing.
 
 Modes
 ~~~~~
@@ -617,7 +587,8 @@ Run                        What it shows
 =========================  =========================================================
 
 The workload run prints three figures, which the sign-off limits of mpe_top
-hold to the throughput and to the latency limits above:
+hold to the throughput and to the latency limits of :doc:`interface`, section
+Latency and rate:
 
 =====================================  ==========================================
 Line                                   Meaning
@@ -625,13 +596,8 @@ Line                                   Meaning
 FIGURE macs_per_cycle                  MACs of tiles 2 to T-1 over the cycles
                                        between the first operand beats of tiles
                                        2 and T. It must reach 63.9
-FIGURE operand_latency_cycles          the largest operand latency of the run,
-                                       from the edge that accepts an ACC's last
-                                       operand beat to the edge at which its
-                                       cmd_done is sampled high
-FIGURE drain_latency_cycles            the largest drain latency of the run,
-                                       over DRAINs accepted with the result
-                                       stream empty and res_ready high
+FIGURE operand_latency_cycles          the largest operand latency of the run
+FIGURE drain_latency_cycles            the largest drain latency of the run
 =====================================  ==========================================
 
 The sign-off command checks the rest at both levels: the testbench
