@@ -3,9 +3,9 @@ Microarchitecture
 
 This chapter fixes the boundary between the top and the partition, the
 pipeline timing on both sides of it, and the module names. Edges are counted
-on core_clk. "Edge N" is the rising edge at which a register captures a value;
-a value "in register R at edge N" is visible on R's output during the cycle
-after edge N.
+on core_clk. "Edge N" is the rising edge at which a register captures a value,
+and a value "in register R at edge N" is visible on R's output during the
+cycle after edge N.
 
 The build parameters live in ``rtl/mpe_params.vh``, which both levels include:
 
@@ -26,11 +26,14 @@ Module                   Level      Contents
 =======================  =========  ===============================================
 ``mpe_top``              top        units below, eight ``mpe_partition`` named
                                     ``u_partition_0`` to ``u_partition_7``
-``mpe_ingress``          top        operand stream, index crossbar, activation
-                                    broadcast, index and codebook serializers
-``mpe_sequencer``        top        command decode, ACC queue, step and row
-                                    counters, drain control, tile flags,
-                                    configuration registers (core side)
+``mpe_ingress``          top        index, codebook and activation beat
+                                    registers, index crossbar, index and
+                                    codebook serializer, row counter and
+                                    activation broadcast
+``mpe_sequencer``        top        command decode, ACC queue, port ready
+                                    registers, step and beat counters, drain
+                                    control, tile flags, configuration
+                                    registers (core side)
 ``mpe_apb_slave``        top        APB slave and the four-phase crossing
 ``mpe_drain``            top        result gathering and credit buffer
 ``mpe_reset_sync``       both       reset synchronizer of plain flops
@@ -132,6 +135,7 @@ B+2        accumulator macro read of the row (address from the input register);
 B+3        product sum register; accumulator read data captured (forced to the
            overwrite value when zero is set)
 B+4        aligned sum register
+B+5        result register, only when W is 5
 B+1+W      accumulator macro write of the row, W = ``MPE_LANE_WRITE_EDGE``
 =========  ======================================================================
 
@@ -144,22 +148,23 @@ Drain request
 
 The sequencer sends ``drain_req`` with bit 0 set once for each word of a
 drain, 32 x LANES words a tile, in the order row 0 lane 0, row 0 lane 1, ...,
-row 31 lane LANES-1. The partition counts the words itself; its counters reset
-with the core reset and wrap after the last word of a tile. Bit 2 (zero) is set
-for a tile whose written-since-reset flag is clear; the partition then sends
-zeros and does not read the macro.
+row 31 lane LANES-1. The partition counts the words itself, with counters
+that reset with the core reset and wrap after the last word of a tile. Bit 2
+(zero) is set for a tile whose written-since-reset flag is clear, and the
+partition then sends zeros without reading the macro.
 
 ==========  ====================================================================
 Edge        Action
 ==========  ====================================================================
 D           top drain request register
 D+1         partition request register
-D+2         macro read (lane 0 and 2 words; the lane 1 and 3 words come from
-            the same read, because the macro keeps its read data until its
-            next read)
+D+2         macro read for the lane 0 and 2 words. The lane 1 and 3 words
+            come from the same read one edge later, because the macro keeps
+            its read data until its next read
 D+3         partition output register: ``drain_valid`` and ``drain_data``
 D+4         top drain input register (all eight partitions together: one beat)
-D+5         result register (head of the credit buffer)
+D+5         result register, which drives ``res_data``. With the buffer
+            empty, the beat enters it directly
 D+6         first possible transfer
 ==========  ====================================================================
 
@@ -181,4 +186,4 @@ The top's synchronized core reset drives a top register per partition, which
 drives the partition port ``core_rst_n``. The partition registers it once more
 and resets every register from that copy, so the partition leaves reset two
 edges after the top's synchronized reset is released. The top keeps
-``op_ready``, ``cmd_ready`` and ``res_valid`` low until then.
+``op_ready``, ``cmd_ready``, ``res_valid`` and ``cmd_done`` low until then.
