@@ -6,9 +6,19 @@ SHELL := /bin/bash
 # Partition
 include tools/partition.mk
 
-.PHONY: partition-synth partition-place
+.PHONY: partition-synth partition-place partition-check partition-eqcheck partition-views ci-partition
 partition-synth: $(PARTITION_NETLIST)
 partition-place: $(PARTITION_DEF)
+partition-check: partition-check-placed partition-check-floorplan
+partition-eqcheck: $(PARTITION_BUILD)/eqcheck/passed
+partition-views: $(foreach corner,ss tt ff,$(PARTITION_VIEWS)/mpe_partition_$(corner).lib) $(PARTITION_VIEWS)/mpe_partition.lef
+
+# Synthesis, placement and its checks, and equivalence, as CI runs them
+ci-partition:
+	$(MAKE) partition-synth
+	$(MAKE) partition-place
+	$(MAKE) partition-check
+	$(MAKE) partition-eqcheck
 
 # Top level
 -include tools/top.mk

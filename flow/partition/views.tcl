@@ -1,0 +1,39 @@
+# Timing view of one corner, and the abstract
+
+foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+
+# Tell the stage from the flow's database name: 4 has the clock tree, 5 the wires
+set stage [string index [file tail $::env(VIEW_DB)] 0]
+set clocked [expr {$stage >= 4}]
+set routed [expr {$stage >= 5}]
+
+# Read the constraints without drivers
+# The mode is left unset so that the model keeps the scan_en arcs. After the
+# clock tree the port delays count from the mean arrival.
+set ::env(MPE_SDC_NO_DRIVER) 1
+if {$clocked} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(VIEW_SDC)
+if {$clocked} {
+    set_propagated_clock [all_clocks]
+}
+
+# Take the parasitics from the wires where there are any
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+# Write the view, and the abstract with the first corner
+write_timing_model -library_name mpe_partition_$::env(VIEW_CORNER) $::env(VIEW_LIB)
+puts "Wrote the $::env(VIEW_CORNER) view of [file tail $::env(VIEW_DB)]"
+if {[info exists ::env(VIEW_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+    puts "Wrote the abstract"
+}
