@@ -1,0 +1,213 @@
+# Flat timing across levels
+
+set level $::env(FLAT_LEVEL)
+set corner $::env(FLAT_CORNER)
+set mode $::env(MPE_MODE)
+
+proc exists_file {variable} {
+    expr {[info exists ::env($variable)] && $::env($variable) ne "" && [file exists $::env($variable)]}
+}
+
+proc ps {seconds} {
+    format %.1f [expr {$seconds * 1e12}]
+}
+
+# Load the corner's cells and the memories' typical views
+foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+}
+
+# Link the level, with the partition netlist behind each copy at the top
+read_verilog $::env(FLAT_PARTITION_NETLIST)
+if {$level eq "flat"} {
+    read_verilog $::env(FLAT_TOP_NETLIST)
+    link_design mpe_top
+    set copies [lsort [lmap cell [get_cells -filter "ref_name == mpe_partition" *] {get_full_name $cell}]]
+    if {![llength $copies]} {
+        error "mpe_top holds no mpe_partition"
+    }
+    puts "flat timing: mpe_top from $::env(FLAT_TOP_NETLIST), [llength $copies] copies of mpe_partition from $::env(FLAT_PARTITION_NETLIST)"
+} else {
+    link_design mpe_partition
+    puts "flat timing: mpe_partition alone from $::env(FLAT_PARTITION_NETLIST)"
+}
+
+# Read each level's parasitics, the partition's once for every copy
+# A level without them is timed with ideal wires and ideal clocks, which
+# is only an estimate and is never reported as a pass.
+set estimate 0
+set partition_spef [exists_file FLAT_PARTITION_SPEF]
+set top_spef [expr {$level eq "flat" ? [exists_file FLAT_TOP_SPEF] : 1}]
+if {$level eq "flat" && $top_spef} {
+    read_spef $::env(FLAT_TOP_SPEF)
+    puts "flat timing: top parasitics from $::env(FLAT_TOP_SPEF)"
+}
+if {$partition_spef} {
+    if {$level eq "flat"} {
+        foreach copy $copies {
+            read_spef -path $copy $::env(FLAT_PARTITION_SPEF)
+        }
+    } else {
+        read_spef $::env(FLAT_PARTITION_SPEF)
+    }
+    puts "flat timing: partition parasitics from $::env(FLAT_PARTITION_SPEF)"
+}
+if {!$partition_spef || !$top_spef} {
+    set estimate 1
+    puts "flat timing: NO PARASITICS for [expr {$partition_spef ? "the top" : ($top_spef ? "the partition" : "either level")}]: wires and clocks are ideal and every figure below is an ESTIMATE"
+}
+
+# Find loaded nets that the parasitics leave out
+# Unused input ports have no net to annotate and are passed over.
+proc unannotated_loads {} {
+    with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+    set missing {}
+    foreach line [split $report \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} {
+            continue
+        }
+        set object [get_ports -quiet $name]
+        if {![llength $object]} {
+            set object [get_pins -quiet $name]
+        }
+        if {[llength $object]} {
+            set net [get_nets -quiet -of_objects $object]
+            if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
+                continue
+            }
+        }
+        lappend missing $name
+    }
+    return $missing
+}
+
+set missing {}
+if {!$estimate} {
+    set missing [unannotated_loads]
+    if {[llength $missing]} {
+        puts "flat timing: [llength $missing] loaded drivers have no parasitics, among them [lrange $missing 0 4]"
+    }
+}
+
+# Constraints of the level in this mode
+if {$level eq "flat"} {
+    source $::env(FLAT_TOP_SDC)
+} else {
+    source $::env(FLAT_PARTITION_SDC)
+}
+
+# The memory macros have a typical view only, so they take twice the derate,
+# as the partition's constraints give them.
+set memories [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -early 0.90 $memories
+set_timing_derate -cell_delay -late 1.10 $memories
+
+if {!$estimate} {
+    set_propagated_clock [all_clocks]
+}
+
+# Whole-design slack
+set setup_wns [sta::worst_slack_cmd max]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
+set hold_tns [sta::total_negative_slack_cmd min]
+
+# Worst hold between registers of one partition copy
+proc inner_hold {prefix} {
+    set clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {[string match $prefix* [get_full_name $pin]]} {
+            lappend clock_pins $pin
+        }
+    }
+    set data_pins {}
+    foreach pin [all_registers -data_pins] {
+        if {[string match $prefix* [get_full_name $pin]]} {
+            lappend data_pins $pin
+        }
+    }
+    if {![llength $clock_pins] || ![llength $data_pins]} {
+        error "no registers under $prefix"
+    }
+    set ends [find_timing_paths -path_delay min -from $clock_pins -to $data_pins -group_path_count 1]
+    if {![llength $ends]} {
+        error "no hold path between registers under $prefix"
+    }
+    set worst ""
+    foreach end $ends {
+        set slack [$end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+if {$level eq "flat"} {
+    set inner ""
+    set inner_copy ""
+    foreach copy $copies {
+        set slack [inner_hold $copy/]
+        if {$inner eq "" || $slack < $inner} {
+            set inner $slack
+            set inner_copy $copy
+        }
+    }
+} else {
+    set inner [inner_hold ""]
+    set inner_copy mpe_partition
+}
+
+# Figures of this corner and mode
+set kind [expr {$estimate ? "estimate" : ([llength $missing] ? "partial" : "extracted")}]
+set figures [open $::env(FLAT_FIGURES) w]
+foreach {name value} [list setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns inner_hold $inner] {
+    puts $figures "$name [ps $value]"
+}
+puts $figures "parasitics $kind"
+close $figures
+
+puts [format "%-10s %-6s %-6s %10s %12s %10s %12s %12s  %s" level mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "inner hold" parasitics]
+puts [format "%-10s %-6s %-6s %10s %12s %10s %12s %12s  %s" $level $mode $corner [ps $setup_wns] [ps $setup_tns] [ps $hold_wns] [ps $hold_tns] [ps $inner] $kind]
+puts "flat timing: worst hold between registers of one copy is [ps $inner] ps, in $inner_copy"
+
+# Compare with the partition timed alone at the same corner and mode
+set failures 0
+if {$level eq "flat"} {
+    if {![exists_file FLAT_ALONE_FIGURES]} {
+        puts "FAIL: no figures of the partition alone for $mode at $corner"
+        incr failures
+    } else {
+        set file [open $::env(FLAT_ALONE_FIGURES)]
+        array set alone [read $file]
+        close $file
+        set shift [expr {[ps $inner] - $alone(inner_hold)}]
+        puts [format "flat timing: inner hold %s ps flat against %s ps alone, a shift of %+.1f ps" [ps $inner] $alone(inner_hold) $shift]
+    }
+}
+
+# The partition's own slack is judged by sign-off, so only the flat run is judged here
+if {$level ne "flat"} {
+    exit 0
+}
+if {$setup_wns < 0} {
+    puts "FAIL: setup WNS [ps $setup_wns] ps in $mode at $corner"
+    incr failures
+}
+if {$hold_wns < 0} {
+    puts "FAIL: hold WNS [ps $hold_wns] ps in $mode at $corner"
+    incr failures
+}
+if {[llength $missing]} {
+    puts "FAIL: [llength $missing] loaded drivers without parasitics in $mode at $corner"
+    incr failures
+}
+if {$estimate} {
+    puts "FAIL: $mode at $corner is an estimate without parasitics, not a result"
+    incr failures
+}
+if {$failures} {
+    exit 1
+}
+puts "PASS: flat timing in $mode at $corner"
