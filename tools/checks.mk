@@ -1,0 +1,178 @@
+# Checks beside sign-off
+
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_BUILD ?= build/checks
+CHECK_THREADS ?= 3
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+CHECK_LIB_DIR := $(CHECK_PLATFORM)/lib/NLDM
+CHECK_LEF_DIR := $(CHECK_PLATFORM)/lef
+CHECK_ICG_MODEL := tests/partition/icg_model.v
+CHECK_MACRO_MODELS := $(sort $(wildcard macros/*.v))
+POPPY ?= poppy
+LAYPNR ?= /usr/local/bin/laypnr
+CHECK_OPENROAD ?= openroad -no_init -no_splash -exit
+
+# Routed layouts once they exist, placed ones before
+CHECK_PARTITION_DEF ?= $(firstword $(wildcard build/mpe_partition/final.def) build/mpe_partition/placed.def)
+CHECK_TOP_DEF ?= $(firstword $(wildcard build/mpe_top/final.def) build/mpe_top/placed.def)
+# The partition's abstract is the one that the top was placed with
+CHECK_PARTITION_LEF ?= $(if $(TOP_PARTITION_LEF),$(TOP_PARTITION_LEF),build/mpe_partition/views/mpe_partition.lef)
+CHECK_CELL_LEFS := $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(CHECK_LEF_DIR)/fakeram7_64x256.lef $(CHECK_LEF_DIR)/fakeregfile_64x64.lef
+
+# Liberty of one corner (SS, FF or TT) for every threshold voltage, and the memories
+check_libs = $(foreach vt,L R SL,\
+	$(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	$(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+	$(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+CHECK_MEMORY_LIBS := $(CHECK_LIB_DIR)/fakeram7_64x256.lib $(CHECK_LIB_DIR)/fakeregfile_64x64.lib
+
+.PHONY: checks check-reset check-scan check-scan-partition check-scan-top check-flat-timing check-targets check-tests
+
+checks:
+	@status=0; \
+	for check in check-reset check-scan check-flat-timing check-targets; do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; \
+	exit $$status
+
+# Four-state reset check, then from random start states
+CHECK_RESET_RTL ?= rtl
+CHECK_RESET_SEEDS ?= 1 2 3
+check_reset_sources = -I$(abspath $(CHECK_RESET_RTL)) $(abspath $(sort $(wildcard $(CHECK_RESET_RTL)/*.v))) \
+	$(abspath $(CHECK_MACRO_MODELS) $(CHECK_ICG_MODEL) tests/checks/reset_tb.sv)
+
+check-reset:
+	@mkdir -p $(CHECKS_BUILD)/reset
+	@echo "check-reset: four-state run of mpe_top from $(CHECK_RESET_RTL)"
+	@cd $(CHECKS_BUILD)/reset && \
+	$(POPPY) sim --top reset_tb --build-threads $(CHECK_THREADS) --threads $(CHECK_THREADS) --seed 1 \
+	    $(check_reset_sources) > four_state.log 2>&1; \
+	status=$$?; grep -v "has no time unit" four_state.log; \
+	test $$status -eq 0 && grep -qx "RESET CHECK PASS" four_state.log || { echo "FAIL: check-reset four-state run"; exit 1; }
+	@for seed in $(CHECK_RESET_SEEDS); do \
+	    echo "check-reset: two-state run of mpe_top from a random start, seed $$seed"; \
+	    ( cd $(CHECKS_BUILD)/reset && \
+	      $(POPPY) sim --top reset_tb --build-threads $(CHECK_THREADS) --threads $(CHECK_THREADS) --seed $$seed \
+	        --two-state=random:$$seed --two-state-module mpe_top $(check_reset_sources) > random_$$seed.log 2>&1 ); \
+	    status=$$?; grep -E "passed|FAIL|error" $(CHECKS_BUILD)/reset/random_$$seed.log; \
+	    test $$status -eq 0 && grep -qx "RESET CHECK PASS" $(CHECKS_BUILD)/reset/random_$$seed.log || { echo "FAIL: check-reset seed $$seed"; exit 1; }; \
+	done
+	@echo "check-reset: PASS"
+
+# Netlists without physical cells, written from the DEFs
+$(CHECKS_BUILD)/netlist/mpe_partition.v: $(CHECK_PARTITION_DEF) scripts/def_to_verilog.tcl
+	@mkdir -p $(dir $@)
+	@NETLIST_LEFS="$(CHECK_CELL_LEFS)" NETLIST_DEF=$< NETLIST_VERILOG=$@ \
+	$(CHECK_OPENROAD) scripts/def_to_verilog.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
+	@grep "^netlist:" $@.log
+
+$(CHECKS_BUILD)/netlist/mpe_top.v: $(CHECK_TOP_DEF) $(CHECK_PARTITION_LEF) scripts/def_to_verilog.tcl
+	@mkdir -p $(dir $@)
+	@NETLIST_LEFS="$(CHECK_CELL_LEFS) $(CHECK_PARTITION_LEF)" NETLIST_DEF=$< NETLIST_VERILOG=$@ \
+	$(CHECK_OPENROAD) scripts/def_to_verilog.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
+	@grep "^netlist:" $@.log
+
+# Cell models from the typical Liberty; the clock gate has its own model
+$(CHECKS_BUILD)/cells/asap7_cells.v: $(call check_libs,TT)
+	@mkdir -p $(dir $@)
+	@echo "check-scan: cell models from $(words $^) Liberty files"
+	@yosys -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.part" > $@.log 2>&1 || { cat $@.log; exit 1; }
+	@mv $@.part $@
+
+# Scan chains traced in each netlist, then shifted in the simulator
+check-scan: check-scan-partition check-scan-top
+
+check-scan-partition: $(CHECKS_BUILD)/netlist/mpe_partition.v $(CHECKS_BUILD)/cells/asap7_cells.v
+	@mkdir -p $(CHECKS_BUILD)/scan
+	@SCAN_LEFS="$(CHECK_CELL_LEFS)" SCAN_DEF=$(CHECK_PARTITION_DEF) SCAN_TABLE=$(CHECKS_BUILD)/scan/mpe_partition.chains \
+	$(CHECK_OPENROAD) scripts/scan_chains.tcl > $(CHECKS_BUILD)/scan/mpe_partition.trace.log 2>&1; \
+	status=$$?; grep -v "^\[INFO" $(CHECKS_BUILD)/scan/mpe_partition.trace.log; \
+	test $$status -eq 0 || { echo "FAIL: check-scan trace of mpe_partition"; exit 1; }
+	@echo "check-scan: shifting every mpe_partition chain in the simulator"
+	@cd $(CHECKS_BUILD)/scan && \
+	$(POPPY) sim --top scan_tb --build-threads $(CHECK_THREADS) --threads $(CHECK_THREADS) -nospecify \
+	    $(abspath $(CHECKS_BUILD)/cells/asap7_cells.v $(CHECK_ICG_MODEL) $(CHECK_MACRO_MODELS)) \
+	    $(abspath $(CHECKS_BUILD)/netlist/mpe_partition.v tests/checks/scan_tb.sv) \
+	    +chains=mpe_partition.chains > mpe_partition.shift.log 2>&1; \
+	status=$$?; grep -v "has no time unit" mpe_partition.shift.log; \
+	test $$status -eq 0 && grep -qx "SCAN SHIFT PASS" mpe_partition.shift.log || { echo "FAIL: check-scan shift of mpe_partition"; exit 1; }
+
+check-scan-top: check-scan-partition $(CHECKS_BUILD)/netlist/mpe_top.v
+	@SCAN_LEFS="$(CHECK_CELL_LEFS) $(CHECK_PARTITION_LEF)" SCAN_DEF=$(CHECK_TOP_DEF) \
+	SCAN_BLOCK_CHAINS=$(CHECKS_BUILD)/scan/mpe_partition.chains SCAN_TABLE=$(CHECKS_BUILD)/scan/mpe_top.chains \
+	$(CHECK_OPENROAD) scripts/scan_chains.tcl > $(CHECKS_BUILD)/scan/mpe_top.trace.log 2>&1; \
+	status=$$?; grep -v "^\[INFO" $(CHECKS_BUILD)/scan/mpe_top.trace.log; \
+	test $$status -eq 0 || { echo "FAIL: check-scan trace of mpe_top"; exit 1; }
+	@echo "check-scan: shifting every mpe_top chain, partitions included, in the simulator"
+	@cd $(CHECKS_BUILD)/scan && \
+	$(POPPY) sim --top scan_tb -DSCAN_TOP_LEVEL --build-threads $(CHECK_THREADS) --threads $(CHECK_THREADS) -nospecify \
+	    $(abspath $(CHECKS_BUILD)/cells/asap7_cells.v $(CHECK_ICG_MODEL) $(CHECK_MACRO_MODELS)) \
+	    $(abspath $(CHECKS_BUILD)/netlist/mpe_partition.v $(CHECKS_BUILD)/netlist/mpe_top.v tests/checks/scan_tb.sv) \
+	    +chains=mpe_top.chains > mpe_top.shift.log 2>&1; \
+	status=$$?; grep -v "has no time unit" mpe_top.shift.log; \
+	test $$status -eq 0 && grep -qx "SCAN SHIFT PASS" mpe_top.shift.log || { echo "FAIL: check-scan shift of mpe_top"; exit 1; }
+
+# Flat timing of both levels in laypnr, one corner and mode a session
+# Parasitics are each level's extracted SPEF of the corner; without them the
+# run is an estimate and fails.
+CHECK_FLAT_MODES ?= func shift
+CHECK_FLAT_CORNERS ?= ss ff tt
+CHECK_PARTITION_SPEF_DIR ?= build/signoff/mpe_partition/parasitics
+CHECK_TOP_SPEF_DIR ?= build/signoff/mpe_top/parasitics
+CHECK_TOP_SDC ?= constraints/mpe_top.sdc
+CHECK_PARTITION_SDC ?= constraints/mpe_partition.sdc
+CHECK_LIBS_ss := $(call check_libs,SS) $(CHECK_MEMORY_LIBS)
+CHECK_LIBS_ff := $(call check_libs,FF) $(CHECK_MEMORY_LIBS)
+CHECK_LIBS_tt := $(call check_libs,TT) $(CHECK_MEMORY_LIBS)
+
+check-flat-timing: $(CHECKS_BUILD)/netlist/mpe_partition.v $(CHECKS_BUILD)/netlist/mpe_top.v
+	@mkdir -p $(CHECKS_BUILD)/timing
+	@passed=0; failed=0; \
+	for mode in $(CHECK_FLAT_MODES); do \
+	  for corner in $(CHECK_FLAT_CORNERS); do \
+	    case $$corner in \
+	      ss) libs="$(CHECK_LIBS_ss)"; spef=slow ;; \
+	      ff) libs="$(CHECK_LIBS_ff)"; spef=fast ;; \
+	      tt) libs="$(CHECK_LIBS_tt)"; spef=typical ;; \
+	      *) echo "FAIL: unknown corner $$corner"; exit 1 ;; \
+	    esac; \
+	    base=$(CHECKS_BUILD)/timing/$${mode}_$$corner; \
+	    echo "check-flat-timing: $$mode at $$corner, the partition alone and then flat"; \
+	    MPE_MODE=$$mode FLAT_LEVEL=partition FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
+	    FLAT_PARTITION_NETLIST=$(CHECKS_BUILD)/netlist/mpe_partition.v \
+	    FLAT_PARTITION_SPEF=$(CHECK_PARTITION_SPEF_DIR)/$$spef.spef FLAT_PARTITION_SDC=$(CHECK_PARTITION_SDC) \
+	    FLAT_FIGURES=$$base.alone \
+	    $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$base.alone.log 2>&1 \
+	      || echo "FAIL: the partition alone did not run in $$mode at $$corner"; \
+	    MPE_MODE=$$mode FLAT_LEVEL=flat FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
+	    FLAT_PARTITION_NETLIST=$(CHECKS_BUILD)/netlist/mpe_partition.v FLAT_TOP_NETLIST=$(CHECKS_BUILD)/netlist/mpe_top.v \
+	    FLAT_PARTITION_SPEF=$(CHECK_PARTITION_SPEF_DIR)/$$spef.spef FLAT_TOP_SPEF=$(CHECK_TOP_SPEF_DIR)/$$spef.spef \
+	    FLAT_TOP_SDC=$(CHECK_TOP_SDC) FLAT_FIGURES=$$base.flat FLAT_ALONE_FIGURES=$$base.alone \
+	    $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$base.flat.log 2>&1; \
+	    status=$$?; \
+	    grep -h -E "^(level|flat|partition) |^flat timing: (NO|inner|worst)|FAIL|PASS|ERROR|Error" $$base.alone.log $$base.flat.log; \
+	    if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  done; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Utilization, SLVT share and channel widths
+check-targets: $(CHECK_PARTITION_DEF) $(CHECK_TOP_DEF) $(CHECK_PARTITION_LEF)
+	@echo "check-targets: $(CHECK_PARTITION_DEF) and $(CHECK_TOP_DEF)"
+	@TARGET_LEFS="$(CHECK_CELL_LEFS) $(CHECK_PARTITION_LEF)" TARGET_PARTITION_DEF=$(CHECK_PARTITION_DEF) \
+	TARGET_TOP_DEF=$(CHECK_TOP_DEF) tclsh scripts/check_targets.tcl
+
+# Each check must fail on a bad input
+check-tests:
+	@passed=0; failed=0; \
+	for test in tests/checks/*_test.sh; do \
+	    echo "check-tests: $$test"; \
+	    if sh $$test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
