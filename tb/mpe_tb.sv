@@ -1,0 +1,1703 @@
+// Bobolink-MPE top testbench
+
+`timescale 1ns/1ps
+`include "mpe_params.vh"
+
+module mpe_tb;
+
+  localparam int LANES = `MPE_LANES;
+  localparam int PARTITIONS = 8;
+  localparam int COLUMNS = PARTITIONS * LANES;
+  localparam int ROWS = 32;
+  localparam int BOOKS = 64;
+  localparam int TILE_BEATS = ROWS * LANES;
+  localparam int MACS_PER_STEP = 2 * ROWS * COLUMNS;
+
+  localparam int OPERAND_LATENCY_LIMIT = 14;
+  localparam int DRAIN_LATENCY_LIMIT = 9;
+
+  // Ports must be closed from the third edge after a reset falls: two
+  // synchronizer edges, then the gated port register output.
+  localparam int RESET_CLOSE_EDGE = 3;
+
+  localparam logic [11:0] CTRL_ADDRESS = 12'h000;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h004;
+  localparam logic [11:0] ID_ADDRESS = 12'h008;
+  localparam logic [31:0] ID_VALUE = 32'h4D50_0000 + LANES;
+
+  localparam int OPCODE_ACC = 0;
+  localparam int OPCODE_DRAIN = 1;
+  localparam int OPCODE_LOAD = 2;
+  localparam int OPCODE_RESERVED = 3;
+
+  localparam int MODE_IDLE = 0;
+  localparam int MODE_RUN = 1;
+  localparam int MODE_OFFER = 2;
+
+  localparam int APB_WAIT_LIMIT = 400;
+  localparam int ERROR_LIMIT = 25;
+
+  // Clocks and resets
+
+  real core_period = 1.111;
+  real apb_period = 5.0;
+
+  logic core_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+
+  // Ports
+
+  logic         op_valid = 1'b0;
+  wire          op_ready;
+  logic [255:0] op_data = '0;
+  logic         cmd_valid = 1'b0;
+  wire          cmd_ready;
+  logic [63:0]  cmd_data = '0;
+  wire          cmd_done;
+  wire          cmd_done_tile;
+  wire          res_valid;
+  logic         res_ready = 1'b0;
+  wire  [255:0] res_data;
+  wire          res_last;
+  logic [11:0]  apb_paddr = '0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [31:0]  apb_pwdata = '0;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+  logic         scan_en = 1'b0;
+
+  mpe_top dut (
+    .core_clk      (core_clk),
+    .apb_clk       (apb_clk),
+    .core_rst_n    (core_rst_n),
+    .apb_rst_n     (apb_rst_n),
+    .op_valid      (op_valid),
+    .op_ready      (op_ready),
+    .op_data       (op_data),
+    .cmd_valid     (cmd_valid),
+    .cmd_ready     (cmd_ready),
+    .cmd_data      (cmd_data),
+    .cmd_done      (cmd_done),
+    .cmd_done_tile (cmd_done_tile),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_data      (res_data),
+    .res_last      (res_last),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (scan_en),
+    .scan_in       ('0),
+    .scan_out      ()
+  );
+
+  // Run state
+
+  string test_name = "smoke_and_formats";
+  int unsigned seed = 1;
+  int error_count = 0;
+  longint edge_count = 0;
+  longint apb_edge_count = 0;
+  int core_reset_edges = 0;
+  int apb_reset_edges = 0;
+  int drive_mode = MODE_IDLE;
+  longint reset_fall_edge = 0;
+  bit measure_figures = 1'b0;
+
+  // Loop bounds kept in variables, so that the simulator compiles loops
+  // instead of unrolling them
+  int partition_count = PARTITIONS;
+  int column_count = COLUMNS;
+  int lane_count = LANES;
+  int row_count = ROWS;
+  int book_count = BOOKS;
+  int pair_count = 2;
+  int beats_per_step = 4;
+
+  // Random source
+
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic logic [255:0] random_beat();
+    logic [255:0] beat;
+    for (int w = 0; w < partition_count; w++)
+      beat[32 * w +: 32] = random_word();
+    return beat;
+  endfunction
+
+  // Reporting
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("ERROR [%0t, edge %0d] %s", $time, edge_count, message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: stopped after %0d errors in test %s", error_count, test_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0t] %s: %s", $time, test_name, message);
+  endfunction
+
+  // Session lists
+  // Everything the drivers offer and the monitor expects since the last core reset.
+
+  logic [63:0]  cmd_list [$];
+  logic [255:0] op_list [$];
+  logic [255:0] res_list [$];
+  bit           res_last_list [$];
+  int           done_list [$];
+
+  int           acc_first_beat [$];
+  int           acc_last_beat [$];
+  int           acc_steps [$];
+  longint       acc_done_edge [$];
+  int           drain_needs_acc [$];
+  longint       drain_accept_edge [$];
+  bit           drain_measured [$];
+  longint       op_accept_edge [$];
+
+  int cmd_sent = 0;
+  int op_sent = 0;
+  int res_seen = 0;
+  int done_seen = 0;
+  int drains_accepted = 0;
+  int beat_cursor = 0;
+  int last_acc_of_tile [2] = '{-1, -1};
+  bit cmd_pending = 1'b0;
+  bit op_pending = 1'b0;
+
+  // Driver knobs
+  int cmd_gap_percent = 0;
+  int op_gap_percent = 0;
+  int res_stall_percent = 0;
+  bit op_hold = 1'b0;
+  bit cmd_hold = 1'b0;
+  bit expect_cmd_closed = 1'b0;
+
+  // Configuration in force
+  bit config_int8 = 1'b0;
+  bit config_two_bit = 1'b0;
+
+  // Figures
+  int max_operand_latency = -1;
+  int max_drain_latency = -1;
+  int measured_drains = 0;
+  real best_macs_per_cycle = -1.0;
+  int best_rate_tiles = 0;
+
+  function automatic void start_session();
+    cmd_list.delete();
+    op_list.delete();
+    res_list.delete();
+    res_last_list.delete();
+    done_list.delete();
+    acc_first_beat.delete();
+    acc_last_beat.delete();
+    acc_steps.delete();
+    acc_done_edge.delete();
+    drain_needs_acc.delete();
+    drain_accept_edge.delete();
+    drain_measured.delete();
+    op_accept_edge.delete();
+    cmd_sent = 0;
+    op_sent = 0;
+    res_seen = 0;
+    done_seen = 0;
+    drains_accepted = 0;
+    beat_cursor = 0;
+    last_acc_of_tile = '{-1, -1};
+    cmd_pending = 1'b0;
+    op_pending = 1'b0;
+  endfunction
+
+  function automatic int command_beats(logic [63:0] command);
+    int steps;
+    case (int'(command[1:0]))
+      OPCODE_ACC: begin
+        steps = int'(command[11:4]) + 1;
+        return 4 * steps + (config_two_bit ? (steps + 1) / 2 : steps);
+      end
+      OPCODE_LOAD: return int'(command[16:11]) + 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic void append_command(logic [63:0] command);
+    int beats = command_beats(command);
+    int tile = int'(command[2]);
+    if (command[1:0] == OPCODE_ACC) begin
+      last_acc_of_tile[tile] = acc_first_beat.size();
+      acc_first_beat.push_back(beat_cursor);
+      acc_last_beat.push_back(beat_cursor + beats - 1);
+      acc_steps.push_back(int'(command[11:4]) + 1);
+    end
+    if (command[1:0] == OPCODE_DRAIN)
+      drain_needs_acc.push_back(last_acc_of_tile[tile]);
+    beat_cursor += beats;
+    cmd_list.push_back(command);
+  endfunction
+
+  function automatic void append_result(logic [255:0] data, bit last);
+    res_list.push_back(data);
+    res_last_list.push_back(last);
+  endfunction
+
+  function automatic bit session_complete();
+    return cmd_sent == cmd_list.size() && op_sent == op_list.size() &&
+           res_seen == res_list.size() && done_seen == done_list.size();
+  endfunction
+
+  function automatic string session_progress();
+    return $sformatf("commands %0d/%0d, operands %0d/%0d, results %0d/%0d, cmd_done %0d/%0d",
+                     cmd_sent, cmd_list.size(), op_sent, op_list.size(),
+                     res_seen, res_list.size(), done_seen, done_list.size());
+  endfunction
+
+  // Macs per cycle over ACCs 2 to T-1, between the first beats of ACCs 2 and T
+  function automatic void measure_rate();
+    int tiles = acc_first_beat.size();
+    longint macs = 0;
+    longint cycles;
+    if (!measure_figures || tiles < 3 || done_seen < tiles)
+      return;
+    for (int k = 1; k < tiles - 1; k++)
+      macs += longint'(acc_steps[k]) * MACS_PER_STEP;
+    cycles = op_accept_edge[acc_first_beat[tiles - 1]] - op_accept_edge[acc_first_beat[1]];
+    if (cycles <= 0) begin
+      fail("rate window has no cycles");
+      return;
+    end
+    if (tiles > best_rate_tiles) begin
+      best_rate_tiles = tiles;
+      best_macs_per_cycle = real'(macs) / real'(cycles);
+    end
+    note($sformatf("%0d tiles, %0d macs in %0d cycles", tiles, macs, cycles));
+  endfunction
+
+  // Scoreboard
+
+  function automatic void take_done(bit tile);
+    int k = done_seen;
+    int latency;
+    if (k >= done_list.size()) begin
+      fail($sformatf("unexpected cmd_done (tile %0d)", tile));
+      return;
+    end
+    if (int'(tile) != done_list[k])
+      fail($sformatf("cmd_done %0d: tile %0d, expected %0d", k, tile, done_list[k]));
+    if (acc_last_beat[k] >= op_sent) begin
+      fail($sformatf("cmd_done %0d before the last operand beat of its ACC", k));
+    end else begin
+      latency = int'(edge_count - op_accept_edge[acc_last_beat[k]]);
+      if (latency > max_operand_latency)
+        max_operand_latency = latency;
+      if (latency > OPERAND_LATENCY_LIMIT)
+        fail($sformatf("ACC %0d: operand latency %0d cycles, limit %0d", k, latency, OPERAND_LATENCY_LIMIT));
+    end
+    acc_done_edge.push_back(edge_count);
+    done_seen++;
+  endfunction
+
+  function automatic void take_result();
+    int n = res_seen;
+    int drain = n / TILE_BEATS;
+    int beat = n % TILE_BEATS;
+    int latency;
+    if (n >= res_list.size()) begin
+      fail($sformatf("unexpected result beat %0d", n));
+      res_seen++;
+      return;
+    end
+    if (res_data !== res_list[n] || res_last !== res_last_list[n]) begin
+      fail($sformatf("result beat %0d (drain %0d, row %0d, lane %0d): last %b, expected %b", n, drain,
+                     beat / LANES, beat % LANES, res_last, res_last_list[n]));
+      for (int p = 0; p < partition_count; p++)
+        if (res_data[32 * p +: 32] !== res_list[n][32 * p +: 32])
+          $display("    column %0d: got %h, expected %h", 8 * (beat % LANES) + p,
+                   res_data[32 * p +: 32], res_list[n][32 * p +: 32]);
+    end
+    if (beat == 0) begin
+      if (drain >= drains_accepted) begin
+        fail($sformatf("result beat %0d arrives before its DRAIN", n));
+      end else begin
+        latency = int'(edge_count - drain_accept_edge[drain]);
+        if (drain_measured[drain]) begin
+          measured_drains++;
+          if (latency > max_drain_latency)
+            max_drain_latency = latency;
+          if (latency > DRAIN_LATENCY_LIMIT)
+            fail($sformatf("DRAIN %0d: drain latency %0d cycles, limit %0d", drain, latency, DRAIN_LATENCY_LIMIT));
+        end
+      end
+    end
+    res_seen++;
+  endfunction
+
+  function automatic void take_operand();
+    if (op_sent >= op_list.size()) begin
+      fail("operand beat accepted with none offered");
+      return;
+    end
+    op_accept_edge.push_back(edge_count);
+    op_sent++;
+  endfunction
+
+  function automatic void take_command();
+    logic [63:0] command;
+    int needed;
+    int drain;
+    if (cmd_sent >= cmd_list.size()) begin
+      fail("command accepted with none offered");
+      return;
+    end
+    if (expect_cmd_closed)
+      fail("command accepted while CTRL enable is clear");
+    command = cmd_list[cmd_sent];
+    if (command[1:0] == OPCODE_DRAIN) begin
+      drain = drains_accepted;
+      needed = drain_needs_acc[drain];
+      if (needed >= 0 && needed >= done_seen)
+        fail($sformatf("DRAIN of tile %0d accepted before cmd_done of ACC %0d", command[2], needed));
+      drain_accept_edge.push_back(edge_count);
+      drain_measured.push_back(res_seen == drain * TILE_BEATS && res_ready);
+      drains_accepted++;
+    end
+    cmd_sent++;
+  endfunction
+
+  // A drain counts for the latency bound only if res_ready stays high until its first beat
+  function automatic void track_res_ready();
+    if (res_ready)
+      return;
+    for (int d = (res_seen + TILE_BEATS - 1) / TILE_BEATS; d < drains_accepted; d++)
+      drain_measured[d] = 1'b0;
+  endfunction
+
+  // Clocks
+
+  initial begin
+    forever begin
+      #(core_period / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(apb_period / 3.0);
+    forever begin
+      #(apb_period / 2.0) apb_clk = ~apb_clk;
+    end
+  end
+
+  // Core-side monitor and stream drivers
+
+  bit op_fired_before = 1'b0;
+  bit cmd_fired_before = 1'b0;
+  bit res_waiting = 1'b0;
+  logic [255:0] res_data_held = '0;
+  logic res_last_held = 1'b0;
+
+  always @(posedge core_clk) begin : core_monitor
+    bit cmd_fire;
+    bit op_fire;
+    bit res_fire;
+    bit done_seen_high;
+
+    edge_count = edge_count + 1;
+    cmd_fire = (cmd_valid === 1'b1) && (cmd_ready === 1'b1);
+    op_fire = (op_valid === 1'b1) && (op_ready === 1'b1);
+    res_fire = (res_valid === 1'b1) && (res_ready === 1'b1);
+    done_seen_high = (cmd_done === 1'b1);
+
+    // check closed ports in reset
+    if (core_rst_n === 1'b0)
+      core_reset_edges++;
+    else
+      core_reset_edges = 0;
+    if (core_reset_edges >= RESET_CLOSE_EDGE) begin
+      if (cmd_fire)
+        fail($sformatf("command accepted at edge %0d of core reset", core_reset_edges));
+      if (op_fire)
+        fail($sformatf("operand beat accepted at edge %0d of core reset", core_reset_edges));
+      if (res_fire)
+        fail($sformatf("result beat transferred at edge %0d of core reset", core_reset_edges));
+      if (done_seen_high)
+        fail($sformatf("cmd_done high at edge %0d of core reset", core_reset_edges));
+    end
+
+    // check control outputs known while traffic runs
+    if (drive_mode == MODE_RUN && core_rst_n === 1'b1 &&
+        $isunknown({op_ready, cmd_ready, res_valid, cmd_done}))
+      fail("unknown control output");
+
+    // check the handshake rules outside reset
+    if (drive_mode == MODE_RUN && core_reset_edges == 0) begin
+      if (op_fired_before && op_ready === 1'b1)
+        fail("op_ready high in the cycle after a transfer");
+      if (cmd_fired_before && cmd_ready === 1'b1)
+        fail("cmd_ready high in the cycle after a transfer");
+      if (res_waiting && (res_valid !== 1'b1 || res_data !== res_data_held || res_last !== res_last_held))
+        fail("res_valid, res_data or res_last changed before the transfer");
+    end
+    op_fired_before = op_fire;
+    cmd_fired_before = cmd_fire;
+    res_waiting = core_reset_edges == 0 && res_valid === 1'b1 && !res_fire;
+    res_data_held = res_data;
+    res_last_held = res_last;
+
+    // score handshakes
+    if (drive_mode == MODE_RUN) begin
+      if (done_seen_high)
+        take_done(cmd_done_tile);
+      if (res_fire)
+        take_result();
+      track_res_ready();
+      if (op_fire)
+        take_operand();
+      if (cmd_fire)
+        take_command();
+    end
+
+    // drive commands
+    if (drive_mode == MODE_OFFER) begin
+      cmd_valid <= 1'b1;
+      cmd_data <= {random_word(), random_word() | 32'h3};
+      cmd_pending = 1'b0;
+    end else if (drive_mode == MODE_RUN) begin
+      if (cmd_pending && !cmd_fire) begin
+        cmd_valid <= 1'b1;
+      end else if (cmd_sent < cmd_list.size() && !cmd_hold && random_range(0, 99) >= cmd_gap_percent) begin
+        cmd_valid <= 1'b1;
+        cmd_data <= cmd_list[cmd_sent];
+        cmd_pending = 1'b1;
+      end else begin
+        cmd_valid <= 1'b0;
+        cmd_pending = 1'b0;
+      end
+    end else begin
+      cmd_valid <= 1'b0;
+      cmd_pending = 1'b0;
+    end
+
+    // drive operands
+    if (drive_mode == MODE_OFFER) begin
+      op_valid <= 1'b1;
+      op_data <= random_beat();
+      op_pending = 1'b0;
+    end else if (drive_mode == MODE_RUN) begin
+      if (op_pending && !op_fire) begin
+        op_valid <= 1'b1;
+      end else if (op_sent < op_list.size() && !op_hold && random_range(0, 99) >= op_gap_percent) begin
+        op_valid <= 1'b1;
+        op_data <= op_list[op_sent];
+        op_pending = 1'b1;
+      end else begin
+        op_valid <= 1'b0;
+        op_pending = 1'b0;
+      end
+    end else begin
+      op_valid <= 1'b0;
+      op_pending = 1'b0;
+    end
+
+    // drive result sink
+    if (drive_mode == MODE_RUN)
+      res_ready <= random_range(0, 99) >= res_stall_percent;
+    else
+      res_ready <= 1'b1;
+  end
+
+  // Offer the session's first items at once, between edges
+  task automatic offer_now();
+    if (cmd_list.size() > 0 && !cmd_hold) begin
+      cmd_valid <= 1'b1;
+      cmd_data <= cmd_list[0];
+      cmd_pending = 1'b1;
+    end else begin
+      cmd_valid <= 1'b0;
+      cmd_pending = 1'b0;
+    end
+    if (op_list.size() > 0 && !op_hold) begin
+      op_valid <= 1'b1;
+      op_data <= op_list[0];
+      op_pending = 1'b1;
+    end else begin
+      op_valid <= 1'b0;
+      op_pending = 1'b0;
+    end
+    res_ready <= 1'b1;
+  endtask
+
+  // APB master and monitor
+  // Transfers are requested by the tasks below and driven from this block, so
+  // that every port change is a nonblocking update at an apb_clk edge.
+
+  localparam int APB_DROP_NEVER = 0;
+  localparam int APB_DROP_AT_RESET = 1;
+  localparam int APB_DROP_AFTER_RESET = 2;
+  localparam int APB_ACCESS_LIMIT = 16;
+  localparam int APB_RECOVERY_EDGES = 8;
+
+  int          apb_request_count = 0;
+  int          apb_served_count = 0;
+  bit          apb_request_write = 1'b0;
+  logic [11:0] apb_request_address = '0;
+  logic [31:0] apb_request_data = '0;
+  int          apb_request_drop = APB_DROP_AT_RESET;
+  logic [31:0] apb_result_data = '0;
+  bit          apb_result_error = 1'b0;
+  bit          apb_result_completed = 1'b0;
+  int          apb_result_start_since_rise = 0;
+  int          apb_phase = 0;
+  int          apb_waited = 0;
+  bit          apb_cut = 1'b0;
+  int          apb_since_core_rise = 1000;
+
+  always @(posedge apb_clk) begin : apb_master
+    bit finished;
+
+    apb_edge_count = apb_edge_count + 1;
+    if (apb_rst_n === 1'b0)
+      apb_reset_edges++;
+    else
+      apb_reset_edges = 0;
+    if (core_rst_n === 1'b0)
+      apb_since_core_rise = 0;
+    else
+      apb_since_core_rise++;
+    if (apb_reset_edges >= RESET_CLOSE_EDGE && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1)
+      fail($sformatf("APB transfer completed at edge %0d of APB reset", apb_reset_edges));
+
+    finished = 1'b0;
+    case (apb_phase)
+      // setup phase
+      0: if (apb_request_count != apb_served_count) begin
+        apb_paddr <= apb_request_address;
+        apb_pwrite <= apb_request_write;
+        apb_pwdata <= apb_request_data;
+        apb_psel <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_waited = 0;
+        apb_cut = 1'b0;
+        apb_result_start_since_rise = apb_since_core_rise;
+        apb_phase = 1;
+      end
+
+      // access phase
+      1: begin
+        apb_penable <= 1'b1;
+        apb_phase = 2;
+      end
+
+      // wait for pready
+      default: begin
+        if (apb_rst_n !== 1'b1) begin
+          apb_cut = 1'b1;
+          if (apb_request_drop == APB_DROP_AT_RESET)
+            finished = 1'b1;
+        end else if (apb_cut && apb_request_drop == APB_DROP_AFTER_RESET) begin
+          finished = 1'b1;
+        end else if (apb_pready === 1'b1) begin
+          apb_result_completed = 1'b1;
+          apb_result_data = apb_prdata;
+          apb_result_error = apb_pslverr === 1'b1;
+          if ($isunknown(apb_pslverr))
+            fail($sformatf("apb_pslverr unknown at address %h", apb_request_address));
+          finished = 1'b1;
+        end else begin
+          if (apb_reset_edges == 0 && $isunknown(apb_pready))
+            fail("apb_pready unknown during a transfer");
+          apb_waited++;
+          if (!apb_cut && apb_waited > APB_ACCESS_LIMIT && apb_since_core_rise > APB_ACCESS_LIMIT) begin
+            fail($sformatf("APB %s at %h: access phase longer than %0d cycles",
+                           apb_request_write ? "write" : "read", apb_request_address, APB_ACCESS_LIMIT));
+            finished = 1'b1;
+          end else if (apb_waited > APB_WAIT_LIMIT) begin
+            fail($sformatf("APB %s at %h hangs", apb_request_write ? "write" : "read", apb_request_address));
+            finished = 1'b1;
+          end
+        end
+        if (finished) begin
+          apb_psel <= 1'b0;
+          apb_penable <= 1'b0;
+          apb_phase = 0;
+          apb_served_count = apb_request_count;
+        end
+      end
+    endcase
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error, output bit completed,
+                            input int drop = APB_DROP_AT_RESET);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = write_data;
+    apb_request_drop = drop;
+    apb_result_error = 1'b0;
+    apb_result_data = '0;
+    apb_result_completed = 1'b0;
+    apb_request_count++;
+    wait (apb_served_count == apb_request_count);
+    read_data = apb_result_data;
+    error = apb_result_error;
+    completed = apb_result_completed;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit error);
+    logic [31:0] unused;
+    bit completed;
+    apb_access(1'b1, address, data, unused, error, completed);
+    if (!completed)
+      fail($sformatf("APB write at %h did not complete", address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit error);
+    bit completed;
+    apb_access(1'b0, address, '0, data, error, completed);
+    if (!completed)
+      fail($sformatf("APB read at %h did not complete", address));
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    bit error;
+    apb_read(address, data, error);
+    if (error)
+      fail($sformatf("read of %h: PSLVERR", address));
+    else if ((data & mask) !== (expected & mask))
+      fail($sformatf("read of %h: %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  // Write CTRL, retrying while the APB side still sees the core in reset
+  task automatic configure(bit int8, bit two_bit, bit enable = 1'b1);
+    logic [31:0] value = {29'b0, two_bit, int8, enable};
+    bit error = 1'b1;
+    int tries = 0;
+
+    // a command may be taken from the edge at which the write takes effect
+    expect_cmd_closed = 1'b0;
+    while (error && tries < 40) begin
+      apb_write(CTRL_ADDRESS, value, error);
+      tries++;
+      if (error && apb_result_start_since_rise >= APB_RECOVERY_EDGES)
+        fail($sformatf("CTRL write %h while idle, %0d apb_clk cycles after core reset: PSLVERR",
+                       value, apb_result_start_since_rise));
+    end
+    if (error)
+      fail($sformatf("CTRL write %h still gives PSLVERR after %0d tries", value, tries));
+    expect_read(CTRL_ADDRESS, value, 32'hFFFF_FFFF);
+    config_int8 = int8;
+    config_two_bit = two_bit;
+    expect_cmd_closed = !enable;
+  endtask
+
+  // Waiting
+
+  task automatic wait_edges(int edges);
+    repeat (edges) @(posedge core_clk);
+  endtask
+
+  task automatic wait_complete(int limit = 60000);
+    int waited = 0;
+    while (!session_complete() && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!session_complete())
+      fail($sformatf("traffic stalls: %s", session_progress()));
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    bit error;
+    int polls = 0;
+    wait_complete();
+    status = 32'h1;
+    while (status[0] !== 1'b0 && polls < 50) begin
+      apb_read(STATUS_ADDRESS, status, error);
+      if (error)
+        fail("STATUS read: PSLVERR");
+      polls++;
+    end
+    if (status[0] !== 1'b0)
+      fail($sformatf("engine still busy after its traffic completed (STATUS %h)", status));
+    if (status[3] !== 1'b0)
+      fail($sformatf("drain in progress after its beats completed (STATUS %h)", status));
+  endtask
+
+  // Resets
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    drive_mode = MODE_IDLE;
+    repeat (4) @(posedge apb_clk);
+    apb_rst_n = 1'b1;
+    #(core_period * 0.4);
+    core_rst_n = 1'b1;
+    start_session();
+    model_reset();
+    drive_mode = MODE_RUN;
+    expect_cmd_closed = 1'b1;
+    wait_edges(4);
+  endtask
+
+  // Assert the core reset between edges, optionally while every stream is offered
+  task automatic core_reset_assert(bit offer, real before_edge = 0.3);
+    measure_rate();
+    @(posedge core_clk);
+    #(core_period * 0.1);
+    drive_mode = offer ? MODE_OFFER : MODE_IDLE;
+    @(posedge core_clk);
+    #(core_period - before_edge);
+    core_rst_n = 1'b0;
+    reset_fall_edge = edge_count;
+  endtask
+
+  // Release between edges, offering the new session's first items in the same cycle
+  task automatic core_reset_release();
+    core_rst_n = 1'b1;
+    while (edge_count < reset_fall_edge + RESET_CLOSE_EDGE) begin
+      @(posedge core_clk);
+      #(core_period * 0.45);
+    end
+    expect_cmd_closed = 1'b1;
+    offer_now();
+    drive_mode = MODE_RUN;
+  endtask
+
+  task automatic core_reset(int cycles, bit offer, real before_edge = 0.3);
+    core_reset_assert(offer, before_edge);
+    repeat (cycles) @(posedge core_clk);
+    #(core_period * 0.45);
+    start_session();
+    model_reset();
+    core_reset_release();
+  endtask
+
+  // INT8 engine model for generated traffic
+
+  class EngineModel;
+    int partitions = 8;
+    int lanes;
+    int columns;
+    int rows = 32;
+    int books = 64;
+    int unsigned state;
+    logic [255:0] book [8][64];
+    bit           book_known [8][64];
+    int           tile [2][32][32];
+    bit           written [2];
+
+    function new(int lane_count, int unsigned seed);
+      lanes = lane_count;
+      columns = 8 * lane_count;
+      state = seed;
+      reset();
+    endfunction
+
+    // Core reset: flags clear, codebooks unknown
+    function void reset();
+      written = '{1'b0, 1'b0};
+      for (int p = 0; p < partitions; p++)
+        for (int b = 0; b < books; b++)
+          book_known[p][b] = 1'b0;
+    endfunction
+
+    function int unsigned word();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function logic [255:0] beat();
+      logic [255:0] value;
+      for (int w = 0; w < partitions; w++)
+        value[32 * w +: 32] = word();
+      return value;
+    endfunction
+
+    function void load(int partition, int address, int words, ref logic [255:0] beats [$]);
+      logic [255:0] value;
+      for (int w = 0; w < words; w++) begin
+        value = beat();
+        beats.push_back(value);
+        book[partition][(address + w) % books] = value;
+        book_known[partition][(address + w) % books] = 1'b1;
+      end
+    endfunction
+
+    // Operand beats of one ACC, accumulated into the model's tile
+    function string acc(int target, bit overwrite, int steps, int number, bit two_bit, ref logic [255:0] beats [$]);
+      logic [255:0] index_beat;
+      logic [255:0] activation;
+      logic [15:0] entry;
+      int weight [2][32];
+      int index;
+      int a0;
+      int a1;
+      int row;
+      bit zero;
+
+      for (int p = 0; p < partitions; p++)
+        if (!book_known[p][number])
+          return $sformatf("generated ACC reads codebook %0d of partition %0d before a LOAD", number, p);
+      zero = overwrite || !written[target];
+      written[target] = 1'b1;
+
+      for (int s = 0; s < steps; s++) begin
+        // pick weights
+        if (!two_bit || s % 2 == 0) begin
+          index_beat = beat();
+          beats.push_back(index_beat);
+        end
+        for (int j = 0; j < columns; j++)
+          for (int k = 0; k < 2; k++) begin
+            if (two_bit)
+              index = int'(index_beat[128 * (s % 2) + 2 * (2 * j + k) +: 2]);
+            else
+              index = int'(index_beat[4 * (2 * j + k) +: 4]);
+            entry = book[j % partitions][number][16 * index +: 16];
+            weight[k][j] = int'($signed(entry[7:0]));
+          end
+
+        // accumulate rows
+        for (int b = 0; b < 4; b++) begin
+          activation = beat();
+          beats.push_back(activation);
+          for (int r = 0; r < 8; r++) begin
+            row = 8 * b + r;
+            a0 = int'($signed(activation[32 * r +: 8]));
+            a1 = int'($signed(activation[32 * r + 16 +: 8]));
+            for (int j = 0; j < columns; j++) begin
+              if (zero && s == 0)
+                tile[target][row][j] = a0 * weight[0][j] + a1 * weight[1][j];
+              else
+                tile[target][row][j] += a0 * weight[0][j] + a1 * weight[1][j];
+            end
+          end
+        end
+      end
+      return "";
+    endfunction
+
+    function void drain(int target, ref logic [255:0] beats [$]);
+      logic [255:0] value;
+      for (int i = 0; i < rows; i++)
+        for (int l = 0; l < lanes; l++) begin
+          for (int p = 0; p < partitions; p++)
+            value[32 * p +: 32] = written[target] ? tile[target][i][8 * l + p] : 32'h0;
+          beats.push_back(value);
+        end
+    endfunction
+  endclass
+
+  EngineModel model;
+
+  function automatic void model_reset();
+    model.reset();
+  endfunction
+
+  function automatic void generate_load(int partition, int address, int words);
+    logic [255:0] beats [$];
+    append_command({47'b0, 6'(words - 1), 6'(address), 3'(partition), 2'(OPCODE_LOAD)});
+    model.load(partition, address, words, beats);
+    foreach (beats[i])
+      op_list.push_back(beats[i]);
+  endfunction
+
+  function automatic void generate_books(int first, int count);
+    for (int p = 0; p < partition_count; p++)
+      generate_load(p, first, count);
+  endfunction
+
+  function automatic void generate_acc(int tile, bit overwrite, int steps, int book);
+    logic [255:0] beats [$];
+    string problem;
+    if (!config_int8)
+      fail("generated ACC needs INT8 format");
+    append_command({46'b0, 6'(book), 8'(steps - 1), overwrite, 1'(tile), 2'(OPCODE_ACC)});
+    done_list.push_back(tile);
+    problem = model.acc(tile, overwrite, steps, book, config_two_bit, beats);
+    if (problem != "")
+      fail(problem);
+    foreach (beats[i])
+      op_list.push_back(beats[i]);
+  endfunction
+
+  function automatic void generate_drain(int tile);
+    logic [255:0] beats [$];
+    append_command({61'b0, 1'(tile), 2'(OPCODE_DRAIN)});
+    model.drain(tile, beats);
+    foreach (beats[i])
+      append_result(beats[i], i == beats.size() - 1);
+  endfunction
+
+  function automatic void generate_reserved();
+    append_command({random_word(), random_word() | 32'h3});
+  endfunction
+
+  // Random mix of commands over codebooks 0 to 3, which must be loaded
+  function automatic void generate_mix(int commands, int max_steps);
+    int choice;
+    for (int c = 0; c < commands; c++) begin
+      choice = random_range(0, 99);
+      if (choice < 55)
+        generate_acc(random_range(0, 1), random_range(0, 2) == 0, random_range(1, max_steps), random_range(0, 3));
+      else if (choice < 85)
+        generate_drain(random_range(0, 1));
+      else if (choice < 95)
+        generate_load(random_range(0, PARTITIONS - 1), random_range(0, 3), random_range(1, 2));
+      else
+        generate_reserved();
+    end
+  endfunction
+
+  // Scenario files
+
+  task automatic run_file(string name);
+    string path = {"tests/cases/", name};
+    string line;
+    string keyword;
+    int file;
+    int line_number = 0;
+    int fields;
+    int value;
+    int format;
+    int index_width;
+    logic [63:0] command;
+    logic [255:0] beat;
+    bit ended = 1'b1;
+    bit lanes_seen = 1'b0;
+    int scenarios = 0;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    note($sformatf("running %s", path));
+
+    while ($fgets(line, file) != 0) begin
+      line_number++;
+      for (int c = 0; c < line.len(); c++)
+        if (line[c] == "#") begin
+          line = line.substr(0, c - 1);
+          break;
+        end
+      keyword = "";
+      fields = $sscanf(line, "%s", keyword);
+      if (fields < 1 || keyword == "")
+        continue;
+
+      if (keyword == "lanes") begin
+        fields = $sscanf(line, "lanes %d", value);
+        if (fields != 1 || value != LANES) begin
+          fail($sformatf("%s: written for %0d lanes, the design has %0d", name, value, LANES));
+          $fclose(file);
+          return;
+        end
+        lanes_seen = 1'b1;
+      end else if (keyword == "reset") begin
+        wait_idle();
+        core_reset(4, 1'b0);
+        wait_edges(4);
+      end else if (keyword == "config") begin
+        fields = $sscanf(line, "config %d %d", format, index_width);
+        if (fields != 2)
+          fail($sformatf("%s:%0d: bad config record", name, line_number));
+        wait_idle();
+        configure(format[0], index_width[0]);
+        ended = 1'b0;
+        scenarios++;
+      end else if (keyword == "cmd") begin
+        fields = $sscanf(line, "cmd %h", command);
+        if (fields != 1)
+          fail($sformatf("%s:%0d: bad cmd record", name, line_number));
+        append_command(command);
+      end else if (keyword == "op") begin
+        fields = $sscanf(line, "op %h", beat);
+        if (fields != 1)
+          fail($sformatf("%s:%0d: bad op record", name, line_number));
+        op_list.push_back(beat);
+      end else if (keyword == "res") begin
+        fields = $sscanf(line, "res %h %d", beat, value);
+        if (fields != 2)
+          fail($sformatf("%s:%0d: bad res record", name, line_number));
+        append_result(beat, value[0]);
+      end else if (keyword == "done") begin
+        fields = $sscanf(line, "done %d", value);
+        if (fields != 1)
+          fail($sformatf("%s:%0d: bad done record", name, line_number));
+        done_list.push_back(value);
+      end else if (keyword == "end") begin
+        if (beat_cursor != op_list.size())
+          fail($sformatf("%s:%0d: commands consume %0d operand beats, the file gives %0d",
+                         name, line_number, beat_cursor, op_list.size()));
+        if (done_list.size() != acc_first_beat.size())
+          fail($sformatf("%s:%0d: %0d ACCs but %0d done records", name, line_number,
+                         acc_first_beat.size(), done_list.size()));
+        if (res_list.size() != drain_needs_acc.size() * TILE_BEATS)
+          fail($sformatf("%s:%0d: %0d DRAINs but %0d result beats", name, line_number,
+                         drain_needs_acc.size(), res_list.size()));
+        wait_idle();
+        note($sformatf("%s scenario %0d done: %s", name, scenarios, session_progress()));
+        ended = 1'b1;
+      end else begin
+        fail($sformatf("%s:%0d: unknown record %s", name, line_number, keyword));
+      end
+    end
+    $fclose(file);
+    if (!lanes_seen)
+      fail($sformatf("%s: no lanes record", name));
+    if (!ended)
+      fail($sformatf("%s: last scenario has no end record", name));
+    if (scenarios == 0)
+      fail($sformatf("%s: no scenario", name));
+  endtask
+
+  // Test helpers
+
+  task automatic wait_results(int count, int limit = 20000);
+    int waited = 0;
+    while (res_seen < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (res_seen < count)
+      fail($sformatf("result stream stalls: %s", session_progress()));
+  endtask
+
+  task automatic wait_operands(int count, int limit = 20000);
+    int waited = 0;
+    while (op_sent < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (op_sent < count)
+      fail($sformatf("operand stream stalls: %s", session_progress()));
+  endtask
+
+  task automatic wait_commands(int count, int limit = 20000);
+    int waited = 0;
+    while (cmd_sent < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (cmd_sent < count)
+      fail($sformatf("command channel stalls: %s", session_progress()));
+  endtask
+
+  // Read CTRL once transfers must be executed again after a core reset
+  task automatic settled_ctrl(output logic [31:0] value);
+    bit error;
+    wait (core_rst_n === 1'b1);
+    while (apb_since_core_rise < APB_RECOVERY_EDGES)
+      @(posedge apb_clk);
+    apb_read(CTRL_ADDRESS, value, error);
+    if (error)
+      fail($sformatf("CTRL read %0d apb_clk cycles after core reset: PSLVERR", apb_result_start_since_rise));
+  endtask
+
+  task automatic check_status_flags(bit tile0, bit tile1);
+    expect_read(STATUS_ADDRESS, {29'b0, tile1, tile0, 1'b0}, 32'h0000_0007);
+  endtask
+
+  // Full-rate order: ACC 0, ACC 1, DRAIN 0, ACC 0, DRAIN 1, ...
+  function automatic void generate_full_rate(int tiles, int steps, int books);
+    for (int t = 0; t < tiles; t++) begin
+      generate_acc(t % 2, 1'b1, steps, t % books);
+      if (t > 0)
+        generate_drain((t - 1) % 2);
+    end
+    generate_drain((tiles - 1) % 2);
+  endfunction
+
+  task automatic print_latencies();
+    real rate_limit = 63.9 * LANES / 4.0;
+    if (measure_figures) begin
+      if (best_rate_tiles < 3) begin
+        fail("workload: fewer than three ACCs, no rate window");
+      end else begin
+        $display("FIGURE macs_per_cycle %0.3f", best_macs_per_cycle);
+        if (best_macs_per_cycle < rate_limit)
+          fail($sformatf("workload: %0.3f macs per cycle, limit %0.2f", best_macs_per_cycle, rate_limit));
+      end
+      if (max_operand_latency < 0)
+        fail("workload: no cmd_done measured");
+      else
+        $display("FIGURE operand_latency_cycles %0d", max_operand_latency);
+      if (measured_drains == 0)
+        fail("workload: no DRAIN met the drain latency condition");
+      else
+        $display("FIGURE drain_latency_cycles %0d", max_drain_latency);
+    end else begin
+      note($sformatf("largest operand latency %0d, largest drain latency %0d over %0d drains",
+                     max_operand_latency, max_drain_latency, measured_drains));
+    end
+  endtask
+
+  // Tests
+
+  int reset_variants = 4;
+  int reset_lengths [4] = '{20, 1, 2, 6};
+  real reset_before_edge [4] = '{0.3, 0.05, 0.6, 0.9};
+  int unmapped_count = 8;
+  logic [11:0] unmapped_addresses [8] = '{12'h001, 12'h002, 12'h003, 12'h00C, 12'h010, 12'h040, 12'h800, 12'hFFC};
+  int cut_count = 12;
+  int pulse_count = 3;
+  int pulse_widths [3] = '{1, 2, 20};
+  int pulse_offsets = 8;
+
+  task automatic set_backpressure();
+    op_gap_percent = 15 + int'(seed % 4) * 10;
+    cmd_gap_percent = 60 - int'(seed % 4) * 10;
+    res_stall_percent = 30 + int'(seed % 3) * 15;
+    note($sformatf("gaps: operands %0d%%, commands %0d%%, result stalls %0d%%",
+                   op_gap_percent, cmd_gap_percent, res_stall_percent));
+  endtask
+
+  task automatic test_backpressure();
+    note("generated INT8 traffic, four-bit indices");
+    wait_idle();
+    core_reset(3, 1'b0);
+    configure(1'b1, 1'b0);
+    generate_books(0, 4);
+    generate_mix(24, 4);
+    wait_idle();
+
+    note("generated INT8 traffic, two-bit indices");
+    configure(1'b1, 1'b1);
+    generate_mix(16, 5);
+    wait_idle();
+  endtask
+
+  task automatic test_load_then_acc();
+    note("LOAD then ACC as the first ACC after reset");
+    wait_idle();
+    core_reset(3, 1'b0);
+    configure(1'b1, 1'b0);
+    generate_books(5, 1);
+    generate_acc(0, 1'b1, 2, 5);
+    generate_drain(0);
+
+    note("LOAD of one partition followed at once by ACC on that codebook");
+    generate_load(0, 5, 1);
+    generate_acc(1, 1'b1, 2, 5);
+    generate_drain(1);
+    generate_load(7, 5, 1);
+    generate_load(3, 5, 1);
+    generate_acc(0, 1'b0, 1, 5);
+    generate_drain(0);
+    wait_idle();
+
+    note("first ACC after idle");
+    wait_edges(300);
+    generate_acc(1, 1'b0, 3, 5);
+    generate_drain(1);
+    wait_idle();
+
+    note("LOAD across the last codebook address, then ACC");
+    for (int p = 0; p < partition_count; p++)
+      generate_load(p, 63, 2);
+    generate_acc(0, 1'b1, 1, 0);
+    generate_acc(1, 1'b1, 2, 63);
+    generate_drain(0);
+    generate_drain(1);
+    wait_idle();
+
+    note("two-bit indices: LOAD then ACC, then ACC after idle");
+    configure(1'b1, 1'b1);
+    generate_load(2, 5, 1);
+    generate_acc(0, 1'b1, 3, 5);
+    generate_drain(0);
+    wait_idle();
+    wait_edges(200);
+    generate_acc(1, 1'b0, 2, 5);
+    generate_drain(1);
+    wait_idle();
+  endtask
+
+  task automatic test_drain_order();
+    configure(1'b1, 1'b0);
+    generate_books(0, 2);
+
+    note("DRAIN right after its own ACC");
+    generate_acc(0, 1'b1, 4, 0);
+    generate_drain(0);
+    generate_acc(1, 1'b0, 3, 1);
+    generate_drain(1);
+    wait_idle();
+
+    note("full-rate order, ACC after DRAIN adds to the drained tile");
+    generate_acc(0, 1'b1, 8, 0);
+    generate_acc(1, 1'b1, 8, 1);
+    generate_drain(0);
+    generate_acc(0, 1'b1, 8, 1);
+    generate_drain(1);
+    generate_acc(1, 1'b0, 8, 0);
+    generate_drain(0);
+    generate_drain(1);
+    wait_idle();
+
+    note("ACC into a tile still draining into a slow sink");
+    res_stall_percent = 75;
+    generate_acc(0, 1'b1, 2, 0);
+    generate_drain(0);
+    generate_acc(0, 1'b0, 1, 1);
+    generate_drain(0);
+    wait_idle();
+    res_stall_percent = 0;
+
+    note("DRAIN right after its own ACC, two-bit indices");
+    configure(1'b1, 1'b1);
+    generate_acc(1, 1'b1, 3, 0);
+    generate_drain(1);
+    generate_acc(0, 1'b1, 1, 1);
+    generate_drain(0);
+    wait_idle();
+  endtask
+
+  task automatic test_unwritten();
+    note("DRAIN of unwritten tiles after reset");
+    wait_idle();
+    core_reset(3, 1'b0);
+    configure(1'b1, 1'b0);
+    check_status_flags(1'b0, 1'b0);
+    generate_drain(0);
+    generate_drain(1);
+    wait_idle();
+
+    note("ACC without overwrite into an unwritten tile");
+    generate_books(0, 2);
+    generate_acc(1, 1'b0, 2, 0);
+    generate_drain(1);
+    wait_idle();
+    check_status_flags(1'b0, 1'b1);
+
+    note("core reset in mid-traffic, then the same");
+    generate_acc(0, 1'b1, 8, 0);
+    generate_acc(1, 1'b0, 8, 1);
+    generate_drain(0);
+    generate_acc(0, 1'b0, 4, 1);
+    generate_drain(1);
+    wait_operands(24);
+    core_reset(10, 1'b0, 0.5);
+    configure(1'b1, 1'b0);
+    check_status_flags(1'b0, 1'b0);
+    generate_drain(0);
+    generate_drain(1);
+    generate_books(0, 1);
+    generate_acc(0, 1'b0, 1, 0);
+    generate_acc(1, 1'b0, 3, 0);
+    generate_drain(0);
+    generate_drain(1);
+    wait_idle();
+    check_status_flags(1'b1, 1'b1);
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    bit error;
+    bit completed;
+
+    configure(1'b1, 1'b0);
+    generate_books(0, 2);
+    wait_idle();
+
+    for (int v = 0; v < reset_variants; v++) begin
+      note($sformatf("core reset of %0d cycles in mid-traffic, %0.2f ns before an edge",
+                     reset_lengths[v], reset_before_edge[v]));
+      generate_acc(0, 1'b1, 8, 0);
+      generate_acc(1, 1'b1, 8, 1);
+      generate_drain(0);
+      generate_acc(0, 1'b1, 8, 1);
+      generate_drain(1);
+      wait_results(20);
+
+      fork
+        begin
+          apb_access(1'b0, STATUS_ADDRESS, '0, data, error, completed);
+          if (!completed)
+            fail("STATUS read across the core reset did not complete");
+        end
+        begin
+          core_reset_assert(1'b1, reset_before_edge[v]);
+          repeat (reset_lengths[v]) @(posedge core_clk);
+          #(core_period * 0.45);
+          start_session();
+          model_reset();
+          generate_books(0, 2);
+          generate_acc(0, 1'b0, 2, 0);
+          generate_acc(1, 1'b1, 1, 1);
+          generate_drain(0);
+          generate_drain(1);
+          core_reset_release();
+        end
+      join
+
+      // hold configuration back on odd variants to see the command channel stay closed
+      if (v % 2 == 1)
+        wait_edges(40);
+      configure(1'b1, 1'b0);
+      wait_idle();
+    end
+
+    note("APB read in the first cycle after a core reset ends");
+    core_reset_assert(1'b0);
+    wait_edges(5);
+    #(core_period * 0.45);
+    start_session();
+    model_reset();
+    core_reset_release();
+    apb_read(ID_ADDRESS, data, error);
+    if (!error && data !== ID_VALUE)
+      fail($sformatf("ID read in the first cycle after a core reset: %h", data));
+    settled_ctrl(data);
+    if (data !== 32'h0)
+      fail($sformatf("CTRL after a core reset: %h", data));
+  endtask
+
+  task automatic pulse_core_reset(real delay, int cycles);
+    #(delay);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    logic [31:0] current;
+    logic [31:0] written;
+    logic [31:0] later;
+    logic [11:0] address;
+    bit error;
+    bit completed;
+
+    configure(1'b1, 1'b0);
+    current = 32'h3;
+
+    note("ID, unmapped addresses and read-only registers");
+    expect_read(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF);
+    for (int a = 0; a < unmapped_count; a++) begin
+      address = unmapped_addresses[a];
+      apb_read(address, data, error);
+      if (!error || data !== 32'h0)
+        fail($sformatf("read of unmapped %h: data %h, PSLVERR %b", address, data, error));
+      apb_write(address, 32'hFFFF_FFFF, error);
+      if (!error)
+        fail($sformatf("write of unmapped %h: no PSLVERR", address));
+    end
+    apb_write(ID_ADDRESS, 32'h0, error);
+    if (error)
+      fail("write of ID: PSLVERR");
+    apb_write(STATUS_ADDRESS, 32'hFFFF_FFFF, error);
+    if (error)
+      fail("write of STATUS: PSLVERR");
+    expect_read(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF);
+    expect_read(STATUS_ADDRESS, 32'h0, 32'hF);
+    expect_read(CTRL_ADDRESS, current, 32'hFFFF_FFFF);
+    apb_write(CTRL_ADDRESS, 32'hFFFF_FFF3, error);
+    if (error)
+      fail("CTRL write with unused bits set: PSLVERR");
+    expect_read(CTRL_ADDRESS, current, 32'hFFFF_FFFF);
+
+    note("CTRL writes while busy");
+    generate_books(0, 1);
+    wait_idle();
+    op_hold = 1'b1;
+    generate_acc(0, 1'b1, 2, 0);
+    generate_drain(0);
+    wait_commands(1);
+    expect_read(STATUS_ADDRESS, 32'h1, 32'h1);
+    apb_write(CTRL_ADDRESS, 32'h7, error);
+    if (!error)
+      fail("CTRL write while an ACC waits for operands: no PSLVERR");
+    apb_write(CTRL_ADDRESS, current, error);
+    if (!error)
+      fail("CTRL write of the same value while busy: no PSLVERR");
+    expect_read(CTRL_ADDRESS, current, 32'hFFFF_FFFF);
+    op_hold = 1'b0;
+    wait_idle();
+
+    note("CTRL write while a drain waits for the sink");
+    res_stall_percent = 100;
+    generate_drain(0);
+    wait_commands(cmd_list.size());
+    wait_edges(20);
+    expect_read(STATUS_ADDRESS, 32'h9, 32'h9);
+    apb_write(CTRL_ADDRESS, 32'h5, error);
+    if (!error)
+      fail("CTRL write while draining: no PSLVERR");
+    res_stall_percent = 0;
+    wait_idle();
+    expect_read(CTRL_ADDRESS, current, 32'hFFFF_FFFF);
+    check_status_flags(1'b1, 1'b0);
+
+    note("APB writes cut by an APB reset, reads in the first cycle after it");
+    for (int i = 0; i < cut_count; i++) begin
+      written = current ^ 32'h6;
+      fork
+        apb_access(1'b1, CTRL_ADDRESS, written, data, error, completed, APB_DROP_AFTER_RESET);
+        begin
+          #(0.2 + 1.7 * i);
+          apb_rst_n = 1'b0;
+          repeat (3) @(posedge apb_clk);
+          #(apb_period * 0.3);
+          apb_rst_n = 1'b1;
+        end
+      join
+      apb_read(CTRL_ADDRESS, data, error);
+      if (error)
+        fail("CTRL read after an APB reset: PSLVERR");
+      else if (data !== current && data !== written)
+        fail($sformatf("CTRL after a cut write: %h, expected %h or %h", data, current, written));
+      wait_edges(40);
+      expect_read(CTRL_ADDRESS, data, 32'hFFFF_FFFF);
+      current = data;
+    end
+
+    note("core resets of 1, 2 and 20 cycles during APB writes and reads");
+    for (int w = 0; w < pulse_count; w++)
+      for (int k = 0; k < pulse_offsets; k++) begin
+        configure(1'b1, 1'b0);
+        written = 32'h7;
+        fork
+          begin
+            apb_access(1'b1, CTRL_ADDRESS, written, data, error, completed);
+            if (!completed)
+              fail("CTRL write across a core reset did not complete");
+          end
+          pulse_core_reset(0.4 + 3.1 * k, pulse_widths[w]);
+        join
+        start_session();
+        model_reset();
+        settled_ctrl(later);
+        if (error && later !== 32'h0)
+          fail($sformatf("write with PSLVERR across a %0d-cycle core reset left CTRL %h", pulse_widths[w], later));
+        if (!error && later !== 32'h0 && later !== written)
+          fail($sformatf("write across a %0d-cycle core reset left CTRL %h", pulse_widths[w], later));
+        wait_edges(60);
+        expect_read(CTRL_ADDRESS, later, 32'hFFFF_FFFF);
+
+        fork
+          begin
+            apb_access(1'b0, ID_ADDRESS, '0, data, error, completed);
+            if (!completed)
+              fail("ID read across a core reset did not complete");
+            else if (!error && data !== ID_VALUE)
+              fail($sformatf("ID read across a %0d-cycle core reset: %h", pulse_widths[w], data));
+          end
+          pulse_core_reset(0.4 + 3.1 * k, pulse_widths[w]);
+        join
+        settled_ctrl(later);
+      end
+
+    note("PSLVERR while the core is in reset");
+    configure(1'b1, 1'b0);
+    #0.7;
+    core_rst_n = 1'b0;
+    wait_edges(10);
+    repeat (4) @(posedge apb_clk);
+    apb_write(CTRL_ADDRESS, 32'h1, error);
+    if (!error)
+      fail("CTRL write during core reset: no PSLVERR");
+    apb_read(ID_ADDRESS, data, error);
+    if (!error || data !== 32'h0)
+      fail($sformatf("ID read during core reset: data %h, PSLVERR %b", data, error));
+    apb_read(CTRL_ADDRESS, data, error);
+    if (!error)
+      fail("CTRL read during core reset: no PSLVERR");
+    #(core_period * 0.3);
+    start_session();
+    model_reset();
+    core_rst_n = 1'b1;
+    settled_ctrl(later);
+    if (later !== 32'h0)
+      fail($sformatf("CTRL after a write during core reset: %h", later));
+
+    note("traffic after the resets");
+    configure(1'b1, 1'b1);
+    generate_books(0, 1);
+    generate_acc(1, 1'b0, 3, 0);
+    generate_drain(1);
+    wait_idle();
+  endtask
+
+  task automatic test_apb_only_reset();
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    int progress;
+
+    configure(1'b1, 1'b1);
+    generate_books(0, 2);
+    generate_acc(0, 1'b1, 8, 0);
+    generate_acc(1, 1'b1, 8, 1);
+    generate_drain(0);
+    generate_acc(0, 1'b0, 6, 1);
+    generate_drain(1);
+    generate_acc(1, 1'b0, 4, 0);
+    generate_drain(0);
+    generate_drain(1);
+
+    note("APB reset in mid-traffic while a STATUS read is offered");
+    wait_results(10);
+    progress = op_sent + res_seen;
+    fork
+      apb_access(1'b0, STATUS_ADDRESS, '0, data, error, completed, APB_DROP_AFTER_RESET);
+      begin
+        #1.3;
+        apb_rst_n = 1'b0;
+        repeat (5) @(posedge apb_clk);
+        if (op_sent + res_seen == progress)
+          fail("traffic stopped during an APB reset");
+        #(apb_period * 0.4);
+        apb_rst_n = 1'b1;
+      end
+    join
+    expect_read(CTRL_ADDRESS, 32'h7, 32'hFFFF_FFFF);
+
+    note("APB reset cutting a read, then a read in the first cycle after it");
+    fork
+      apb_access(1'b0, STATUS_ADDRESS, '0, data, error, completed);
+      begin
+        #2.2;
+        apb_rst_n = 1'b0;
+        repeat (3) @(posedge apb_clk);
+        #(apb_period * 0.7);
+        apb_rst_n = 1'b1;
+      end
+    join
+    expect_read(CTRL_ADDRESS, 32'h7, 32'hFFFF_FFFF);
+    wait_idle();
+    check_status_flags(1'b1, 1'b1);
+
+    note("APB reset while idle, CTRL write in the first cycle after it");
+    #0.9;
+    apb_rst_n = 1'b0;
+    repeat (4) @(posedge apb_clk);
+    #(apb_period * 0.2);
+    apb_rst_n = 1'b1;
+    apb_write(CTRL_ADDRESS, 32'h3, error);
+    if (error)
+      fail("CTRL write in the first cycle after an APB reset: PSLVERR");
+    config_two_bit = 1'b0;
+    expect_read(CTRL_ADDRESS, 32'h3, 32'hFFFF_FFFF);
+    generate_acc(0, 1'b0, 2, 1);
+    generate_drain(0);
+    wait_idle();
+  endtask
+
+  // Scenario files of each test, each run from a core reset
+  function automatic void test_files(string name, ref string files [$]);
+    case (name)
+      "workload": files = '{"workload.txt"};
+      "smoke_and_formats": files = '{"smoke.txt", "fp16_random.txt", "int8_random.txt", "idx2.txt"};
+      "specials": files = '{"specials.txt"};
+      "backpressure": files = '{"int8_random.txt", "idx2.txt"};
+      "load_then_acc": files = '{"load_then_acc.txt"};
+      "unwritten": files = '{"unwritten.txt"};
+      default: files = '{};
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    string files [$];
+
+    if (name == "workload")
+      measure_figures = 1'b1;
+    if (name == "backpressure")
+      set_backpressure();
+
+    test_files(name, files);
+    foreach (files[i]) begin
+      if (i > 0) begin
+        wait_idle();
+        core_reset(3, 1'b0);
+        wait_edges(4);
+      end
+      run_file(files[i]);
+    end
+
+    case (name)
+      "workload", "smoke_and_formats", "specials": ;
+      "backpressure": test_backpressure();
+      "load_then_acc": test_load_then_acc();
+      "drain_order": test_drain_order();
+      "unwritten": test_unwritten();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "apb_only_reset": test_apb_only_reset();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Main sequence
+
+  initial begin
+    real period;
+    int unsigned watchdog_us = 1500;
+
+    $timeformat(-9, 3, " ns", 0);
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+    if (random_state == 0)
+      random_state = 1;
+    model = new(LANES, random_state ^ 32'h5bd1_e995);
+    note($sformatf("core_clk %0.4f ns, apb_clk %0.1f ns, LANES %0d, seed %0d", core_period, apb_period, LANES, seed));
+
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: no end after %0d us (%s)", watchdog_us, session_progress()));
+        finish_run();
+      end
+    join_none
+
+    power_on();
+    run_test(test_name);
+    measure_rate();
+    print_latencies();
+    finish_run();
+  end
+
+endmodule
