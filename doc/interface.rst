@@ -326,12 +326,13 @@ APB transfers
 The port follows the APB protocol with wait states and error response. A
 transfer has a setup cycle with apb_psel high and apb_penable low, then access
 cycles with both high until apb_pready is high. apb_prdata and apb_pslverr are
-valid in that last cycle. While both domains are out of reset, an access phase
-ends within 16 apb_clk cycles. A core reset can hold a transfer longer, as
-described in section Resets. The register access crosses into the core
-domain, so a transfer always takes several cycles.
+valid in that last cycle. While apb_rst_n is high, an access phase ends within
+16 apb_clk cycles, also across a core reset. The register access crosses into
+the core domain, so a transfer always takes several cycles.
 
-A failed transfer reads zero. A failed write has no effect.
+A transfer that completes with apb_pslverr high has no effect and reads zero.
+A read that completes without it returns the register's value at the
+core_clk edge at which the core side executed it.
 
 Resets
 ------
@@ -362,14 +363,11 @@ codebook contents              unknown                        unaffected
 CTRL                           reset values, so cmd_ready     unaffected
                                stays low until you set
                                enable
-APB transfer in progress       completes normally if the      cut, see below
-                               core side answered it before
-                               the reset. Otherwise it waits
-                               until the core leaves reset,
-                               then completes with PSLVERR
-                               and no effect, or normally if
-                               its request reaches the core
-                               side only after the reset
+APB transfer in progress       completes normally if its      cut, see below
+                               request reached the core side
+                               before or after the reset, and
+                               with PSLVERR and no effect if
+                               it arrived during the reset
 =============================  =============================  ====================
 
 After a core reset, the operand stream restarts with the first beat of the
@@ -378,12 +376,19 @@ a command accepted before it, and any result beat and cmd_done that you still
 expected.
 
 A transfer that starts while the APB side sees the core domain in reset
-completes at once with PSLVERR and has no effect. From 8 apb_clk cycles after
-core_rst_n rises, transfers are executed again. A core reset never executes a
-write twice, and a transfer that waits for the core completes within 16
-apb_clk cycles after core_rst_n rises.
+completes at once with PSLVERR and has no effect. The APB side sees the reset
+late, or not at all when it is short, so the core side also answers every
+request that reaches it during its reset with PSLVERR and does not execute it.
+From 8 apb_clk cycles after core_rst_n rises, transfers are executed again.
+
+A core reset does not clear the core side's acknowledge or its answer. The
+request and acknowledge handshake therefore runs on through the reset, and a
+request is executed at most once. A write that completed without PSLVERR took
+effect, even where the reset has since returned CTRL to its reset value.
 
 An APB reset cuts any transfer in progress, and apb_pready stays low during
 the reset. A write cut this way takes effect completely or not at all. Read
 CTRL back to see which, since it holds the old value or the new one and
-nothing else.
+nothing else. The APB side drops a cut request without waiting for the
+acknowledge, so the core side must release it before the reset ends. This
+holds while core_clk runs at more than four times the apb_clk frequency.

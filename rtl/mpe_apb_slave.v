@@ -61,6 +61,9 @@ module mpe_apb_slave (
   wire start = access & ~request & ~acknowledge_synced;
   wire raise = start & core_running;
 
+  // An APB reset drops a raised request without waiting for its acknowledge.
+  // The core side releases it within four core_clk periods, inside the
+  // shortest APB reset, so no late acknowledge can meet the next request.
   always @(posedge apb_clk) begin
     if (!apb_reset_n) begin
       request <= 1'b0;
@@ -107,29 +110,23 @@ module mpe_apb_slave (
     .data_out (request_synced)
   );
 
-  // Refuse a request that was raised before the core reset, because it may
-  // already have executed once.
-  reg stale;
-
   wire new_request = request_synced & ~acknowledge;
 
+  // Answer requests through a core reset instead of clearing the handshake.
+  // A cleared acknowledge looks to the APB side like the end of the previous
+  // transfer, and cleared answer registers can be sampled as a good read of
+  // zero. A request taken while the core is in reset fails and is not executed.
   always @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      acknowledge <= 1'b0;
-      stale <= 1'b1;
-      core_error <= 1'b0;
-      core_read_data <= 32'd0;
-    end else if (new_request) begin
+    if (new_request) begin
       acknowledge <= 1'b1;
-      core_error <= stale | reg_error;
-      core_read_data <= stale ? 32'd0 : reg_read_data;
+      core_error <= ~core_reset_n | reg_error;
+      core_read_data <= {32{core_reset_n}} & reg_read_data;
     end else if (!request_synced) begin
       acknowledge <= 1'b0;
-      stale <= 1'b0;
     end
   end
 
-  assign reg_access = new_request & ~stale;
+  assign reg_access = new_request & core_reset_n;
   assign reg_write = request_write;
   assign reg_address = request_address;
   assign reg_write_data = request_data;
