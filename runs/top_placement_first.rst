@@ -78,5 +78,32 @@ between the third and fourth columns, at 96% of what detailed routing can fill,
 because the placer puts part of the drain there rather than in the east strip.
 Shift mode with ideal clocks gave setup +350 ps and hold +41 ps.
 
-Not checked: timing with the partitions' own views, any clock tree, the drop
-with the workload's power, and routing.
+With the partition's views
+--------------------------
+
+The same scripts then ran on the views that the partition flow wrote from its
+placed database (103.222 um square). The strips grew to 25.5 um because the die
+stays at 500 x 232 um.
+
+======================================  ===========  ==========
+Item                                    Target       With views
+======================================  ===========  ==========
+Cells at the top, after placement                    9,702
+WNS at SS after global placement        -55 ps       -37.8 ps
+WNS at SS after detailed placement      -55 ps       +11.2 ps
+Hold at SS, ideal clocks                             +36.1 ps
+SLVT share                              32%          0%
+West, spine, channels, east rows used                9.1, 13.8, 3.9, 7.8%
+Global routing overflow (M2 to M7)                   32, with 6.8% used
+Worst drop, partitions (VDD, VSS)       1.5%         0.45%, 0.69%
+Worst drop, top cells (VDD, VSS)        1.5%         0.53%, 1.02%
+Floorplan check and its fault test                   passed
+Early sign-off (signoff/mpe_top.toml)                passed
+======================================  ===========  ==========
+
+The worst path runs from partitions_running, which gates op_ready, cmd_ready
+and cmd_done on the west edge and res_valid on the east edge, through four
+repeaters to cmd_ready (+11.2 ps). Shift mode with ideal clocks gave setup
++402 ps and hold +36 ps.
+
+Not checked: any clock tree, the drop with the workload's power, and routing.
