@@ -1,4 +1,4 @@
-include = "signoff/mpe_top.limits.toml"
+include = ["signoff/mpe_top.limits.toml", "signoff/mpe_top.power.toml"]
 design = "designs/mpe_top.json"
 patience = 3
 
