@@ -104,6 +104,7 @@ module mpe_tb;
   // Run state
 
   string test_name = "smoke_and_formats";
+  string case_folder = "tests/cases";
   int unsigned seed = 1;
   int error_count = 0;
   longint edge_count = 0;
@@ -989,7 +990,7 @@ module mpe_tb;
   // Scenario files
 
   task automatic run_file(string name);
-    string path = {"tests/cases/", name};
+    string path = {case_folder, "/", name};
     string line;
     string keyword;
     int file;
@@ -1239,6 +1240,23 @@ module mpe_tb;
     generate_drain(1);
     wait_idle();
 
+    note("LOAD into a codebook that the ACC before it reads");
+    generate_acc(0, 1'b1, 3, 5);
+    generate_books(5, 1);
+    generate_acc(1, 1'b1, 2, 5);
+    generate_drain(0);
+    generate_drain(1);
+    wait_idle();
+
+    note("LOAD of 64 words, then ACC on its first and last codebook");
+    generate_books(9, 2);
+    generate_load(4, 10, 64);
+    generate_acc(0, 1'b1, 1, 10);
+    generate_acc(1, 1'b1, 1, 9);
+    generate_drain(0);
+    generate_drain(1);
+    wait_idle();
+
     note("two-bit indices: LOAD then ACC, then ACC after idle");
     configure(1'b1, 1'b1);
     generate_load(2, 5, 1);
@@ -1281,6 +1299,18 @@ module mpe_tb;
     generate_drain(0);
     wait_idle();
     res_stall_percent = 0;
+
+    note("DRAIN twice in a row, then both tiles back to back");
+    generate_drain(1);
+    generate_drain(1);
+    generate_drain(0);
+    generate_drain(1);
+    wait_idle();
+
+    note("ACC of 256 steps");
+    generate_acc(1, 1'b1, 256, 0);
+    generate_drain(1);
+    wait_idle();
 
     note("DRAIN right after its own ACC, two-bit indices");
     configure(1'b1, 1'b1);
@@ -1436,9 +1466,16 @@ module mpe_tb;
       fail("CTRL write with unused bits set: PSLVERR");
     expect_read(CTRL_ADDRESS, current, 32'hFFFF_FFFF);
 
-    note("CTRL writes while busy");
+    note("commands held while enable is clear, beats held ahead of their command");
+    configure(1'b1, 1'b0, 1'b0);
     generate_books(0, 1);
+    wait_edges(60);
+    if (cmd_sent != 0 || op_sent != 0)
+      fail($sformatf("enable clear: %0d commands and %0d beats taken", cmd_sent, op_sent));
+    configure(1'b1, 1'b0);
     wait_idle();
+
+    note("CTRL writes while busy");
     op_hold = 1'b1;
     generate_acc(0, 1'b1, 2, 0);
     generate_drain(0);
@@ -1678,6 +1715,7 @@ module mpe_tb;
       core_period = period;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0)
