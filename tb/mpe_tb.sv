@@ -9,15 +9,14 @@ module mpe_tb;
   localparam int PARTITIONS = 8;
   localparam int COLUMNS = PARTITIONS * LANES;
   localparam int ROWS = 32;
-  localparam int BOOKS = 64;
   localparam int TILE_BEATS = ROWS * LANES;
   localparam int MACS_PER_STEP = 2 * ROWS * COLUMNS;
 
   localparam int OPERAND_LATENCY_LIMIT = 14;
   localparam int DRAIN_LATENCY_LIMIT = 9;
 
-  // Ports must be closed from the third edge after a reset falls: two
-  // synchronizer edges, then the gated port register output.
+  // Ports must be closed from the third edge after a reset falls, because
+  // the synchronized reset is asserted at the second.
   localparam int RESET_CLOSE_EDGE = 3;
 
   localparam logic [11:0] CTRL_ADDRESS = 12'h000;
@@ -28,7 +27,6 @@ module mpe_tb;
   localparam int OPCODE_ACC = 0;
   localparam int OPCODE_DRAIN = 1;
   localparam int OPCODE_LOAD = 2;
-  localparam int OPCODE_RESERVED = 3;
 
   localparam int MODE_IDLE = 0;
   localparam int MODE_RUN = 1;
@@ -108,22 +106,15 @@ module mpe_tb;
   int unsigned seed = 1;
   int error_count = 0;
   longint edge_count = 0;
-  longint apb_edge_count = 0;
   int core_reset_edges = 0;
   int apb_reset_edges = 0;
   int drive_mode = MODE_IDLE;
   longint reset_fall_edge = 0;
   bit measure_figures = 1'b0;
 
-  // Loop bounds kept in variables, so that the simulator compiles loops
-  // instead of unrolling them
+  // Keep loop bounds in a variable, so that the simulator compiles these
+  // loops instead of unrolling them at every call site
   int partition_count = PARTITIONS;
-  int column_count = COLUMNS;
-  int lane_count = LANES;
-  int row_count = ROWS;
-  int book_count = BOOKS;
-  int pair_count = 2;
-  int beats_per_step = 4;
 
   // Random source
 
@@ -171,8 +162,7 @@ module mpe_tb;
     $display("[%0t] %s: %s", $time, test_name, message);
   endfunction
 
-  // Session lists
-  // Everything the drivers offer and the monitor expects since the last core reset.
+  // Session lists, restarted by every core reset
 
   logic [63:0]  cmd_list [$];
   logic [255:0] op_list [$];
@@ -286,7 +276,7 @@ module mpe_tb;
                      res_seen, res_list.size(), done_seen, done_list.size());
   endfunction
 
-  // Macs per cycle over ACCs 2 to T-1, between the first beats of ACCs 2 and T
+  // Measure MACs per cycle over ACCs 2 to T-1, between the first beats of ACCs 2 and T
   function automatic void measure_rate();
     int tiles = acc_first_beat.size();
     longint macs = 0;
@@ -398,7 +388,7 @@ module mpe_tb;
     cmd_sent++;
   endfunction
 
-  // A drain counts for the latency bound only if res_ready stays high until its first beat
+  // Count a drain for the latency bound only while res_ready stays high until its first beat
   function automatic void track_res_ready();
     if (res_ready)
       return;
@@ -564,7 +554,6 @@ module mpe_tb;
   // Transfers are requested by the tasks below and driven from this block, so
   // that every port change is a nonblocking update at an apb_clk edge.
 
-  localparam int APB_DROP_NEVER = 0;
   localparam int APB_DROP_AT_RESET = 1;
   localparam int APB_DROP_AFTER_RESET = 2;
   localparam int APB_ACCESS_LIMIT = 16;
@@ -588,7 +577,6 @@ module mpe_tb;
   always @(posedge apb_clk) begin : apb_master
     bit finished;
 
-    apb_edge_count = apb_edge_count + 1;
     if (apb_rst_n === 1'b0)
       apb_reset_edges++;
     else
@@ -1137,16 +1125,6 @@ module mpe_tb;
     expect_read(STATUS_ADDRESS, {29'b0, tile1, tile0, 1'b0}, 32'h0000_0007);
   endtask
 
-  // Full-rate order: ACC 0, ACC 1, DRAIN 0, ACC 0, DRAIN 1, ...
-  function automatic void generate_full_rate(int tiles, int steps, int books);
-    for (int t = 0; t < tiles; t++) begin
-      generate_acc(t % 2, 1'b1, steps, t % books);
-      if (t > 0)
-        generate_drain((t - 1) % 2);
-    end
-    generate_drain((tiles - 1) % 2);
-  endfunction
-
   task automatic print_latencies();
     real rate_limit = 63.9 * LANES / 4.0;
     if (measure_figures) begin
@@ -1437,6 +1415,9 @@ module mpe_tb;
     logic [11:0] address;
     bit error;
     bit completed;
+    int outcome_error = 0;
+    int outcome_written = 0;
+    int outcome_lost = 0;
 
     configure(1'b1, 1'b0);
     current = 32'h3;
@@ -1525,8 +1506,16 @@ module mpe_tb;
         fail($sformatf("CTRL after a cut write: %h, expected %h or %h", data, current, written));
       wait_edges(40);
       expect_read(CTRL_ADDRESS, data, 32'hFFFF_FFFF);
+      if (data === written)
+        outcome_written++;
+      else
+        outcome_lost++;
       current = data;
     end
+
+    note($sformatf("cut writes: %0d took effect, %0d did not", outcome_written, outcome_lost));
+    outcome_written = 0;
+    outcome_lost = 0;
 
     note("core resets of 1, 2 and 20 cycles during APB writes and reads");
     for (int w = 0; w < pulse_count; w++)
@@ -1550,6 +1539,12 @@ module mpe_tb;
           fail($sformatf("write across a %0d-cycle core reset left CTRL %h", pulse_widths[w], later));
         wait_edges(60);
         expect_read(CTRL_ADDRESS, later, 32'hFFFF_FFFF);
+        if (error)
+          outcome_error++;
+        else if (later === written)
+          outcome_written++;
+        else
+          outcome_lost++;
 
         fork
           begin
@@ -1563,6 +1558,9 @@ module mpe_tb;
         join
         settled_ctrl(later);
       end
+
+    note($sformatf("writes across core resets: %0d with PSLVERR, %0d executed, %0d cleared by the reset",
+                   outcome_error, outcome_written, outcome_lost));
 
     note("PSLVERR while the core is in reset");
     configure(1'b1, 1'b0);
