@@ -7,13 +7,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid with its supply pins on M6
-# Rails follow the rows on M1 and M2. The M5 and M6 straps repeat every
-# 5.4 um (20 rows), and every M6 strap is a pin for the top's M7.
+# Rails follow the rows on M1 and M2, and every M6 strap is a pin for the
+# top's M7. The partition's share of the drop is 0.5%. A placed estimate at
+# 56 mW dropped 2.9% with M5 straps 5.4 um apart and 0.6% at 1.08 um, so they
+# stand 1.08 um apart. M6 straps closer than 2.7 um gained under 0.1%.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
