@@ -336,6 +336,32 @@ if {[llength $lengths]} {
     judge [expr {$spread <= [llength $lengths]}] "chain lengths $lengths are balanced"
 }
 
+# Check that scan_en reaches every scan flop through a buffer tree
+set enable_net [[$block findBTerm scan_en] getNet]
+set queue [list $enable_net]
+set enables 0
+while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SE"} {
+            incr enables
+        } elseif {[is_repeater [$inst getMaster]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+}
+set port_loads [llength [$enable_net getITerms]]
+judge [expr {$enables == $scan_flops}] "scan_en reaches $enables of $scan_flops scan enables"
+judge [expr {$port_loads <= 16}] "scan_en port drives $port_loads pins through its buffer tree (at most 16)"
+
 if {$failures} {
     puts "Floorplan check: $failures failures"
     exit 1

@@ -61,4 +61,7 @@ export PLACE_PINS_ARGS = -exclude left:* -exclude right:* -exclude top:* -min_di
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Finishing
+# The kit's register file has no layout.
 export GDS_ALLOW_EMPTY = fake.*
