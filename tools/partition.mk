@@ -1,8 +1,4 @@
 # Partition flow steps
-#
-# Synthesis is gatesyn, the layout flow is OpenROAD-flow-scripts run on
-# laypnr, and equivalence is eqcheck. Each stage is rebuilt only when the
-# hash of its inputs changes.
 
 FLOW_HOME ?= /opt/orfs/flow
 PARTITION_BUILD ?= build/mpe_partition
@@ -20,6 +16,7 @@ PARTITION_RESULTS := $(abspath $(PARTITION_BUILD)/flow)/results/asap7/mpe_partit
 PARTITION_DEF := $(PARTITION_BUILD)/placed.def
 PARTITION_PLACED_NETLIST := $(PARTITION_BUILD)/placed.v
 PARTITION_CHECK_DEF ?= $(PARTITION_DEF)
+PARTITION_CHECK_SDC ?= $(PARTITION_SDC)
 PARTITION_VIEWS := $(PARTITION_BUILD)/views
 
 partition_flow = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -35,6 +32,7 @@ partition_variable = $(shell $(partition_flow) print-$(1) | sed -n 's/^$(1): //p
 partition_lefs = $(call partition_variable,TECH_LEF) $(call partition_variable,SC_LEF) $(call partition_variable,ADDITIONAL_LEFS)
 
 # Record the hash of a stage's inputs, touching the file only when it changes
+# A stage depends on its hash file, so it runs again only on new content.
 define partition_hash
 	@mkdir -p $(dir $@)
 	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
@@ -44,7 +42,7 @@ endef
 $(PARTITION_BUILD)/synth.hash: $(PARTITION_RTL) $(PARTITION_INCLUDES) $(PARTITION_SDC) tools/synth_partition.tcl $(PARTITION_CONFIG) FORCE
 	$(partition_hash)
 
-$(PARTITION_BUILD)/place.hash: $(PARTITION_NETLIST) $(PARTITION_SDC) $(PARTITION_CONFIG) $(wildcard flow/partition/*.tcl) FORCE
+$(PARTITION_BUILD)/place.hash: $(PARTITION_NETLIST) $(PARTITION_SDC) $(PARTITION_CONFIG) $(filter-out %/views.tcl,$(wildcard flow/partition/*.tcl)) FORCE
 	$(partition_hash)
 
 # Synthesis
@@ -85,7 +83,7 @@ partition-check-placed: $(PARTITION_DEF)
 	env SLOW_LIB_FILES="$(call partition_variable,SLOW_LIB_FILES)" \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    CHECK_DB=$(PARTITION_RESULTS)/3_place.odb \
-	    SDC_FILE=$(PARTITION_SDC) \
+	    SDC_FILE=$(PARTITION_CHECK_SDC) \
 	    CHECK_DIR=$(PARTITION_BUILD)/checks \
 	    $(LAYPNR) --no-guess -threads $(PARTITION_THREADS) -exit tools/partition_checks.tcl 2>&1 \
 	    | grep -v '^read \|^\[INFO' | tee $(PARTITION_BUILD)/checks/placed.log
