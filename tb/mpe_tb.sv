@@ -718,7 +718,7 @@ module mpe_tb;
     repeat (edges) @(posedge core_clk);
   endtask
 
-  task automatic wait_complete(int limit = 60000);
+  task automatic wait_complete(int limit = 30000);
     int waited = 0;
     while (!session_complete() && waited < limit) begin
       @(posedge core_clk);
@@ -1706,7 +1706,7 @@ module mpe_tb;
 
   initial begin
     real period;
-    int unsigned watchdog_us = 1500;
+    int unsigned watchdog_us = 200;
 
     $timeformat(-9, 3, " ns", 0);
     if ($value$plusargs("period_ns=%f", period))
