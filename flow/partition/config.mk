@@ -30,6 +30,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
     DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # Floorplan
+# The flops become scan flops before the core is sized, so the utilization
+# counts them. Taps and placement repair take 51% to 52.3%.
 export CORE_UTILIZATION = 51
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 1

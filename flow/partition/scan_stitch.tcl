@@ -67,7 +67,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [concat [snake [lrange $stripe 0 [expr {$half - 1}]] 1] [snake [lrange $stripe $half end] 0]]
 
     set previous [net_of_port $block scan_in\[$chain\]]
+    set length 0
+    set place {}
     foreach inst $order {
+        if {[llength $place]} {
+            lassign [centre_of $inst] x y
+            set length [expr {$length + abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+        }
+        set place [centre_of $inst]
         set scan_input [$inst findITerm SI]
         if {[$scan_input getNet] ne "NULL"} {
             $scan_input disconnect
@@ -100,5 +107,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             odb::dbNet_destroy $tied
         }
     }
-    puts "Scan chain $chain: [llength $order] flops"
+    puts [format "Scan chain %d: %d flops, %.0f um between them" $chain [llength $order] [expr {double($length) / [$block getDbUnitsPerMicron]}]]
 }

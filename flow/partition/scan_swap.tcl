@@ -7,13 +7,13 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # Swap each plain flop for the scan flop of the same drive and threshold
 set swapped 0
 foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive flavour]} {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} {
         continue
     }
     set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
     if {$scan_master eq "NULL"} {
-        error "no scan flop for $name ([$inst getName])"
+        error "no scan flop for $master_name ([$inst getName])"
     }
 
     # Replace the instance, since the masters differ in pins
