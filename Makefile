@@ -27,3 +27,9 @@ ci-partition:
 
 # Top level
 -include tools/top.mk
+
+# Checks beside sign-off
+include tools/checks.mk
+
+# Continuous integration
+include ci.mk

@@ -1,0 +1,46 @@
+# Continuous integration steps
+
+CI_BUILD := build/ci
+CI_THREADS ?= 8
+
+.PHONY: ci ci-model ci-units ci-function ci-partition-function ci-top-early ci-check-tests
+
+# Run every step, even after a failure, and count them
+CI_STEPS := ci-model ci-units ci-function ci-partition-function ci-partition ci-top-early ci-check-tests
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
+	    else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "ci steps: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Check the model and that the committed cases are what the generator writes
+ci-model:
+	python3 model/test_model.py
+	python3 model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+# Run the unit benches of the lane and the partition
+ci-units:
+	sh tests/lane/run.sh
+	sh tests/partition/run.sh
+
+# Run the testbench and its mutants on the RTL at the top level
+ci-function:
+	signoff run signoff/mpe_top.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_BUILD)/top_function
+
+# Run the partition's mutants through the testbench
+ci-partition-function:
+	signoff run signoff/mpe_partition.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_BUILD)/partition_function
+
+# Hold the top's constraints to its limits on its synthesized netlist
+ci-top-early: top-synth
+	signoff run signoff/mpe_top.toml --early build/mpe_top/synth/mpe_top.v -j $(CI_THREADS) --out $(CI_BUILD)/top_early
+
+# Show that each check of the project's own fails on a bad input
+ci-check-tests:
+	$(MAKE) -f tools/checks.mk check-tests
