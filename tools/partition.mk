@@ -35,14 +35,19 @@ partition_lefs = $(call partition_variable,TECH_LEF) $(call partition_variable,S
 # A stage depends on its hash file, so it runs again only on new content.
 define partition_hash
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); $(if $(partition_hash_text),echo '$(partition_hash_text)';) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 $(PARTITION_BUILD)/synth.hash: $(PARTITION_RTL) $(PARTITION_INCLUDES) $(PARTITION_SDC) tools/synth_partition.tcl $(PARTITION_CONFIG) FORCE
 	$(partition_hash)
 
-$(PARTITION_BUILD)/place.hash: $(PARTITION_NETLIST) $(PARTITION_SDC) $(PARTITION_CONFIG) $(filter-out %/views.tcl,$(wildcard flow/partition/*.tcl)) FORCE
+# Hooks of the stages from the clock tree on stay out of the placement's inputs.
+PARTITION_ROUTE_CONFIG := $(abspath flow/partition/route.mk)
+PARTITION_CTS_HOOKS := flow/partition/clock_prepare.tcl flow/partition/clock_repair.tcl
+PARTITION_PLACE_HOOKS := $(filter-out %/views.tcl $(PARTITION_CTS_HOOKS),$(wildcard flow/partition/*.tcl))
+
+$(PARTITION_BUILD)/place.hash: $(PARTITION_NETLIST) $(PARTITION_SDC) $(PARTITION_CONFIG) $(PARTITION_PLACE_HOOKS) FORCE
 	$(partition_hash)
 
 # Synthesis
@@ -74,6 +79,37 @@ $(PARTITION_DEF): $(PARTITION_BUILD)/place.hash
 	    openroad -no_init -no_splash -exit scripts/partition_report.tcl | grep -v '^\[INFO' | tee $(PARTITION_BUILD)/cells.txt
 	sed -n '/report_worst_slack/,/report_clock_min_period/p' \
 	    $(abspath $(PARTITION_BUILD)/flow)/reports/asap7/mpe_partition/base/3_detailed_place.rpt | grep 'slack\|tns'
+
+# Clock tree, routing and finishing on the placed database
+# These stages read route.mk, which takes in config.mk. laypnr's tree builder
+# spends skew on timing unless -max_skew bounds it, and the port registers
+# must stay within 30 ps of the mean arrival.
+PARTITION_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 60
+PARTITION_FINAL_DEF := $(PARTITION_BUILD)/final.def
+PARTITION_FINAL_GDS := $(PARTITION_BUILD)/final.gds
+
+partition_late_flow = $(subst DESIGN_CONFIG=$(PARTITION_CONFIG),DESIGN_CONFIG=$(PARTITION_ROUTE_CONFIG),$(partition_flow))
+
+$(PARTITION_BUILD)/cts.hash: private partition_hash_text = $(PARTITION_CTS_ARGS)
+$(PARTITION_BUILD)/cts.hash: $(PARTITION_DEF) $(PARTITION_SDC) $(PARTITION_ROUTE_CONFIG) $(PARTITION_CTS_HOOKS) FORCE
+	$(partition_hash)
+
+$(PARTITION_BUILD)/route.hash: $(PARTITION_RESULTS)/4_cts.odb $(PARTITION_ROUTE_CONFIG) FORCE
+	$(partition_hash)
+
+$(PARTITION_RESULTS)/4_cts.odb: $(PARTITION_BUILD)/cts.hash
+	$(partition_late_flow) CTS_ARGS="$(PARTITION_CTS_ARGS) -buf_list {$$($(partition_late_flow) print-CTS_BUF_LIST | sed -n 's/^CTS_BUF_LIST: //p')}" do-cts
+	grep -A3 'Clock core_clk\|Latency\|^worst slack\|^tns' $(abspath $(PARTITION_BUILD)/flow)/logs/asap7/mpe_partition/base/4_1_cts.log | grep -v '^\[INFO' | tail -20
+
+$(PARTITION_FINAL_DEF): $(PARTITION_BUILD)/route.hash
+	$(partition_late_flow) do-route
+	$(partition_late_flow) do-finish
+	$(partition_late_flow) do-gds
+	cp $(PARTITION_RESULTS)/6_final.def $@
+	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_FINAL_GDS)
+	cp $(PARTITION_RESULTS)/6_final.v $(PARTITION_BUILD)/final.v
+
+$(PARTITION_FINAL_GDS): $(PARTITION_FINAL_DEF)
 
 # Placement, grid and constraint checks, then the floorplan check
 # laypnr's --no-guess ends the run at any constraint that matches nothing.
@@ -126,8 +162,9 @@ $(PARTITION_BUILD)/eqcheck/passed: $(PARTITION_DEF) $(PARTITION_BUILD)/synth.has
 	touch $@
 
 # Abstract and timing views for the top, one session per corner
-# The routed database is taken once it exists, else the placed one.
-PARTITION_VIEW_DB ?= $(firstword $(wildcard $(PARTITION_RESULTS)/6_final.odb) $(PARTITION_RESULTS)/3_place.odb)
+PARTITION_VIEW_DB ?= $(PARTITION_RESULTS)/6_final.odb
+
+$(PARTITION_RESULTS)/6_final.odb: $(PARTITION_FINAL_DEF)
 
 $(PARTITION_VIEWS)/mpe_partition_%.lib: $(PARTITION_VIEW_DB) $(PARTITION_SDC) flow/partition/views.tcl
 	mkdir -p $(PARTITION_VIEWS)
@@ -142,6 +179,14 @@ partition_corner_tt := TC
 partition_corner_ff := BC
 
 $(PARTITION_VIEWS)/mpe_partition.lef: $(PARTITION_VIEWS)/mpe_partition_ss.lib
+
+# Netlist, parasitics and constraints of the routed partition
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+$(PARTITION_VIEWS)/mpe_partition.v: $(PARTITION_FINAL_DEF)
+	mkdir -p $(PARTITION_VIEWS)
+	cp $(PARTITION_RESULTS)/6_final.v $@
+	cp $(PARTITION_RESULTS)/6_final.spef $(PARTITION_VIEWS)/mpe_partition.spef
+	cp $(PARTITION_RESULTS)/6_final.sdc $(PARTITION_VIEWS)/mpe_partition.sdc
 
 .PHONY: FORCE
 FORCE:
