@@ -3,6 +3,7 @@
 import os
 import random
 import sys
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -553,6 +554,296 @@ def specials(lanes):
     zeros.accumulate(1, 31, random_steps(generator, columns, 4, 3, lambda g: g.choice(finite)))
     zeros.drain(1)
     scenarios.append(zeros)
+    scenarios += rotating_specials(lanes)
+    return scenarios
+
+
+# Special operands rotated through every column
+
+def payload_nan(sign, payload):
+    return sign << 15 | 0x7C00 | (payload & 0x3FF or 1)
+
+
+def rotating_weights(partition, with_nan=True):
+    """Sixteen weights with signed zeros, infinities, subnormals, the largest magnitude and two NaNs."""
+    if with_nan:
+        unusual = [payload_nan(0, 1 << partition), payload_nan(1, 0x200 | 0x25 * partition)]
+    else:
+        unusual = [fp16(0, 6, 0x240), fp16(1, -12, 0x155)]
+    return [FP16_POSITIVE_ZERO, FP16_NEGATIVE_ZERO, FP16_INFINITY, negate16(FP16_INFINITY)] + unusual + [
+        FP16_MIN_SUBNORMAL, negate16(FP16_MAX_SUBNORMAL), FP16_MAX, negate16(FP16_MAX),
+        FP16_ONE, negate16(FP16_ONE), FP16_MIN_NORMAL, 0x3555, fp16(1, 1, 0x100), fp16(0, -10, 0)]
+
+
+ROTATING_FINITE = [FP16_ONE, fp16(1, 1, 0), 0x3555, FP16_MIN_SUBNORMAL, negate16(FP16_MAX_SUBNORMAL),
+                   FP16_MAX, negate16(FP16_MAX), FP16_MIN_NORMAL, 0x2E66, fp16(1, -1, 0), fp16(0, 6, 0x240),
+                   fp16(0, -10, 0), fp16(0, 3, 0x200), fp16(1, 4, 0), 0x0200, 0x3BFF, fp16(0, 10, 0),
+                   fp16(1, -8, 0)]
+ROTATING_ZEROS = [FP16_POSITIVE_ZERO, FP16_NEGATIVE_ZERO] * 2
+ROTATING_INFINITIES = [FP16_INFINITY, negate16(FP16_INFINITY)] * 2
+ROTATING_NANS = [payload_nan(0, 0x001), payload_nan(0, 0x200), payload_nan(1, 0x3FF), payload_nan(1, 0x02A),
+                 payload_nan(0, 0x100), payload_nan(0, 0x3C0)]
+
+
+def interleave(*groups):
+    """Spread the members of each group evenly through one list."""
+    placed = []
+    for group in groups:
+        for number, value in enumerate(group):
+            placed.append(((number + 0.5) / len(group), len(placed), value))
+    return [value for _, _, value in sorted(placed)]
+
+
+def rotating_activations(step, with_nan=True):
+    values = interleave(ROTATING_FINITE, ROTATING_ZEROS, ROTATING_INFINITIES,
+                        ROTATING_NANS if with_nan else [0x4A00, 0xCC00, 0x6400, 0x9C00, 0x3800, 0xB555])
+    count = len(values)
+    return [(values[(row + step) % count], values[(5 * row + 3 * step + 2) % count]) for row in range(model.ROWS)]
+
+
+def rotating_step(columns, step, with_nan=True):
+    """Over sixteen steps every column meets each of the sixteen entries as W[0] and as W[1]."""
+    indices = [[(column + step) % model.ENTRIES for column in range(columns)],
+               [(3 * column + 5 * step + 7) % model.ENTRIES for column in range(columns)]]
+    return indices, rotating_activations(step, with_nan)
+
+
+def rotating_specials(lanes):
+    columns = 8 * lanes
+    scenario = Scenario("FP16: NaN with payloads, infinities, zeros, subnormals and the largest value "
+                        "as each weight of every column", model.FORMAT_FP16, model.INDEX_FOUR_BIT, lanes)
+    scenario.load_everywhere(32, lambda p: [rotating_weights(p), rotating_weights(p, with_nan=False)])
+
+    # one step an ACC, drained in the full-rate order
+    for step in range(model.ENTRIES):
+        scenario.accumulate(step % 2, 32, [rotating_step(columns, step)], overwrite=1)
+        if step >= 1:
+            scenario.drain((step - 1) % 2)
+    scenario.drain((model.ENTRIES - 1) % 2)
+
+    # without NaN operands, so that infinities meet the accumulator and each other
+    for number in range(8):
+        steps = [rotating_step(columns, 2 * number + k, with_nan=False) for k in range(2)]
+        scenario.accumulate(number % 2, 33, steps, overwrite=int(number < 2))
+        if number >= 1:
+            scenario.drain((number - 1) % 2)
+    scenario.drain(1)
+    return [scenario]
+
+
+# Rounding and normalization corners
+
+def power(exponent):
+    return model.scaled_fraction(1, exponent)
+
+
+def fp16_toward_zero(value):
+    """FP16 bits of value rounded toward zero, held to the largest finite magnitude."""
+    sign = 0x8000 if value < 0 else 0
+    magnitude = abs(value)
+    if magnitude >= model.fp16_value(FP16_MAX):
+        return sign | FP16_MAX
+    if magnitude < power(-14):
+        return sign | int(magnitude * (1 << 24))
+    exponent = magnitude.numerator.bit_length() - magnitude.denominator.bit_length()
+    if power(exponent) > magnitude:
+        exponent -= 1
+    return sign | (exponent + 15) << 10 | (int(magnitude / power(exponent - 10)) - 0x400)
+
+
+def fp16_nearest(value):
+    below = fp16_toward_zero(value)
+    if (below & 0x7FFF) == FP16_MAX:
+        return below
+    above = below + 1
+    if abs(model.fp16_value(above) - value) < abs(model.fp16_value(below) - value):
+        return above
+    return below
+
+
+def split_products(value, weights):
+    """Activations whose products with the weights add up to value, as far as FP16 reaches."""
+    activations = []
+    for weight in weights:
+        activation = fp16_nearest(value / model.fp16_value(weight))
+        activations.append(activation)
+        value -= model.fp16_value(activation) * model.fp16_value(weight)
+    return activations
+
+
+def uniform_index(entries, weight, columns):
+    return [entries.index(weight)] * columns
+
+
+class CornerAcc:
+    """A two-step ACC with the same weights in every column, so that each row is one case."""
+
+    def __init__(self, weights):
+        self.weights = weights
+        self.rows = []
+
+    def add_sum(self, total, accumulator=None):
+        """Step 0 forms the accumulator (by default the top of the total) and step 1 adds the rest."""
+        first = split_products(total if accumulator is None else accumulator, self.weights[0])
+        written = model.lane_fp16(first[0], first[1], self.weights[0][0], self.weights[0][1],
+                                  FP32_NEGATIVE_ZERO, 1)
+        second = split_products(total - model.fp32_value(written), self.weights[1])
+        self.rows.append((tuple(first), tuple(second)))
+
+    def add_activations(self, first, second):
+        self.rows.append((first, second))
+
+    def steps(self, entries, columns):
+        assert len(self.rows) == model.ROWS
+        return [([uniform_index(entries, weight, columns) for weight in self.weights[number]],
+                 [row[number] for row in self.rows]) for number in range(2)]
+
+
+# significands around a power of two: ties, carries into the exponent and exact values
+NEAR_POWER = [1 - power(-24), 1 - power(-25), 1 - power(-26), 1 - power(-25) - power(-36),
+              1 - power(-25) + power(-36), Fraction(1), 1 + power(-24), 1 + power(-23) + power(-24)]
+
+TIES = [1 + power(-24), 1 + power(-23) + power(-24), 1 - power(-25), 1 - power(-24)]
+
+# within the 22 bits of two products
+SHORT_TIES = [1 + power(-24), 1 + power(-23) + power(-24), 1 + power(-22), 1 + power(-10) + power(-24)]
+
+ROUNDING_ENTRIES = [FP16_ONE, fp16(0, 15, 0), fp16(0, -12, 0), FP16_MIN_SUBNORMAL, fp16(0, 8, 0),
+                    fp16(0, -6, 0), negate16(FP16_ONE), fp16(0, 10, 0), fp16(0, 4, 0), FP16_MAX,
+                    fp16(0, -20, 0), fp16(0, -1, 0), fp16(0, 12, 0), FP16_MIN_NORMAL, fp16(1, 2, 0x200),
+                    fp16(0, -8, 0)]
+
+
+def near_power_acc():
+    acc = CornerAcc([(FP16_ONE, FP16_ONE), (FP16_ONE, FP16_ONE)])
+    for exponent in (12, 15):
+        for sign in (1, -1):
+            for fraction in NEAR_POWER:
+                acc.add_sum(sign * fraction * power(exponent))
+    return acc
+
+
+def large_acc_tiny_products():
+    acc = CornerAcc([(fp16(0, 15, 0), fp16(0, 15, 0)), (FP16_ONE, fp16(0, -12, 0))])
+    for sign in (1, -1):
+        for fraction in TIES:
+            for sticky in (0, 1, -1):
+                acc.add_sum(sign * fraction * power(30) + sticky * power(-30))
+    for number, fraction in enumerate(TIES):
+        for sticky in (1, -1):
+            acc.add_sum((-1) ** number * fraction * power(22) + sticky * power(-26))
+    return acc
+
+
+def tiny_acc_large_products():
+    acc = CornerAcc([(FP16_MIN_SUBNORMAL, FP16_MIN_SUBNORMAL), (FP16_ONE, fp16(0, -12, 0))])
+    tiny = [power(-48), -power(-48), 3 * power(-40), -(power(-30) + power(-48))]
+    for exponent in (0, 10):
+        for sign in (1, -1):
+            for number, fraction in enumerate(SHORT_TIES):
+                accumulator = tiny[(number + exponent + (sign < 0)) % len(tiny)]
+                acc.add_sum(sign * fraction * power(exponent) + accumulator, accumulator)
+                acc.add_sum(sign * fraction * power(exponent) - accumulator, -accumulator)
+    return acc
+
+
+def cancellation_acc(weight):
+    """Step 1 takes back step 0 but for one FP16 unit of one term, or exactly."""
+    acc = CornerAcc([(weight, weight), (weight, weight)])
+    for row in range(model.ROWS):
+        a0 = fp16(row % 2, row % 30 - 14, (0x2AB * row) & 0x3FF)
+        a1 = fp16((row // 2) % 2, (row * 7) % 30 - 14, (0x1F1 * row + 1) & 0x3FF)
+        change = (-1, 0, 1, 2)[row % 4]
+        acc.add_activations((a0, a1), (negate16(a0), negate16(a1) + change))
+    return acc
+
+
+def rounding(lanes):
+    columns = 8 * lanes
+    scenario = Scenario("FP16: exact sums at and just below powers of two, ties and sticky bits "
+                        "on either side, deep cancellation", model.FORMAT_FP16, model.INDEX_FOUR_BIT, lanes)
+    scenario.load_everywhere(40, lambda p: [ROUNDING_ENTRIES])
+    corners = [near_power_acc(), large_acc_tiny_products(), tiny_acc_large_products(),
+               cancellation_acc(FP16_ONE), cancellation_acc(fp16(0, 15, 0))]
+    for number, acc in enumerate(corners):
+        scenario.accumulate(number % 2, 40, acc.steps(ROUNDING_ENTRIES, columns), overwrite=1)
+        if number >= 1:
+            scenario.drain((number - 1) % 2)
+    scenario.drain((len(corners) - 1) % 2)
+    return [scenario]
+
+
+def int8_byte(value):
+    return value & 0xFF
+
+
+def subnormal_accumulators(lanes):
+    """INT8 sums read back as FP32 subnormals and NaNs, then added to in FP16 format."""
+    columns = 8 * lanes
+    entries = [0x0040, 0x0001, FP16_ONE, fp16(0, -12, 0)] + [FP16_POSITIVE_ZERO] * 12
+
+    # 64 a0 + a1: trailing zeros from 0 to 12, zero, and negative sums (NaN bits)
+    sums = [1, 3, 127, 2, 6, 4, 12, 8, 24, 16, 48, 32, 96, 64, 192, 128, 384, 256, 768, 512, 1536,
+            1024, 3072, 2048, 6144, 4096, 8128, 0, -1, -64, -8192, 8255]
+    integer_rows = []
+    for total in sums:
+        high = min(127, total // 64)
+        integer_rows.append((int8_byte(high), int8_byte(total - 64 * high)))
+    integer = Scenario("INT8: sums whose bits are FP32 subnormals with 0 to 12 trailing zeros, and NaNs",
+                       model.FORMAT_INT8, model.INDEX_FOUR_BIT, lanes)
+    integer.load_everywhere(44, lambda p: [entries])
+    integer.accumulate(1, 44, [([[0] * columns, [1] * columns], integer_rows)], overwrite=1)
+    integer.drain(1)
+
+    # products of zero, ties of either sign and ordinary values over those accumulators
+    kinds = [(FP16_POSITIVE_ZERO, FP16_NEGATIVE_ZERO), (FP16_ONE, fp16(0, -12, 0)),
+             (negate16(FP16_ONE), fp16(1, -12, 0)), (fp16(0, 3, 0x155), fp16(1, -2, 0x2AA))]
+    float_rows = [kinds[row % len(kinds)] for row in range(model.ROWS)]
+    floating = Scenario("FP16: adding to subnormal and NaN accumulators left by INT8 format",
+                        model.FORMAT_FP16, model.INDEX_FOUR_BIT, lanes)
+    floating.accumulate(1, 44, [([[2] * columns, [3] * columns], float_rows)])
+    floating.drain(1)
+    return [integer, floating]
+
+
+# Accumulators above 2^43
+
+LARGE_STEPS = 1028
+LARGE_WEIGHTS = [FP16_MAX, FP16_MAX - 1, FP16_MAX - 2, FP16_MAX - 3]
+
+
+def large_accumulator(lanes):
+    columns = 8 * lanes
+    entries = LARGE_WEIGHTS + [fp16(0, 10, 0), FP16_ONE] + [FP16_POSITIVE_ZERO] * 10
+    scenarios = []
+
+    # rows 0 to 15 grow positive and rows 16 to 31 negative, each column at its own rate
+    indices = [[column % 4 for column in range(columns)], [(column // 4) % 4 for column in range(columns)]]
+    rows = [(FP16_MAX, FP16_MAX)] * 16 + [(negate16(FP16_MAX), negate16(FP16_MAX))] * 16
+    done = 0
+    while done < LARGE_STEPS:
+        count = min(LARGE_STEPS - done, 256)
+        scenario = Scenario("FP16: steps %d to %d of the largest products, toward accumulators above 2^43"
+                            % (done + 1, done + count), model.FORMAT_FP16, model.INDEX_FOUR_BIT, lanes)
+        if done == 0:
+            scenario.load_everywhere(50, lambda p: [entries])
+        scenario.accumulate(0, 50, [(indices, rows)] * count, overwrite=int(done == 0))
+        scenarios.append(scenario)
+        done += count
+
+    # half and whole units of 2^20 either way, just off a tie, and small products that only set sticky
+    half = power(19)
+    changes = [half, 3 * half, half + 1, half - 1, -half, -3 * half, -half - 1, -half + 1,
+               2 * half, -2 * half, Fraction(0), Fraction(1), Fraction(-1), half / 2, -half / 2, 5 * half + 3]
+    weights = (fp16(0, 10, 0), FP16_ONE)
+    uniform = [[4] * columns, [5] * columns]
+    scenario = Scenario("FP16: ties, carries and sticky bits against accumulators above 2^43",
+                        model.FORMAT_FP16, model.INDEX_FOUR_BIT, lanes)
+    for shift in (0, 5):
+        products = [tuple(split_products(changes[(row + shift) % 16], weights)) for row in range(model.ROWS)]
+        scenario.accumulate(0, 50, [(uniform, products)])
+        scenario.drain(0)
+    scenarios.append(scenario)
     return scenarios
 
 
@@ -662,6 +953,8 @@ def write_all_scenarios():
     write_scenarios("int8_random.txt", lanes, int8_random(lanes))
     write_scenarios("idx2.txt", lanes, idx2(lanes))
     write_scenarios("specials.txt", lanes, specials(lanes))
+    write_scenarios("rounding.txt", lanes, rounding(lanes) + subnormal_accumulators(lanes))
+    write_scenarios("large_accumulator.txt", lanes, large_accumulator(lanes))
     write_scenarios("load_then_acc.txt", lanes, load_then_acc(lanes))
     write_scenarios("unwritten.txt", lanes, unwritten(lanes))
     write_scenarios("workload.txt", lanes, workload(lanes))

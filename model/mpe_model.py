@@ -115,6 +115,8 @@ def round_fp32(value):
 
 # Lane arithmetic
 
+# Keep recent results, because the long scenarios repeat one input in many rows and columns
+@lru_cache(maxsize=1 << 16)
 def lane_fp16(a0, a1, w0, w1, acc, zero):
     """One FP16 lane result: RNE_FP32(a0*w0 + a1*w1 + acc)."""
     operands = [a0, a1, w0, w1]
