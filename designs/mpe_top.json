@@ -34,6 +34,7 @@
       "+test=smoke_and_formats",
       "+test=specials",
       "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=load_then_acc",
       "+test=drain_order",
       "+test=unwritten",

@@ -1663,7 +1663,7 @@ module mpe_tb;
     case (name)
       "workload": files = '{"workload.txt"};
       "smoke_and_formats": files = '{"smoke.txt", "fp16_random.txt", "int8_random.txt", "idx2.txt"};
-      "specials": files = '{"specials.txt"};
+      "specials": files = '{"specials.txt", "rounding.txt", "large_accumulator.txt"};
       "backpressure": files = '{"int8_random.txt", "idx2.txt"};
       "load_then_acc": files = '{"load_then_acc.txt"};
       "unwritten": files = '{"unwritten.txt"};

@@ -1,10 +1,15 @@
 #!/usr/bin/env bash
 # Top testbench runs
 
+# Run under bash when started as "sh tb/run.sh", because the script uses arrays
+if [ -z "${BASH_VERSION:-}" ]; then
+    exec bash "$0" "$@"
+fi
+
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/tb
+out=${OUT:-build/tb}
 jobs=${JOBS:-2}
 period=$(python3 -c 'import json; print(json.load(open("designs/mpe_top.json"))["clocks"][0]["period_ns"])')
 mkdir -p "$out/logs"
