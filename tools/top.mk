@@ -1,4 +1,4 @@
-# Top level flow steps: gatesyn synthesis, laypnr layout
+# Top level flow steps: gatesyn synthesis, laypnr layout, KLayout GDS merge
 
 TOP_BUILD := $(abspath build/mpe_top)
 TOP_THREADS := 4
@@ -9,21 +9,52 @@ TOP_PARTITION_LEF := $(TOP_PARTITION_VIEWS)/mpe_partition.lef
 TOP_PARTITION_LIB := $(TOP_PARTITION_VIEWS)/mpe_partition_ss.lib
 TOP_RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
 TOP_SDC := constraints/mpe_top.sdc
-TOP_LAYOUT_FILES := $(wildcard flow/top/*.tcl flow/top/*.mk)
+TOP_CTS_FILES := flow/top/post_cts.tcl flow/top/report_place.tcl
+TOP_ROUTE_FILES := flow/top/pre_global_route.tcl flow/top/pre_final_report.tcl
+TOP_LAYOUT_FILES := $(filter-out $(TOP_CTS_FILES) $(TOP_ROUTE_FILES) flow/top/ir_early.tcl flow/top/write_def.tcl,\
+	$(wildcard flow/top/*.tcl flow/top/*.mk)) flow/top/report_place.tcl
 
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/mpe_top/base
+TOP_ORFS_LOGS := $(TOP_BUILD)/orfs/logs/asap7/mpe_top/base
+TOP_ORFS_REPORTS := $(TOP_BUILD)/orfs/reports/asap7/mpe_top/base
 TOP_ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_BUILD)/orfs \
 	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_THREADS) \
 	PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) ASAP7_USE_VT="$(TOP_THRESHOLDS)"
 
-.PHONY: top-synth top-place top-check top-ir top-picture
+.PHONY: top-synth top-place top-cts top-route top-signoff top-check top-ir top-picture
 
 TOP_NETLIST := $(TOP_BUILD)/synth/mpe_top.v
+TOP_PARTITION_GDS ?= $(abspath build/mpe_partition/final.gds)
+TOP_PARTITION_CORNERS := $(foreach corner,ss ff,$(TOP_PARTITION_VIEWS)/mpe_partition_$(corner).lib)
+TOP_ORFS += PARTITION_GDS=$(TOP_PARTITION_GDS) POST_SYNTH_TCL=$(abspath tools/top_layout.tcl)
+
+# Each stage runs again only when the hash of its inputs changes, and a stage's
+# hash takes in the one before it
+define top_hash
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+$(TOP_BUILD)/synth.hash: $(TOP_RTL) $(wildcard rtl/*.vh) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) tools/top_synth.tcl FORCE
+	$(top_hash)
+
+$(TOP_BUILD)/place.hash: $(TOP_BUILD)/synth.hash $(TOP_LAYOUT_FILES) $(TOP_PARTITION_CORNERS) tools/top_layout.tcl signoff/mpe_top.power.toml FORCE
+	$(top_hash)
+
+$(TOP_BUILD)/cts.hash: $(TOP_BUILD)/place.hash $(TOP_CTS_FILES) FORCE
+	$(top_hash)
+
+$(TOP_BUILD)/route.hash: $(TOP_BUILD)/cts.hash $(TOP_ROUTE_FILES) FORCE
+	$(top_hash)
+
+$(TOP_BUILD)/gds.hash: $(TOP_BUILD)/route.hash $(TOP_PARTITION_GDS) FORCE
+	$(top_hash)
 
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) tools/top_synth.tcl
+$(TOP_NETLIST): $(TOP_BUILD)/synth.hash
 	@mkdir -p $(TOP_BUILD)/synth $(TOP_RESULTS)
 	@echo "top-synth: synthesizing mpe_top with gatesyn on $(TOP_THREADS) threads"
 	TOP_THREADS=$(TOP_THREADS) PLATFORM_DIR=$(TOP_PLATFORM) TOP_THRESHOLDS="$(TOP_THRESHOLDS)" \
@@ -38,12 +69,40 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) 
 # Every stage writes its own database under $(TOP_RESULTS)
 top-place: $(TOP_BUILD)/placed.def
 
-$(TOP_BUILD)/placed.def: $(TOP_NETLIST) $(TOP_LAYOUT_FILES) signoff/mpe_top.power.toml
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.hash $(TOP_NETLIST)
 	@echo "top-place: floorplan, grid, global placement, repair and detailed placement with laypnr"
 	$(TOP_ORFS) do-1_synth do-floorplan do-place
 	TOP_DATABASE=$(TOP_RESULTS)/3_place.odb TOP_DEF=$@ \
 	/usr/local/bin/laypnr -exit -threads $(TOP_THREADS) flow/top/write_def.tcl
 	@echo "top-place: wrote $@"
+
+# Clock trees, and timing repair on them
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts.hash $(TOP_BUILD)/placed.def
+	@echo "top-cts: clock trees of core_clk and apb_clk, then setup and hold repair with laypnr"
+	$(TOP_ORFS) do-cts
+	@sed -n '/^Setup at/,/^Cells/p' $(TOP_ORFS_REPORTS)/4_top_cts.rpt
+
+# Global and detailed routing, fill and the final report, then the GDS with
+# the partition's layout merged in by KLayout
+top-route: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/route.hash $(TOP_RESULTS)/4_cts.odb
+	@echo "top-route: global route, detailed route, fill and final report with laypnr"
+	$(TOP_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	@sed -n '/Final congestion report/,/^Total/p' $(TOP_ORFS_LOGS)/5_1_grt.log
+	@grep "Number of violations" $(TOP_ORFS_LOGS)/5_2_route.log | tail -1
+	cp $(TOP_RESULTS)/6_final.def $@
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.hash $(TOP_BUILD)/final.def
+	@echo "top-route: GDS of mpe_top with $(TOP_PARTITION_GDS)"
+	$(TOP_ORFS) do-gds
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# Sign-off of the routed top
+top-signoff: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_NETLIST)
+	signoff run signoff/mpe_top.toml --out build/mpe_top/signoff -j 4
 
 # Floorplan, pin, layer, tap and chain checks of the placed top, in OpenROAD
 TOP_CHECK_DEF ?= $(TOP_BUILD)/placed.def
