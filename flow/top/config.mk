@@ -36,9 +36,36 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(top_flow_dir)/drain_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(top_flow_dir)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(top_flow_dir)/post_detail_place.tcl
 
 # Cells left over the partitions at the stock overflow of 10% would be legalized
 # tens of microns away, so placement runs on to 3%.
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.03
+
+# Timing corners, each with the partition's view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/mpe_partition_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/mpe_partition_ff.lib
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# The flow drops SDC_FILE before this stage, so the constraints go by another name.
+export TOP_SDC_FILE = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(top_flow_dir)/post_cts.tcl
+# Skew is bounded so that every register on a port path stays near the mean
+# arrival, which the port budgets count from. Nets into the partitions get no
+# wide rule, which their clock pins' gcells have no room for.
+export CTS_ARGS = -max_skew 20 -apply_ndr half
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(top_flow_dir)/pre_global_route.tcl
+
+# Finishing, with the partition's layout merged into the GDS
+export PRE_FINAL_REPORT_TCL = $(top_flow_dir)/pre_final_report.tcl
+PARTITION_GDS ?= $(top_repo_dir)/build/mpe_partition/final.gds
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+export GDS_ALLOW_EMPTY = fake.*

@@ -55,8 +55,10 @@ dict for {index inst} $partitions {
         set y $south
         set orient MX
     }
-    $inst setOrient $orient
-    $inst setLocation $x $y
+    # Let place_macro set the partition on the M5 tracks, which its pins need
+    # for access in either orientation
+    place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -orientation $orient
     $inst setPlacementStatus FIRM
 
     # Keep standard cells out of the partition during global placement
@@ -65,6 +67,19 @@ dict for {index inst} $partitions {
     puts [format "Partition %s at %.3f %.3f %s" [$inst getName] \
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $orient]
 }
-puts [format "Channels %.3f um, spine %.3f um, west strip %.3f um" \
-    [expr {double($gap_x) / $dbu}] [expr {double($gap_y) / $dbu}] \
-    [expr {double($west - [$core xMin]) / $dbu}]]
+
+# Check the channels after the snap to tracks
+set boxes [lsort -integer -index 0 [lmap index {0 1 2 3} {
+    set box [[dict get $partitions $index] getBBox]
+    list [$box xMin] [$box xMax]
+}]]
+set widest 0
+for {set column 1} {$column < 4} {incr column} {
+    set widest [expr {max($widest, [lindex $boxes $column 0] - [lindex $boxes [expr {$column - 1}] 1])}]
+}
+if {$widest > $channel * $dbu} {
+    error "partitions.tcl: a channel is [expr {double($widest) / $dbu}] um wide after the snap to tracks"
+}
+puts [format "Channels up to %.3f um, spine %.3f um, west strip %.3f um" \
+    [expr {double($widest) / $dbu}] [expr {double($gap_y) / $dbu}] \
+    [expr {double([lindex $boxes 0 0] - [$core xMin]) / $dbu}]]

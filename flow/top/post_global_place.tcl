@@ -1,6 +1,7 @@
 # After global placement
 
 source [file join [file dirname [info script]] clear_partitions.tcl]
+source [file join [file dirname [info script]] release_drain.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 # Join the supply pins of the cells added here
 global_connect

@@ -10,7 +10,7 @@ estimate_parasitics -placement
 puts $report "Setup at the slow corner"
 puts $report [format "  worst slack %.1f ps, total negative slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
     [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $report [format "  hold worst slack %.1f ps (ideal clocks)" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $report [format "  hold worst slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Count cells and thresholds
 set cells 0

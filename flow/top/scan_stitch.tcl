@@ -235,31 +235,51 @@ dict for {clock members} $flops {
     }
 }
 
-# Order each chain in 8 um columns, up one and down the next, so that it ends at
-# the south edge beside its scan_out port
+# Order each chain one clock branch after another, west to east by the branch's
+# mean place. Flops behind one clock gate share most of their tree, so a shift
+# path within a branch meets hold with no buffers, where a hop between branches
+# needs two on average.
 set chain_flops [dict create]
 dict for {number units} $chain_units {
-    set columns [lsort -integer -unique [lmap unit $units {expr {[lindex $unit 0] / $column_width}}]]
-    set keyed {}
+    set branches [dict create]
     foreach unit $units {
-        lassign $unit x y inst
-        set column [expr {$x / $column_width}]
-        set rank [lsearch -sorted -integer $columns $column]
-        set descending [expr {([llength $columns] - $rank) % 2 == 1}]
-        lappend keyed [list $rank [expr {$descending ? -$y : $y}] $inst]
+        set clock_net [[[lindex $unit 2] findITerm CLK] getNet]
+        dict lappend branches [$clock_net getName] $unit
     }
-    set keyed [lsort -integer -index 1 $keyed]
-    set keyed [lsort -integer -index 0 $keyed]
+    set places {}
+    dict for {name members} $branches {
+        set sum 0
+        foreach unit $members {
+            incr sum [lindex $unit 0]
+        }
+        lappend places [list [expr {$sum / [llength $members]}] $name]
+    }
+
+    # Take each branch in 8 um columns, up one and down the next, so that it
+    # ends at the south edge, where the chain's scan_out port is
     set ordered {}
-    foreach unit $keyed {
-        set inst [lindex $unit 2]
-        if {[dict exists $stages $inst]} {
-            lappend ordered {*}[dict get $stages $inst]
-        } else {
-            lappend ordered $inst
+    foreach place [lsort -integer -index 0 $places] {
+        set members [dict get $branches [lindex $place 1]]
+        set columns [lsort -integer -unique [lmap unit $members {expr {[lindex $unit 0] / $column_width}}]]
+        set keyed {}
+        foreach unit $members {
+            lassign $unit x y inst
+            set rank [lsearch -sorted -integer $columns [expr {$x / $column_width}]]
+            set descending [expr {([llength $columns] - $rank) % 2 == 1}]
+            lappend keyed [list $rank [expr {$descending ? -$y : $y}] $inst]
+        }
+        set keyed [lsort -integer -index 1 $keyed]
+        foreach unit [lsort -integer -index 0 $keyed] {
+            set inst [lindex $unit 2]
+            if {[dict exists $stages $inst]} {
+                lappend ordered {*}[dict get $stages $inst]
+            } else {
+                lappend ordered $inst
+            }
         }
     }
     dict set chain_flops $number $ordered
+    puts "Chain $number: [dict size $branches] clock branches"
 }
 
 # Stitch each chain from its scan_in port to its scan_out port, with a buffer at each port
@@ -407,3 +427,16 @@ dict for {key members} $trunks {
 lassign [$scan_port getFirstPinLocation] found x y
 add_buffer $block $trunk_master scan_en_port_buffer $root_net $trunk_net $x [expr {$y + $dbu}]
 puts "Scan enable: [llength $sinks] pins, [llength $leaves] leaf buffers, [dict size $trunks] branch buffers"
+
+# Keep the tree as built, since timing repair otherwise merges leaves once the
+# flow leaves scan_en free
+foreach inst [$block getInsts] {
+    if {[string match scan_en_*_buffer [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net [$block getNets] {
+    if {[string match scan_en_* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}

@@ -1,0 +1,20 @@
+# After the clock tree
+
+# Read the constraints again, so that the port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Leave scan_en free so that hold repair also covers the scan chains, which
+# functional mode would otherwise leave untimed.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# Repair setup and hold on the built tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set report_name 4_top_cts
+source [file join [file dirname [info script]] report_place.tcl]
