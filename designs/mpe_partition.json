@@ -10,8 +10,18 @@
     "rtl/mpe_clock_gate.v"
   ],
   "inc": ["rtl"],
-  "clocks": [{"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "mpe_tb",
     "instance": "dut.u_partition_0",
@@ -28,13 +38,31 @@
     "inc": ["rtl", "tb"],
     "data": ["tests/cases/*.txt"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=smoke_and_formats",
+      "+test=specials",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=load_then_acc",
+      "+test=drain_order",
+      "+test=unwritten",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=apb_only_reset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mpe_model.py",
   "macros": ["fakeram7_64x256", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/partition/config.mk", "sdc": ["constraints/mpe_partition.sdc"]},
+  "flow": {
+    "config": "flow/partition/config.mk",
+    "sdc": ["constraints/mpe_partition.sdc"]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
