@@ -37,10 +37,19 @@ ci-function:
 ci-partition-function:
 	signoff run signoff/mpe_partition.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_BUILD)/partition_function
 
-# Hold the top's constraints to its limits on its synthesized netlist
-ci-top-early: top-synth
-	signoff run signoff/mpe_top.toml --early build/mpe_top/synth/mpe_top.v -j $(CI_THREADS) --out $(CI_BUILD)/top_early
+# Place the top on views of the placed partition and hold its constraints and taps to the limits
+# The views and the top go to their own folders, so that a routed partition
+# and top in build/ are left alone.
+CI_VIEWS := $(abspath $(CI_BUILD)/partition_views)
+CI_TOP := $(abspath $(CI_BUILD)/mpe_top)
+
+ci-top-early:
+	$(MAKE) partition-views PARTITION_VIEW_DB=$(PARTITION_RESULTS)/3_place.odb PARTITION_VIEWS=$(CI_VIEWS)
+	$(MAKE) top-place top-check TOP_BUILD=$(CI_TOP) TOP_PARTITION_VIEWS=$(CI_VIEWS)
+	signoff run signoff/mpe_top.toml --early $(CI_TOP)/placed.def -j $(CI_THREADS) --out $(CI_BUILD)/top_early
 
 # Show that each check of the project's own fails on a bad input
 ci-check-tests:
-	$(MAKE) -f tools/checks.mk check-tests
+	$(MAKE) -f tools/checks.mk check-tests CHECKS_BUILD=$(CI_BUILD)/checks \
+	    CHECK_PARTITION_DEF=$(PARTITION_DEF) CHECK_TOP_DEF=$(CI_TOP)/placed.def \
+	    CHECK_PARTITION_LEF=$(CI_VIEWS)/mpe_partition.lef
