@@ -107,7 +107,7 @@ $(PARTITION_FINAL_DEF): $(PARTITION_BUILD)/route.hash
 	$(partition_late_flow) do-gds
 	cp $(PARTITION_RESULTS)/6_final.def $@
 	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_FINAL_GDS)
-	cp $(PARTITION_RESULTS)/6_final.v $(PARTITION_BUILD)/final.v
+	for kind in odb v spef sdc; do cp $(PARTITION_RESULTS)/6_final.$$kind $(PARTITION_BUILD)/final.$$kind; done
 
 $(PARTITION_FINAL_GDS): $(PARTITION_FINAL_DEF)
 
@@ -162,9 +162,11 @@ $(PARTITION_BUILD)/eqcheck/passed: $(PARTITION_DEF) $(PARTITION_BUILD)/synth.has
 	touch $@
 
 # Abstract and timing views for the top, one session per corner
-PARTITION_VIEW_DB ?= $(PARTITION_RESULTS)/6_final.odb
+# The routed results are copied out of the flow's folder, which a new
+# placement empties.
+PARTITION_VIEW_DB ?= $(PARTITION_BUILD)/final.odb
 
-$(PARTITION_RESULTS)/6_final.odb: $(PARTITION_FINAL_DEF)
+$(PARTITION_BUILD)/final.odb: $(PARTITION_FINAL_DEF)
 
 $(PARTITION_VIEWS)/mpe_partition_%.lib: $(PARTITION_VIEW_DB) $(PARTITION_SDC) flow/partition/views.tcl
 	mkdir -p $(PARTITION_VIEWS)
@@ -184,9 +186,7 @@ $(PARTITION_VIEWS)/mpe_partition.lef: $(PARTITION_VIEWS)/mpe_partition_ss.lib
 # The kit has one set of extraction rules, so one SPEF serves every corner.
 $(PARTITION_VIEWS)/mpe_partition.v: $(PARTITION_FINAL_DEF)
 	mkdir -p $(PARTITION_VIEWS)
-	cp $(PARTITION_RESULTS)/6_final.v $@
-	cp $(PARTITION_RESULTS)/6_final.spef $(PARTITION_VIEWS)/mpe_partition.spef
-	cp $(PARTITION_RESULTS)/6_final.sdc $(PARTITION_VIEWS)/mpe_partition.sdc
+	for kind in v spef sdc; do cp $(PARTITION_BUILD)/final.$$kind $(PARTITION_VIEWS)/mpe_partition.$$kind; done
 
 .PHONY: FORCE
 FORCE:
