@@ -13,7 +13,7 @@ partition-check: partition-check-placed partition-check-floorplan
 partition-eqcheck: $(PARTITION_BUILD)/eqcheck/passed
 partition-route: $(PARTITION_FINAL_DEF) $(PARTITION_FINAL_GDS)
 partition-views: $(foreach corner,ss tt ff,$(PARTITION_VIEWS)/mpe_partition_$(corner).lib) $(PARTITION_VIEWS)/mpe_partition.lef \
-    $(if $(filter %/6_final.odb,$(PARTITION_VIEW_DB)),$(PARTITION_VIEWS)/mpe_partition.v)
+    $(if $(filter %/final.odb,$(PARTITION_VIEW_DB)),$(PARTITION_VIEWS)/mpe_partition.v)
 
 # Picture of the routed partition
 partition-picture: $(PARTITION_FINAL_DEF)

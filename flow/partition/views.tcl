@@ -5,8 +5,15 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_DB)
 
-# Tell the stage from the flow's database name: 4 has the clock tree, 5 the wires
-set stage [string index [file tail $::env(VIEW_DB)] 0]
+# Tell the stage from the database name
+# The flow's stage 4 has the clock tree and 5 the wires, and final.odb is
+# the routed copy.
+set name [file tail $::env(VIEW_DB)]
+if {$name eq "final.odb"} {
+    set stage 6
+} else {
+    set stage [string index $name 0]
+}
 set clocked [expr {$stage >= 4}]
 set routed [expr {$stage >= 5}]
 
