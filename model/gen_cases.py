@@ -806,6 +806,118 @@ def subnormal_accumulators(lanes):
     return [integer, floating]
 
 
+# Accumulators with bits below 2^-48
+
+# FP16 steps weigh a0 by 1.0 and a1 by 2^-24. INT8 steps see the low bytes, 1 and -128 in the first step
+# and -128 twice in every later step.
+FINE_ENTRIES = [FP16_ONE, FP16_MIN_SUBNORMAL, 0x0080] + [FP16_POSITIVE_ZERO] * 13
+FINE_INT8_STEPS = 9
+
+
+def exact_products(total):
+    activations = tuple(split_products(total, (FP16_ONE, FP16_MIN_SUBNORMAL)))
+    assert model.fp16_value(activations[0]) + model.fp16_value(activations[1]) * power(-24) == total
+    return activations
+
+
+def int8_products(total, count):
+    """Activations for count INT8 steps whose products add up to total."""
+    high, low = divmod(total, 128)
+    remaining = -high
+    parts = []
+    for _ in range(2 * count - 1):
+        part = max(-128, min(127, remaining))
+        parts.append(part)
+        remaining -= part
+    assert remaining == 0
+    pairs = [(low, parts[0])] + [(parts[2 * number - 1], parts[2 * number]) for number in range(1, count)]
+    return [(int8_byte(a0), int8_byte(a1)) for a0, a1 in pairs]
+
+
+def single_bit_row(sign, scale, trailing, tie=False):
+    """Leave sign * (2^(scale-71) + 2^(scale-94+trailing)) in the accumulator, then add a product
+    sum that puts the upper bit at the rounding point. The lower bit breaks the tie, and without
+    it the result rounds to even."""
+    top = sign * power(scale - 48)
+    low_bit = 0 if tie else 1 << trailing
+    return (top, 1, -top, low_bit, sign * power(scale - 47))
+
+
+def fine_accumulator_rows():
+    """Each row is the FP16 product sum, INT8 sum, FP16 product sum, INT8 sum and FP16 product sum
+    that its accumulators take in turn."""
+    rows = []
+
+    # lowest bit at 2^-76, just below the sum, with 0 to 18 trailing zeros
+    for trailing in range(19):
+        rows.append(single_bit_row(-1 if trailing % 2 else 1, 18 - trailing, trailing))
+
+    # lowest bit at 2^-77
+    for trailing in (3, 9, 15, 17):
+        rows.append(single_bit_row(1, 17 - trailing, trailing))
+
+    # lowest bit at 2^-70 and 2^-68, under sums near 2^-33 and 2^-37
+    rows.append(single_bit_row(1, 14, 10))
+    rows.append(single_bit_row(-1, 10, 16))
+
+    # a single bit, which leaves the tie to even
+    rows.append(single_bit_row(1, 0, 0, tie=True))
+    rows.append(single_bit_row(-1, 7, 0, tie=True))
+
+    # exact product sums near 2^-36 over a zero accumulator
+    rows.append((0, 0, 0, 0, power(-36)))
+    rows.append((0, 0, 0, 0, -power(-37)))
+    rows.append((0, 0, 0, 0, power(-36) + power(-46)))
+
+    # ties near 2^-24 over a subnormal accumulator
+    rows.append((0, 5, 0, 0, power(-24) + power(-48)))
+    rows.append((0, 3, 0, 0, power(-23) + power(-47)))
+    assert len(rows) == model.ROWS
+    return rows
+
+
+def fine_accumulators(lanes):
+    """ACCs in FP16 and INT8 format take turns on one tile, each reading the other's words, to
+    build FP32 accumulators with bits down to 2^-77."""
+    columns = 8 * lanes
+    rows = fine_accumulator_rows()
+    float_indices = [[0] * columns, [1] * columns]
+    first_integer_indices = [[1] * columns, [2] * columns]
+    later_integer_indices = [[2] * columns, [2] * columns]
+
+    def float_step(stage):
+        return [(float_indices, [exact_products(row[stage]) for row in rows])]
+
+    def integer_steps(stage, count):
+        activations = [int8_products(row[stage], count) for row in rows]
+        return [(first_integer_indices if number == 0 else later_integer_indices,
+                 [row_activations[number] for row_activations in activations]) for number in range(count)]
+
+    first = Scenario("FP16: powers of two from 2^-48 to 2^-30 of either sign, or zero",
+                     model.FORMAT_FP16, model.INDEX_FOUR_BIT, lanes)
+    first.load_everywhere(46, lambda p: [FINE_ENTRIES])
+    first.accumulate(0, 46, float_step(0), overwrite=1)
+
+    second = Scenario("INT8: one added to those FP32 words, setting their last significand bit",
+                      model.FORMAT_INT8, model.INDEX_FOUR_BIT, lanes)
+    second.accumulate(0, 46, integer_steps(1, 1))
+
+    third = Scenario("FP16: the powers of two taken away, leaving single bits from 2^-71 to 2^-53",
+                     model.FORMAT_FP16, model.INDEX_FOUR_BIT, lanes)
+    third.accumulate(0, 46, float_step(2))
+    third.drain(0)
+
+    fourth = Scenario("INT8: significand bits 0 to 18 added to those FP32 words",
+                      model.FORMAT_INT8, model.INDEX_FOUR_BIT, lanes)
+    fourth.accumulate(0, 46, integer_steps(3, FINE_INT8_STEPS))
+
+    fifth = Scenario("FP16: ties that only accumulator bits from 2^-77 to 2^-68 break, and exact sums near 2^-36",
+                     model.FORMAT_FP16, model.INDEX_FOUR_BIT, lanes)
+    fifth.accumulate(0, 46, float_step(4))
+    fifth.drain(0)
+    return [first, second, third, fourth, fifth]
+
+
 # Accumulators above 2^43
 
 LARGE_STEPS = 1028
@@ -953,7 +1065,8 @@ def write_all_scenarios():
     write_scenarios("int8_random.txt", lanes, int8_random(lanes))
     write_scenarios("idx2.txt", lanes, idx2(lanes))
     write_scenarios("specials.txt", lanes, specials(lanes))
-    write_scenarios("rounding.txt", lanes, rounding(lanes) + subnormal_accumulators(lanes))
+    write_scenarios("rounding.txt", lanes,
+                    rounding(lanes) + subnormal_accumulators(lanes) + fine_accumulators(lanes))
     write_scenarios("large_accumulator.txt", lanes, large_accumulator(lanes))
     write_scenarios("load_then_acc.txt", lanes, load_then_acc(lanes))
     write_scenarios("unwritten.txt", lanes, unwritten(lanes))
