@@ -29,13 +29,13 @@ ci-units:
 	sh tests/lane/run.sh
 	sh tests/partition/run.sh
 
-# Run the testbench and its mutants on the RTL at the top level
+# Run the testbench, its coverage and its mutants on the RTL at the top level
 ci-function:
-	signoff run signoff/mpe_top.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_BUILD)/top_function
+	signoff run signoff/mpe_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_BUILD)/top_function
 
-# Run the partition's mutants through the testbench
+# Run the partition's coverage and mutants through the testbench
 ci-partition-function:
-	signoff run signoff/mpe_partition.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_BUILD)/partition_function
+	signoff run signoff/mpe_partition.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_BUILD)/partition_function
 
 # Place the top on views of the placed partition and hold its constraints and taps to the limits
 # The views and the top go to their own folders, so that a routed partition
