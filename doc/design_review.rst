@@ -7,13 +7,18 @@ worked concrete cases through it, recomputed its budgets and reported only
 faults they could show with a failing case. Each finding was fixed in the plan,
 and the fixes stand in :doc:`specification`. No limit was relaxed.
 
-The column "Covered by" names the testbench run or the project run that must
-show the fix. None of these tests or runs has been made yet, so each is marked
-planned until its result is recorded here.
+The column "Covered by" names the testbench run or the project run that shows
+the fix. Status gives the result so far (passed, failed or planned) with the
+figure and the run that gave it. A name such as top_placement_first is a run
+record in ``runs/``. The testbench runs are those of :doc:`specification`,
+section Verification. All eleven pass on the RTL in the sign-off bench check
+of mpe_top and of mpe_partition, which is tested where it stands in the top.
+The workload gives 64.0 MACs a cycle, an operand latency of 13 cycles and a
+drain latency of 7 cycles (figures in ``runs/signoff.csv``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 34 30 16 6
+   :widths: 5 6 22 27 16 24
 
    * - Finding
      - Severity
@@ -33,7 +38,8 @@ planned until its result is recorded here.
        last write and the previous drain's last read. An ACC into a draining
        tile waits for that drain's last read.
      - +test=workload, +test=drain_order
-     - planned
+     - passed. The workload in the full-rate order gives 64.0 MACs a cycle and
+       a drain latency of 7 together.
    * - DR-2
      - high
      - A LOAD of one word into codebook 5 of partition 0, then an ACC on
@@ -45,7 +51,8 @@ planned until its result is recorded here.
        in all shadow registers. An ACC's codebook read follows the writes of
        earlier LOADs.
      - +test=load_then_acc
-     - planned
+     - passed, including the first ACC after reset and after idle, a LOAD
+       that wraps past address 63 and a LOAD of 64 words
    * - DR-3
      - high
      - core_rst_n falls 0.3 ns before an edge while op_valid and cmd_valid are
@@ -56,8 +63,10 @@ planned until its result is recorded here.
        handshake outputs are gated by the synchronized reset after their
        registers. The top keeps its ports closed until the partitions are out
        of reset.
-     - +test=core_reset, +test=apb_reset
-     - planned
+     - +test=core_reset, +test=apb_reset, +test=apb_only_reset
+     - passed. Core resets of 1, 2, 6 and 20 cycles fall 0.05 to 0.9 ns before
+       an edge in mid-traffic, and each reset is followed by an access in the
+       first cycle after it ends.
    * - DR-4
      - high
      - An APB write executes on the core side, then apb_rst_n cuts it before
@@ -66,12 +75,30 @@ planned until its result is recorded here.
        for it to fall while the APB side waits for the acknowledge, and the bus
        hangs.
      - The core's reset state is synchronized into the APB domain, which
-       answers with PSLVERR while it is set. After its reset the core side
-       refuses a request that is still raised. The APB side's address and data
+       answers with PSLVERR while it is set. The APB side's address and data
        registers are not reset, so a cut write is all or nothing.
-     - +test=apb_reset, +test=core_reset (resets of 1, 2 and 20 cycles during
-       APB transfers), +test=apb_only_reset
-     - planned
+
+       The planned refusal of a request still raised after the core's reset
+       was replaced in ``rtl/mpe_apb_slave.v``. It answered with PSLVERR a
+       write that had already run, and the cleared answer registers could be
+       sampled as a good read of zero. The core side's acknowledge and answer
+       are now not reset, so the handshake runs on through a core reset. A
+       request that reaches the core side during its reset gets PSLVERR and
+       has no effect, and a request answered before the reset keeps its
+       answer. The aim is unchanged: no hang, no repeated write, and PSLVERR
+       means no effect.
+     - +test=apb_reset (APB writes cut by an APB reset, core resets of 1, 2
+       and 20 cycles during APB writes and reads), +test=apb_only_reset,
+       +test=core_reset
+     - passed. Of 12 writes cut by an APB reset, 9 took effect and 3 did not.
+       Of 24 writes across core resets, 6 ended with PSLVERR, 10 took effect
+       and 8 completed without PSLVERR and were then cleared by the reset.
+       No transfer hung and none ran twice.
+
+       Still open: an APB reset drops a raised request without waiting for
+       its acknowledge. This is safe only while core_clk runs more than four
+       times faster than apb_clk (900 against 200 MHz here), and the
+       testbench does not test that limit.
    * - DR-5
      - high
      - With the kit's usual grid and the cluster's bumps, the macro power over
@@ -81,7 +108,13 @@ planned until its result is recorded here.
        denser than stock. It is sized by an early drop run of the top at full
        power before the partition grid is frozen.
      - early drop run of the top, then the sign-off drop check at both levels
-     - planned
+     - early run passed as an estimate. At the partitions the worst drop is
+       0.45% on VDD and 0.69% on VSS, and at the top's cells 0.53% and 1.02%,
+       against the top's 1.5% share. It assumes 6 mW of logic in each
+       partition (top_placement_first), while the routed partition draws
+       8.4 mW outside its macros in the workload. The partition's sign-off
+       drop check passed at 0.39% on VDD and 0.37% on VSS against 0.5%
+       (partition_route_1). The top's check is planned.
    * - DR-6
      - medium
      - After reset, ACC tile 1 with one step and no overwrite adds to the
@@ -90,7 +123,7 @@ planned until its result is recorded here.
      - The written-since-reset flag of each tile forces the first step of an
        ACC into an unwritten tile to overwrite.
      - +test=unwritten, +test=core_reset
-     - planned
+     - passed, after reset and after a core reset in mid-traffic
    * - DR-7
      - medium
      - cmd_done, set by the write edge, was first sampled one edge later. The
@@ -99,15 +132,21 @@ planned until its result is recorded here.
      - cmd_done is high in the cycle that ends with the last write. A spine
        stage may spend the spare cycle, and the specification says so.
      - the operand latency figure of each run that issues ACC, +test=workload
-     - planned
+     - passed. The workload reads 13 cycles, and every run checks each ACC
+       against the limit of 14.
    * - DR-8
      - medium
      - A register bank behind a clock gate whose enable is low during reset
        gets no edge and stays unknown. A flag behind res_valid can leave
        res_valid unknown.
      - The clock-gate wrapper forces its enable while its domain is in reset.
-     - four-state simulation, gate-level runs from random starts at sign-off
-     - planned
+     - four-state simulation (``make check-reset``), gate-level runs from
+       random starts at sign-off
+     - passed. The four-state check passes 934 checks, with no control output
+       unknown after reset, and passes again from random start states with
+       seeds 1 to 3. The partition's sign-off runs all eleven runs on its
+       synthesized and routed netlists from seeds 1 to 3 and an all-ones
+       start, and they pass. The top's gate-level runs are planned.
    * - DR-9
      - medium
      - At 470 um width the partitions and channels left two 7 um strips for
@@ -115,14 +154,21 @@ planned until its result is recorded here.
        takes 843 um2.
      - The top is widened so that each strip is 22 um wide.
      - first top placement (strip utilization and congestion)
-     - planned
+     - passed. With the partition's views the strips are 25.5 um wide, and
+       the rows of the west strip, spine, channels and east strip are 9.1%,
+       13.8%, 3.9% and 7.8% used. A trial global route had an overflow of 32
+       at 6.8% use (top_placement_first).
    * - DR-10
      - low
      - A hold path closed at +5 ps inside the partition reads -1 ps in flat
        timing.
      - The partition keeps a hold margin larger than the flat-timing shift.
-     - flat timing script, against the partition's hold figures
-     - planned
+     - flat timing script (``make check-flat-timing``), against the
+       partition's hold figures
+     - planned. The routed partition closes hold at +10.7 ps at FF
+       (partition_route_1). The flat timing script has not yet run on routed
+       layouts. On placed layouts it fails as an estimate without parasitics,
+       as designed.
    * - DR-11
      - low
      - The codebook and two accumulator macros stacked on one edge used
@@ -130,7 +176,9 @@ planned until its result is recorded here.
      - The codebook sits in the middle of the far edge, between the two
        accumulator columns.
      - partition floorplan check
-     - planned
+     - passed on the placed partition (partition_placement_first) and on the
+       routed one, which also passes every layout check of sign-off
+       (partition_route_1)
    * - DR-12
      - low
      - The plan offered a spine register stage but allowed only repeaters in
@@ -138,19 +186,26 @@ planned until its result is recorded here.
      - Pipeline flops may stand in the spine, clocked from its trunk (see
        DR-7).
      - first top placement (timing of the spine paths)
-     - planned
+     - passed. Setup at SS is +11.2 ps after detailed placement with the
+       partition's views, so no spine register stage was needed
+       (top_placement_first).
    * - DR-13
      - low
      - With LANES at 3, beat 4i + l and a 128th beat name a lane that does not
        exist.
      - A tile drains as 32 x LANES beats, beat LANES x i + l.
      - all runs, which derive the drain order from LANES
-     - planned
+     - passed at LANES = 4, the value chosen (partition_placement_first).
+       Other values have not been simulated.
    * - DR-14
      - low
      - The kit's only flop with an asynchronous reset has no scan version, so
        the reset synchronizers could not be scan flops.
      - Synchronizers are built from plain flops and are scan flops, and no
        chain ends on a synchronizer's first stage.
-     - scan shift simulation, sign-off crossing check
-     - planned
+     - scan shift simulation (``make check-scan``), sign-off crossing check
+     - passed on the placed layouts. All 36 chains shift: four in each
+       partition of 522 or 523 flops, and the top's own chains of 987, 985 and 985 flops
+       on core_clk and 57 on apb_clk. The crossing check passes on the placed
+       top with its 259 crossings under the seven ``[[crossing]]``
+       entries of ``signoff/mpe_top.toml``.

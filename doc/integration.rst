@@ -71,7 +71,9 @@ Port           Use
 =============  =====================================================================
 core_clk       clock of the engine. Its tree inside the block is balanced to the
                partitions, and the Liberty model gives its insertion delay
-apb_clk        clock of the APB slave, asynchronous to core_clk
+apb_clk        clock of the APB slave, asynchronous to core_clk and slower
+               than it by at least the ratio given in :doc:`interface`, section
+               Resets
 core_rst_n     reset of the core_clk domain, active low, asynchronous
 apb_rst_n      reset of the apb_clk domain, active low, asynchronous
 =============  =====================================================================
@@ -113,6 +115,12 @@ shift   1         both clock ports at the shift period, from the tester
 The periods of both modes are in :doc:`specification`, section Clocks.
 Capture cycles are run in func. The reset ports do not disturb shifting.
 
+At the first placements each partition chain held 522 or 523 flops, and the
+top's own chains held 987, 985 and 985 flops on core_clk and 57 on apb_clk
+(run records partition_placement_first and top_placement_first in
+``runs/``). The scan shift simulation passes through all 36 chains of the
+placed layouts.
+
 Timing at the ports
 -------------------
 
@@ -137,19 +145,24 @@ and have no budget. scan_en is static in func.
 Open items
 ----------
 
-These points are not yet settled, and the views should not be integrated
-until they are:
+These points are still open, and you should not integrate the views until
+they are closed:
 
-* None of the views has been built. The Liberty figures, the clock insertion
-  delay and the pin positions are still to come.
-* Neither the frozen design nor the ECO has passed sign-off.
+* The design has not passed sign-off. The partition has been routed to GDS,
+  and every layout and timing check of its sign-off passed
+  (partition_route_1). The top has been taken through the clock tree, routing
+  and GDS on views of the routed partition, but no record of that run is in
+  ``runs/`` yet, and the top's sign-off has not passed.
+* The views of mpe_top have not been built. Its Liberty figures, its clock
+  insertion delay and its final pin positions are still to come.
+* Flat timing across both levels has not been run on routed layouts.
+* The kit update ECO has not been made.
 * The bump pattern of the specification is an assumption. It has to be checked
   against the cluster's bump map.
-* The order of the pins along each edge is fixed at the first top placement and
-  has not been agreed with the cluster.
-* Only the macro power is known. The block's total power, from the activity of
-  the workload run, has not been measured.
-* LANES stays at 4 until the first synthesis. A change keeps the port widths but
-  changes the tile width and the number of result beats a tile.
-* Chain lengths are known only after stitching, and no test patterns have been
-  generated.
+* The order of the pins along each edge is set by the top's placement scripts
+  (top_placement_first) and has not been agreed with the cluster.
+* The block's total power has not been measured. The routed partition draws
+  49.9 mW at TT in the workload, 41.5 mW of it in its macros
+  (partition_route_1). The top's drop analysis so far assumes 19 mW of macros
+  and 6 mW of logic in each partition (top_placement_first).
+* No test patterns have been generated.

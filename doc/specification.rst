@@ -282,13 +282,25 @@ core domain, so a core reset returns them to their reset values and an APB
 reset alone leaves them untouched. What each reset alone does at the ports is
 given in :doc:`interface`, section Resets.
 
-The APB side keeps a raised request until the core side acknowledges it, even
-across a core reset, because only the acknowledge tells whether the core
-executed it. After its own reset the core side answers a request that it
-already sees raised with an error and does not execute it, so a core reset
-can neither hang the bus nor repeat a write. The APB side's request
-address and data registers are not reset, which makes a transfer cut by an
-APB reset all or nothing.
+The APB crossing is a four-phase request and acknowledge, and its
+handshake runs on through a core reset. The core side's acknowledge and its
+answer (error flag and read data) are not reset. A request that reaches the
+core side while the core is in reset is answered with an error and is not
+executed, and a request that was answered before the reset keeps its answer.
+A core reset, however short, therefore can neither hang the bus nor execute a
+write twice, and an error always means that the transfer had no effect.
+
+An earlier version of the crossing had the core side refuse, after its own
+reset, a request that was still raised. That was changed (finding DR-4 in
+:doc:`design_review`) for two reasons. A write that had already run before a
+short reset was then answered with an error, and the reset cleared the answer
+registers while the APB side could still sample them as a good read of zero.
+
+The APB side's request address and data registers are not reset, which makes
+a transfer cut by an APB reset all or nothing. An APB reset drops a raised
+request without waiting for its acknowledge, so the core side must see the
+request fall and drop its acknowledge before the APB reset ends. This sets the lowest ratio of the two
+clock frequencies, which is given in :doc:`interface`, section Resets.
 
 Modes
 ~~~~~
@@ -560,31 +572,48 @@ writes the directed and random cases in ``tests/cases`` that the testbench
 reads. The self-checking top-level testbench is written from this
 specification by someone other than the author of the RTL. It checks each
 result against the model, derives the drain format from LANES, and also checks
-each partition where it stands. Each run is selected by a plusarg:
+each partition where it stands. Each run is selected by a plusarg, and the
+backpressure run is made with two seeds, which gives eleven runs:
 
-=========================  =========================================================
-Run                        What it shows
-=========================  =========================================================
-+test=workload             sustained rate and both latencies, over 16 or more tiles
-                           of 8 steps in the full-rate order with the source always
-                           valid and the sink always ready. Its activity gives power
-+test=smoke_and_formats    both formats and both index widths, and configuration
-                           writes while busy
-+test=specials             the special values of section Arithmetic
-+test=backpressure         random stalls on all three streams
-+test=load_then_acc        a LOAD followed at once by an ACC of the new codebook, and
-                           the first ACC after idle and after reset
-+test=drain_order          a DRAIN sent directly after the ACC of its tile
-+test=unwritten            ACC without overwrite and DRAIN of a tile not written
-                           since reset
-+test=core_reset           core reset alone in mid-traffic and while transfers are
-                           offered, short core resets during APB transfers, and an
-                           access in the first cycle after the reset ends
-+test=apb_reset            APB reset during an APB transfer and while one is
-                           offered, and an access in the first cycle after it ends
-+test=apb_only_reset       APB reset alone in mid-traffic, which leaves core traffic
-                           and registers untouched
-=========================  =========================================================
+==============================  ======================================================
+Run                             What it shows
+==============================  ======================================================
++test=workload                  sustained rate and both latencies, over 18 tiles of 8
+                                steps in the full-rate order with the source always
+                                valid and the sink always ready. Its activity gives
+                                power
++test=smoke_and_formats         both formats and both index widths, a reserved
+                                opcode, a DRAIN straight after its own ACC and an
+                                INT8 ACC of 256 steps
++test=specials                  the special values of section Arithmetic, rounding
+                                corners (ties, sticky bits, deep cancellation, INT8
+                                results read as FP32 subnormals) and accumulators
+                                above 2^43
++test=backpressure              random gaps on the operand stream and command channel
+                                and random stalls of the result sink, run with
+                                +seed=1 and +seed=2 for two mixes
++test=load_then_acc             a LOAD followed at once by an ACC of the new
+                                codebook, the first ACC after idle and after reset,
+                                a LOAD across address 63 and a LOAD of 64 words
++test=drain_order               a DRAIN sent directly after the ACC of its tile,
+                                an ACC into a tile still draining into a slow sink,
+                                two DRAINs in a row and an ACC of 256 steps
++test=unwritten                 ACC without overwrite and DRAIN of a tile not
+                                written since reset, also after a core reset in
+                                mid-traffic
++test=core_reset                core resets of 1 to 20 cycles in mid-traffic while
+                                transfers are offered, with an APB read across each,
+                                and an access in the first cycle after the reset
+                                ends
++test=apb_reset                 the register map, commands held while enable is
+                                clear, CTRL writes while busy, APB writes cut by an
+                                APB reset, core resets of 1, 2 and 20 cycles during
+                                APB writes and reads, and transfers while the core
+                                is in reset
++test=apb_only_reset            APB reset alone in mid-traffic, which leaves core
+                                traffic and registers untouched, and an access in
+                                the first cycle after it ends
+==============================  ======================================================
 
 The workload run prints three figures, which the sign-off limits of mpe_top
 hold to the throughput and to the latency limits of :doc:`interface`, section
@@ -606,7 +635,8 @@ crossings, timing in both modes and at all corners, electrical rules, the
 layout and power grid, static drop, DRC and LVS. The project adds short
 scripts for a scan shift simulation through each chain, a short four-state
 simulation in which no control output is unknown after reset, flat timing
-across both levels, an early drop run of the top, and a check of the placed
-design against the floorplan and scan rules of this specification. Which of
+across both levels, an early drop run of the top, a check of the utilization,
+SLVT and channel targets, and a check of the placed design against the
+floorplan and scan rules of this specification. Which of
 these have run, and with what result, is recorded in :doc:`design_review` and
 in ``runs/``.
