@@ -6,9 +6,10 @@ specification's uncertainty and derates; clocks are ideal before the clock
 tree. Hold is at FF unless the record says otherwise. Overflow is that of
 global routing, and DRC counts the router's violations.
 
-=========================  =========  ===========  =========  =========  ==========  ==========  =====  ======================
-Run                        Level      Stage        WNS (ps)   TNS (ps)   Hold (ps)   Overflow    DRC    Area (um2)
-=========================  =========  ===========  =========  =========  ==========  ==========  =====  ======================
-partition_placement_first  partition  placement    +5.7       0          -3.1        not run     --     10,219 core, 52.3%
-top_placement_first        top        placement    +11.2      0          +36.1 (SS)  32 (trial)  --     116,000 die
-=========================  =========  ===========  =========  =========  ==========  ==========  =====  ======================
+=========================  =========  ===========  =========  =========  ==========  ===========  =====  ======================
+Run                        Level      Stage        WNS (ps)   TNS (ps)   Hold (ps)   Overflow     DRC    Area (um2)
+=========================  =========  ===========  =========  =========  ==========  ===========  =====  ======================
+partition_placement_first  partition  placement    +5.7       0          -3.1        not run      --     10,219 core, 52.3%
+top_placement_first        top        placement    +11.2      0          +36.1 (SS)  32 (trial)   --     116,000 die
+partition_route_1          partition  GDS          +37.5      0          +10.7       1 (derated)  0      10,219 core, 54.3%
+=========================  =========  ===========  =========  =========  ==========  ===========  =====  ======================

@@ -1,0 +1,16 @@
+name,figure,value
+mpe_partition,bench_drain_latency_cycles,7
+mpe_partition,bench_macs_per_cycle,64
+mpe_partition,bench_operand_latency_cycles,13
+mpe_partition,cell_area_um2,3012.55
+mpe_partition,core_area_um2,10218.8
+mpe_partition,die_area_um2,10654.8
+mpe_partition,excepted_endpoints,0
+mpe_partition,exceptions,2
+mpe_partition,hold_slack_ns,0.010681
+mpe_partition,period_ns,1.111
+mpe_partition,power_mw,49.8587
+mpe_partition,setup_slack_ns,0.037515
+mpe_partition,synth_cells,20082
+mpe_partition,timed_endpoints,9606
+mpe_partition,wire_length_um,142934
