@@ -126,5 +126,8 @@ What was not checked
 Paths through the memories and the drop rest on the kit's typical-only
 memory models and the assumed macro power, so they are estimates. The DRC
 deck ran on 36 of the die's 121 windows. Flat timing with the top and the
-top's use of the new views were not run. The views' own clock tree arcs were
-not compared with the arrivals above.
+top's use of the new views were not run. Note that the SS view's clock tree
+arcs read 101 to 143 ps (at 0 to 20 ps of input slew), well under the 209 ps
+mean register arrival above. The cause was not traced, so the top's tree
+should be balanced to the sign-off arrivals until flat timing confirms the
+views.
