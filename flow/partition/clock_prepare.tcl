@@ -1,13 +1,13 @@
 # Clock tree preparation
 
 # Estimate clock wires on M5, where the trunk runs
-# The platform's clock wire (51 ohm/um) is close to M2, which made the
-# stock tree twice as deep as it needs to be.
+# The platform's clock wire value (51 ohm/um) is far above M5's 19 ohm/um,
+# and would make the tree deeper than it needs to be.
 set_wire_rc -clock -layer M5
 
 # Take the memories off core_clk until the register tree stands
-# The tree builder gives macros a branch of their own, clocked well ahead
-# of the registers, which costs hold buffers at every macro input.
+# Left on, they can get a branch of their own, clocked ahead of the
+# registers, which costs hold buffers at every memory input.
 set block [ord::get_db_block]
 set ::memory_clock_pins {}
 foreach inst [$block getInsts] {
