@@ -121,8 +121,8 @@ check-scan-top: check-scan-partition $(CHECKS_BUILD)/netlist/mpe_top.v
 # run is an estimate and fails.
 CHECK_FLAT_MODES ?= func shift
 CHECK_FLAT_CORNERS ?= ss ff tt
-CHECK_PARTITION_SPEF_DIR ?= build/signoff/mpe_partition/parasitics
-CHECK_TOP_SPEF_DIR ?= build/signoff/mpe_top/parasitics
+CHECK_PARTITION_SPEF_DIR ?= build/mpe_partition/signoff/parasitics
+CHECK_TOP_SPEF_DIR ?= build/mpe_top/signoff/parasitics
 CHECK_TOP_SDC ?= constraints/mpe_top.sdc
 CHECK_PARTITION_SDC ?= constraints/mpe_partition.sdc
 CHECK_LIBS_ss := $(call check_libs,SS) $(CHECK_MEMORY_LIBS)
@@ -135,9 +135,9 @@ check-flat-timing: $(CHECKS_BUILD)/netlist/mpe_partition.v $(CHECKS_BUILD)/netli
 	for mode in $(CHECK_FLAT_MODES); do \
 	  for corner in $(CHECK_FLAT_CORNERS); do \
 	    case $$corner in \
-	      ss) libs="$(CHECK_LIBS_ss)"; spef=slow ;; \
-	      ff) libs="$(CHECK_LIBS_ff)"; spef=fast ;; \
-	      tt) libs="$(CHECK_LIBS_tt)"; spef=typical ;; \
+	      ss) libs="$(CHECK_LIBS_ss)"; spef=SS ;; \
+	      ff) libs="$(CHECK_LIBS_ff)"; spef=FF ;; \
+	      tt) libs="$(CHECK_LIBS_tt)"; spef=TT ;; \
 	      *) echo "FAIL: unknown corner $$corner"; exit 1 ;; \
 	    esac; \
 	    base=$(CHECKS_BUILD)/timing/$${mode}_$$corner; \
