@@ -7,10 +7,10 @@ rm -rf "$work"
 mkdir -p "$work/spef_bad" "$work/spef_partial"
 
 # Parasitics that cannot be read
-echo "*SPEF \"broken" > "$work/spef_bad/slow.spef"
+echo "*SPEF \"broken" > "$work/spef_bad/SS.spef"
 
 # Parasitics of the clock port's net alone
-cat > "$work/spef_partial/slow.spef" <<'SPEF'
+cat > "$work/spef_partial/SS.spef" <<'SPEF'
 *SPEF "ieee 1481-1999"
 *DESIGN "mpe_top"
 *DATE "unknown"
