@@ -45,3 +45,21 @@ include tools/checks.mk
 
 # Continuous integration
 include ci.mk
+
+# Every level from a clean checkout to GDS, its sign-off and the checks beside it
+# Each step runs even after an earlier one fails, and the summary counts them.
+SIGNOFF_STEPS := partition-route partition-views partition-signoff top-route top-signoff checks handoff
+
+.PHONY: signoff
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
+	    else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "signoff steps: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Hand-off views
+include tools/handoff.mk

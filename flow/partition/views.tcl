@@ -38,7 +38,11 @@ if {$routed} {
 }
 
 # Write the view, and the abstract with the first corner
-write_timing_model -library_name mpe_partition_$::env(VIEW_CORNER) $::env(VIEW_LIB)
+set view_name mpe_partition
+if {[info exists ::env(VIEW_NAME)]} {
+    set view_name $::env(VIEW_NAME)
+}
+write_timing_model -library_name ${view_name}_$::env(VIEW_CORNER) $::env(VIEW_LIB)
 puts "Wrote the $::env(VIEW_CORNER) view of [file tail $::env(VIEW_DB)]"
 if {[info exists ::env(VIEW_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
