@@ -64,8 +64,8 @@ The project needs these tools on the machine:
 
 Other make targets: `partition-synth`, `partition-place`, `partition-views`,
 `top-synth`, `top-place`, and the checks beside sign-off (`checks`,
-`check-reset`, `check-scan`, `check-flat-timing`, `check-targets`). Results go
-under `build/`, which a clean checkout creates.
+`check-reset`, `check-scan`, `check-flat-timing`, `check-clocks`,
+`check-targets`). Results go under `build/`, which a clean checkout creates.
 
 ## Where things are
 
