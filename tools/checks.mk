@@ -30,11 +30,11 @@ check_libs = $(foreach vt,L R SL,\
 	$(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 CHECK_MEMORY_LIBS := $(CHECK_LIB_DIR)/fakeram7_64x256.lib $(CHECK_LIB_DIR)/fakeregfile_64x64.lib
 
-.PHONY: checks check-reset check-scan check-scan-partition check-scan-top check-flat-timing check-targets check-tests
+.PHONY: checks check-reset check-scan check-scan-partition check-scan-top check-flat-timing check-clocks check-targets check-tests
 
 checks:
 	@status=0; \
-	for check in check-reset check-scan check-flat-timing check-targets; do \
+	for check in check-reset check-scan check-flat-timing check-clocks check-targets; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -156,6 +156,50 @@ check-flat-timing: $(CHECKS_BUILD)/netlist/mpe_partition.v $(CHECKS_BUILD)/netli
 	    status=$$?; \
 	    grep -h -E "^(level|flat|partition) |^flat timing: (NO|inner|worst)|FAIL|PASS|ERROR|Error" $$base.alone.log $$base.flat.log; \
 	    if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  done; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Clock insertion delay and port register skew in laypnr, one level and corner a session
+# The partition is measured from its clock pin without a driver, as its views
+# are written, so that the top adds its own arrival at that pin.
+CHECK_CLOCK_CORNERS ?= ss tt ff
+CHECK_CLOCK_LEVELS ?= partition top
+CHECK_CLOCK_PARTITION_LAYOUT ?= build/mpe_partition/final.def
+CHECK_CLOCK_TOP_LAYOUT ?= build/mpe_top/final.def
+
+check-clocks:
+	@mkdir -p $(CHECKS_BUILD)/clock
+	@passed=0; failed=0; \
+	for corner in $(CHECK_CLOCK_CORNERS); do \
+	  case $$corner in \
+	    ss) libs="$(CHECK_LIBS_ss)"; spef=SS ;; \
+	    ff) libs="$(CHECK_LIBS_ff)"; spef=FF ;; \
+	    tt) libs="$(CHECK_LIBS_tt)"; spef=TT ;; \
+	    *) echo "FAIL: unknown corner $$corner"; exit 1 ;; \
+	  esac; \
+	  partition_figures=$(CHECKS_BUILD)/clock/mpe_partition_$$corner.figures; \
+	  for level in $(CHECK_CLOCK_LEVELS); do \
+	    base=$(CHECKS_BUILD)/clock/mpe_$${level}_$$corner; \
+	    rm -f $$base.figures; \
+	    case $$level in \
+	      partition) set -- MPE_SDC_NO_DRIVER=1 CLOCK_LAYOUT=$(CHECK_CLOCK_PARTITION_LAYOUT) \
+	          CLOCK_LEFS="$(CHECK_CELL_LEFS)" CLOCK_LIBS="$$libs" \
+	          CLOCK_SPEF=$(CHECK_PARTITION_SPEF_DIR)/$$spef.spef CLOCK_SDC=$(CHECK_PARTITION_SDC) ;; \
+	      top) set -- CLOCK_LAYOUT=$(CHECK_CLOCK_TOP_LAYOUT) \
+	          CLOCK_LEFS="$(CHECK_CELL_LEFS) $(CHECK_PARTITION_LEF)" \
+	          CLOCK_LIBS="$$libs $(basename $(CHECK_PARTITION_LEF))_$$corner.lib" \
+	          CLOCK_SPEF=$(CHECK_TOP_SPEF_DIR)/$$spef.spef CLOCK_SDC=$(CHECK_TOP_SDC) \
+	          CLOCK_PARTITION_FIGURES=$$partition_figures ;; \
+	      *) echo "FAIL: unknown level $$level"; exit 1 ;; \
+	    esac; \
+	    echo "check-clocks: mpe_$$level at $$corner"; \
+	    env MPE_MODE=func CLOCK_CORNER=$$corner CLOCK_FIGURES=$$base.figures "$$@" \
+	      $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $$base.log 2>&1; \
+	    status=$$?; \
+	    grep -v -e "^\[INFO" -e "^read " -e "^generated-by" $$base.log; \
+	    if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL: mpe_$$level at $$corner"; fi; \
 	  done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
