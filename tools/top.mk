@@ -100,9 +100,10 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.hash $(TOP_BUILD)/final.def
 	$(TOP_ORFS) do-gds
 	cp $(TOP_RESULTS)/6_final.gds $@
 
-# Sign-off of the routed top
+# Sign-off of the routed top; TOP_SIGNOFF_FLAGS=--record also writes its figures to runs/signoff.csv
+TOP_SIGNOFF_FLAGS ?=
 top-signoff: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_NETLIST)
-	signoff run signoff/mpe_top.toml --out build/mpe_top/signoff -j 4
+	signoff run signoff/mpe_top.toml --out build/mpe_top/signoff -j 4 $(TOP_SIGNOFF_FLAGS)
 
 # Floorplan, pin, layer, tap and chain checks of the placed top, in OpenROAD
 TOP_CHECK_DEF ?= $(TOP_BUILD)/placed.def
@@ -125,8 +126,16 @@ top-ir: $(TOP_BUILD)/placed.def
 	TOP_PARTITION_LOGIC_MW=$(TOP_PARTITION_LOGIC_MW) TOP_SUPPLY_V=0.7 TOP_IR_DIR=$(TOP_BUILD)/ir TOP_IR_REPORT=$(TOP_BUILD)/ir/drop.txt \
 	/usr/local/bin/laypnr -exit -threads $(TOP_THREADS) flow/top/ir_early.tcl 2>&1 | tee $(TOP_BUILD)/ir/ir.log | grep -E "PSM-9|worst"
 
-# Picture of the placed top with its M8 and M9 straps, drawn by OpenROAD
-top-picture: $(TOP_BUILD)/placed.def
-	TOP_DEF=$(TOP_BUILD)/placed.def TOP_LEFS="$(TOP_LEFS)" TOP_PICTURE=$(TOP_BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
+# Pictures drawn by OpenROAD: the placed top with its M8 and M9 straps, and the
+# routed top with its signal wires
+top-picture: $(TOP_BUILD)/placed.png $(TOP_BUILD)/final.png
+
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def scripts/top_picture.tcl
+	TOP_DEF=$< TOP_LEFS="$(TOP_LEFS)" TOP_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit scripts/top_picture.tcl
-	@echo "top-picture: wrote $(TOP_BUILD)/placed.png"
+	@echo "top-picture: wrote $@"
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def scripts/top_picture.tcl
+	TOP_DEF=$< TOP_LEFS="$(TOP_LEFS)" TOP_PICTURE=$@ TOP_PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit scripts/top_picture.tcl
+	@echo "top-picture: wrote $@"
