@@ -253,7 +253,7 @@ proc driver_of {net} {
 }
 
 proc is_repeater {inst} {
-    regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+    regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
 }
 
 # Loads of a net through buffers and inverters, as {instance pin} pairs and port names

@@ -28,6 +28,9 @@ export FOOTPRINT_TCL = $(top_flow_dir)/pins.tcl
 export POST_FLOORPLAN_TCL = $(top_flow_dir)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(top_flow_dir)/partitions.tcl
 export TAPCELL_TCL = $(top_flow_dir)/tapcell.tcl
+# Use the partition's tap cell, so that a layout check of the top finds the
+# taps inside the partitions among the top's own cells
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export PDN_TCL = $(top_flow_dir)/pdn.tcl
 
 # Routing layers, with M8 and M9 kept for supply

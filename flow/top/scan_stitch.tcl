@@ -428,15 +428,16 @@ lassign [$scan_port getFirstPinLocation] found x y
 add_buffer $block $trunk_master scan_en_port_buffer $root_net $trunk_net $x [expr {$y + $dbu}]
 puts "Scan enable: [llength $sinks] pins, [llength $leaves] leaf buffers, [dict size $trunks] branch buffers"
 
-# Keep the tree as built, since timing repair otherwise merges leaves once the
-# flow leaves scan_en free
+# Keep the leaves as built, since timing repair otherwise merges them once the
+# flow leaves scan_en free. The trunk and branches stay open to repair, which
+# buffers their long wires.
 foreach inst [$block getInsts] {
-    if {[string match scan_en_*_buffer [$inst getName]]} {
+    if {[string match scan_en_leaf_*_buffer [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
 foreach net [$block getNets] {
-    if {[string match scan_en_* [$net getName]]} {
+    if {[string match scan_en_leaf_* [$net getName]]} {
         $net setDoNotTouch 1
     }
 }
