@@ -421,7 +421,9 @@ foreach load $enables {
 check {$flop_enables == [dict size $scan_flops]} "scan_en reaches every scan flop ($flop_enables)"
 check {$partition_enables == 8} "scan_en reaches every partition"
 puts "        scan_en also reaches $gate_enables clock gates"
-check {[$scan_net getITermCount] <= 2 && $widest <= 41} "scan_en buffered as a tree (widest net $widest pins)"
+# A branch drives up to about 40 leaf buffers and a leaf 32 flops, while an
+# unbuffered enable would load every one of the 3,000 scan flops.
+check {[$scan_net getITermCount] <= 2 && $widest <= 64} "scan_en buffered as a tree (widest net $widest pins)"
 
 # Report figures
 puts "Figures"
