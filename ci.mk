@@ -49,7 +49,13 @@ ci-top-early:
 	signoff run signoff/mpe_top.toml --early $(CI_TOP)/placed.def -j $(CI_THREADS) --out $(CI_BUILD)/top_early
 
 # Show that each check of the project's own fails on a bad input
+# The clock report's test needs a routed partition: route the placed one and
+# take the router's own extraction as its parasitics.
 ci-check-tests:
+	$(MAKE) partition-route
+	mkdir -p $(CI_BUILD)/partition_spef
+	cp $(PARTITION_BUILD)/final.spef $(CI_BUILD)/partition_spef/SS.spef
+	CLOCK_TEST_LAYOUT=$(PARTITION_FINAL_DEF) CLOCK_TEST_SPEF_DIR=$(CI_BUILD)/partition_spef \
 	$(MAKE) -f tools/checks.mk check-tests CHECKS_BUILD=$(CI_BUILD)/checks \
 	    CHECK_PARTITION_DEF=$(PARTITION_DEF) CHECK_TOP_DEF=$(CI_TOP)/placed.def \
 	    CHECK_PARTITION_LEF=$(CI_VIEWS)/mpe_partition.lef

@@ -3,8 +3,8 @@
 
 cd "$(dirname "$0")/../.." || exit 1
 work=build/checks/clock/test
-layout=build/mpe_partition/final.def
-spef_dir=build/mpe_partition/signoff/parasitics
+layout=${CLOCK_TEST_LAYOUT:-build/mpe_partition/final.def}
+spef_dir=${CLOCK_TEST_SPEF_DIR:-build/mpe_partition/signoff/parasitics}
 rm -rf "$work"
 mkdir -p "$work/spef_cut"
 
