@@ -134,7 +134,9 @@ partition-check-floorplan:
 # own folder, so it runs in the real folder with its inputs one below.
 PARTITION_EQCHECK = $(realpath $(dir $(PARTITION_BUILD)))/$(notdir $(PARTITION_BUILD))/eqcheck
 
-$(PARTITION_BUILD)/eqcheck/passed: $(PARTITION_DEF) $(PARTITION_BUILD)/synth.hash
+PARTITION_EQUIVALENCE := $(PARTITION_BUILD)/eqcheck/passed
+
+$(PARTITION_EQUIVALENCE): $(PARTITION_DEF) $(PARTITION_BUILD)/synth.hash
 	rm -rf $(PARTITION_EQCHECK)
 	mkdir -p $(PARTITION_EQCHECK)/in
 	gatesyn ref --top mpe_partition $(foreach lib,$(call partition_variable,SLOW_LIB_FILES),--lib $(lib)) \
