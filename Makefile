@@ -6,11 +6,11 @@ SHELL := /bin/bash
 # Partition
 include tools/partition.mk
 
-.PHONY: partition-synth partition-place partition-check partition-eqcheck partition-route partition-views partition-picture partition-signoff partition-early ci-partition
+.PHONY: partition-synth partition-place partition-check partition-equiv partition-route partition-views partition-picture partition-signoff partition-early ci-partition
 partition-synth: $(PARTITION_NETLIST)
 partition-place: $(PARTITION_DEF)
 partition-check: partition-check-placed partition-check-floorplan
-partition-eqcheck: $(PARTITION_BUILD)/eqcheck/passed
+partition-equiv: $(PARTITION_EQUIVALENCE)
 partition-route: $(PARTITION_FINAL_DEF) $(PARTITION_FINAL_GDS)
 partition-views: $(foreach corner,ss tt ff,$(PARTITION_VIEWS)/mpe_partition_$(corner).lib) $(PARTITION_VIEWS)/mpe_partition.lef \
     $(if $(filter %/final.odb,$(PARTITION_VIEW_DB)),$(PARTITION_VIEWS)/mpe_partition.v)
@@ -34,7 +34,7 @@ ci-partition:
 	$(MAKE) partition-synth
 	$(MAKE) partition-place
 	$(MAKE) partition-check
-	$(MAKE) partition-eqcheck
+	$(MAKE) partition-equiv
 	$(MAKE) partition-early
 
 # Top level
