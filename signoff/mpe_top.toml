@@ -30,6 +30,7 @@ name = "mpe_partition"
 lef = "build/mpe_partition/views/mpe_partition.lef"
 gds = "build/mpe_partition/final.gds"
 lib = { slow = "build/mpe_partition/views/mpe_partition_ss.lib", typical = "build/mpe_partition/views/mpe_partition_tt.lib", fast = "build/mpe_partition/views/mpe_partition_ff.lib" }
+report = "build/mpe_partition/signoff/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
