@@ -165,10 +165,11 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
      - The partition keeps a hold margin larger than the flat-timing shift.
      - flat timing script (``make check-flat-timing``), against the
        partition's hold figures
-     - planned. The routed partition closes hold at +10.7 ps at FF
-       (partition_route_1). The flat timing script has not yet run on routed
-       layouts. On placed layouts it fails as an estimate without parasitics,
-       as designed.
+     - passed. Flat between registers, with each level's extracted
+       parasitics, hold is +10.7 ps at FF and setup +16.7 ps at SS in both
+       modes. The worst hold inside a partition copy reads the same flat as
+       alone (a shift of 0.0 ps), so the 10 ps margin was not spent
+       (flat_timing_1).
    * - DR-11
      - low
      - The codebook and two accumulator macros stacked on one edge used
