@@ -148,14 +148,16 @@ Open items
 These points are still open, and you should not integrate the views until
 they are closed:
 
-* The design has not passed sign-off. The partition has been routed to GDS,
-  and every layout and timing check of its sign-off passed
-  (partition_route_1). The top has been taken through the clock tree, routing
-  and GDS on views of the routed partition, but no record of that run is in
-  ``runs/`` yet, and the top's sign-off has not passed.
-* The views of mpe_top have not been built. Its Liberty figures, its clock
-  insertion delay and its final pin positions are still to come.
-* Flat timing across both levels has not been run on routed layouts.
+* The design has not passed sign-off. The partition has passed
+  (partition_route_1). The top has been routed to GDS on the routed
+  partition's views and has had one whole sign-off run (top_route_1), but it
+  has not yet given SIGNOFF PASS.
+* The top's views (``make handoff``: abstract, Liberty at SS, TT and FF in the
+  functional mode, netlist, SPEF and SDC) are written from the routed top, but
+  they have not been checked against a flat run.
+* The top and partition clock trees are not balanced to each other. The
+  partitions' registers arrive about 30 to 37 ps after the top's own, and flat
+  timing between registers passes with that offset (flat_timing_1).
 * The kit update ECO has not been made.
 * The bump pattern of the specification is an assumption. It has to be checked
   against the cluster's bump map.
