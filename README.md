@@ -7,40 +7,79 @@ into per-group codebooks and activations as FP16. The engine accumulates a
 cycle, on ASAP7 at 900 MHz. It is built as one top level (mpe_top) and eight
 copies of one hardened partition (mpe_partition), with 40 SRAM macros.
 
-![Top level after placement](runs/top_placement_first.png)
+![Routed partition](runs/partition_route_1.png)
 
-The top after detailed placement: eight partitions in two rows about the
-spine, the lower row mirrored, with the top's logic in the west and east
-strips (run `top_placement_first`).
+The routed partition (run `partition_route_1`): accumulator macros in columns
+on the west and east edges, the codebook SRAM on the north edge, the lanes
+between them and the ports on the south (spine) edge.
 
 ## Targets and results
 
+Figures are from the runs named, on the RTL frozen at commit `e9e6e79`; the
+commit column gives the commit that recorded each figure.
+
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Sustained rate (workload run) | >= 63.9 MACs a cycle | 64.0 | sign-off bench, `+test=workload` | see below |
-| Operand latency | <= 14 cycles | 13 | sign-off bench | see below |
-| Drain latency | <= 9 cycles | 7 | sign-off bench | see below |
-| RTL line and branch coverage | >= 90% | 99.6%, 99.2% | sign-off coverage | see below |
-| Mutants caught, all modules / control | >= 85% / 70% | 80% (24 of 30) / 100% | sign-off mutants | see below |
-| Partition cells (LANES = 4) | about 24,000 | 21,157 placed | `partition_placement_first` | see below |
-| Partition utilization | 53% | 52.3% placed | `partition_placement_first` | see below |
-| Partition setup WNS at SS, placed | >= -55 ps | +5.7 ps | `partition_placement_first` | see below |
-| Top setup WNS at SS, placed | >= -55 ps | +11.2 ps | `top_placement_first` | see below |
-| SLVT share, partition / top / all | <= 32% | 25.4% / 0% / 24.2% | target check on placed layouts | see below |
-| Channels and spine | <= 12 um | 11.99 um, 11.88 um | target check on placed layouts | see below |
-| Static drop, partition / top | 0.5% / 1.5% | estimates only | `top_placement_first` | see below |
+| Sustained rate (workload) | >= 63.9 MACs a cycle | 64.0 | sign-off bench, both levels | d1b6ad2 |
+| Operand latency | <= 14 cycles | 13 | sign-off bench | d1b6ad2 |
+| Drain latency | <= 9 cycles | 7 | sign-off bench | d1b6ad2 |
+| Lines and branches covered | >= 90% | 100%, 100% at both levels | sign-off coverage (CI) | 80d4af4 |
+| Mutants caught, all / control | >= 85% / 70% | top 29 of 30 / 20 of 20; partition 29 of 30 / 18 of 20 | sign-off mutants (CI) | 80d4af4 |
+| Partition sign-off | SIGNOFF PASS | PASS, 27 checks | `partition_route_1` | d1b6ad2 |
+| Partition setup / hold | >= 0 at SS / FF | +37.5 ps / +10.7 ps | `partition_route_1` | d1b6ad2 |
+| Partition static drop | <= 0.5% | 0.39% VDD, 0.37% VSS (estimate: assumed macro power) | `partition_route_1` | d1b6ad2 |
+| Partition utilization, routed | 53% | 54.3% | `partition_route_1` | d1b6ad2 |
+| SLVT share, partition | <= 32% | 14.5% | `partition_route_1` | d1b6ad2 |
+| Flat setup / hold between registers | >= 0 | +16.7 ps at SS / +10.7 ps at FF | `flat_timing_1` | e67f6d8 |
+| Top setup / hold | >= 0 | +93.0 ps at SS / +11.5 ps | `top_route_1` | 6a12e68 |
+| Top static drop | <= 1.5% | 1.80% VDD, 1.98% VSS (missed; estimate: assumed macro power) | `top_route_1` | b099034 |
+| Top sign-off | SIGNOFF PASS | not yet: every group run passes but the drop; DRC, LVS and gate-level simulation wait for a whole run | `top_route_1` | b099034 |
+| Channels and spine | <= 12 um | 11.99 um, 11.88 um | target check, placed layouts | 355d582 |
+| Cells, all levels | about 208,000 | 196,028 placed (8 x 23,167 + 10,692 at the top) | `partition_route_1`, `top_route_1` | 6a12e68 |
+
+## RTL freeze
+
+The RTL is frozen at commit `e9e6e79`. A later RTL change needs a reason
+from a report, a review or a failing test. The outlines at freeze are:
+
+| Level | Die | Core | Utilization |
+|---|---|---|---|
+| mpe_partition | 103.22 x 103.22 um | 101.20 x 100.98 um | 54.3% on the routed partition |
+| mpe_top | 500.00 x 232.00 um | 497.88 x 229.77 um | partitions and strips, see `top_route_1` |
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and its cases, the whole RTL at
-full size, the top-level testbench and its ten runs, the constraints of both
-modes at both levels, synthesis, and both levels placed at 1.111 ns with their
-floorplan checks and early sign-off.
+Closed: the specification, the reference model and its cases, the RTL at
+full size (LANES = 4), the testbench (eleven runs, 100% of lines and
+branches), the constraints of both modes at both levels, and the partition,
+which is routed to GDS and signed off (SIGNOFF PASS). The flat timing across
+the levels passes between registers at every corner in both modes.
 
-Open: the mutant score, clock trees, routing, GDS and whole sign-off runs of
-either level, the static drop on the workload's activity, and the late kit
-update. Every open item stands in `signoff/pending` with its figure. The design
-is not signed off.
+Open:
+
+- The top's static drop: 1.80% on VDD and 1.98% on VSS against its 1.5%
+  share, with each partition at the 49.86 mW of its own workload run. The
+  top's grid was sized by an early run at 25 mW a partition. The two items
+  stand in `signoff/pending`.
+- A whole sign-off run of the top on its final layout. The groups run one by
+  one pass (timing, clocks, electrical, routing, structure, crossings,
+  levels, equivalence, power), and DRC, LVS and the gate-level simulation of
+  the final layout are still to run.
+- The two clock trees are not balanced as the specification plans: the
+  partitions' registers arrive 30 to 37 ps after the top's own
+  (`make check-clocks`), because the partition's timing view reads its clock
+  tree shorter than the routed tree. Flat timing passes with that offset.
+- An APB reset drops a raised request without waiting for its acknowledge,
+  which is safe only while core_clk runs more than four times faster than
+  apb_clk. A stress bench that is not kept in the repository found the
+  limit, and the project's testbench does not test it.
+- Five mutants survive (top #8 and #20, partition #6, #95 and #107). Each was
+  traced, and none changes a port for a legal input within the bench's limits.
+- The late kit update (ECO) has not started.
+- The drop and every path through the memories rest on the kit's typical-only
+  memory views and the assumed macro power, so they are estimates.
+
+The design is not signed off.
 
 ## Building and testing
 
@@ -49,23 +88,28 @@ The test command is:
     make ci
 
 It runs the model's self-test and checks the generated cases, the lane and
-partition unit benches, the sign-off command's function checks (testbench and
-mutants) at both levels, the partition flow through placement with its checks
-and equivalence, the early sign-off of both levels, and the failure tests of
-the project's own checks. `.ci/run` calls it after installing what is missing.
+partition unit benches, the sign-off command's testbench, coverage and
+mutant checks at both levels, the partition flow through placement with its
+checks, equivalence and early sign-off, the top placed on the partition's
+placed views with its floorplan check and early sign-off, and the failure
+tests of the project's own checks. `.ci/run` calls it after installing
+what is missing. It took 18 minutes on a clean clone (15 cores).
+
+`make signoff` rebuilds every level from a clean checkout to GDS, runs the
+sign-off command on each, the project's own checks (`make checks`: four-state
+reset, scan shift through every chain, flat timing, clock report, targets)
+and collects the hand-off views of both levels (GDS, LEF, Liberty per
+corner, netlist, SPEF and SDC) in `build/handoff`.
 
 The project needs these tools on the machine:
 
 - `signoff`, the sign-off command, which judges every level
   (`signoff run signoff/mpe_partition.toml`, then `signoff/mpe_top.toml`).
 - The synthesis, layout, simulation and equivalence tools named in
-  [tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts and its ASAP7
-  platform, OpenROAD, Verilator, Yosys and Python 3.
+  [tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts and its
+  ASAP7 platform, OpenROAD, Verilator, Yosys, KLayout and Python 3.
 
-Other make targets: `partition-synth`, `partition-place`, `partition-views`,
-`top-synth`, `top-place`, and the checks beside sign-off (`checks`,
-`check-reset`, `check-scan`, `check-flat-timing`, `check-clocks`,
-`check-targets`). Results go under `build/`, which a clean checkout creates.
+Results go under `build/`, which a clean checkout creates.
 
 ## Where things are
 
@@ -79,4 +123,4 @@ Other make targets: `partition-synth`, `partition-place`, `partition-views`,
 | `flow/`, `scripts/` | layout scripts and settings, checks and reports |
 | `tools/` | everything that names the design tools |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and the pending list |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs, a record of each run that decided something, and `signoff.csv` |
