@@ -22,8 +22,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 1.062 -pitch 2.7 -offset 0.513
 
-# M7 straps over the whole die, partitions included
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
+# M7 straps over the whole die, partitions included. Each partition draws about
+# 50 mW, and at the first pitch of 5.4 um the drop at their pins read 1.8% on VDD
+# and 2.0% on VSS. The straps are at the rule's widest odd multiple of 32 nm.
+add_pdn_stripe -grid top -layer M7 -width 0.608 -spacing 0.472 -pitch 2.16 -offset 1.35
 
 # M8 and M9 straps, five of each rail's to a bump row or column
 foreach net {VDD VSS} {
@@ -35,6 +37,18 @@ foreach net {VDD VSS} {
         add_pdn_stripe -grid top -layer M9 -nets $net -width $bump_strap_width -pitch $bump_pitch -offset $offset_x
         add_pdn_stripe -grid top -layer M8 -nets $net -width $bump_strap_width -pitch $bump_pitch -offset $offset_y
     }
+}
+
+# One more VSS strap on M8 and M9 in each gap between the bands, clear of every
+# pad. VSS has 36 bumps to VDD's 50 and none in the outer 50 um of the die, and
+# the outer partitions read 1.8% of VSS drop without these.
+lassign $bump_origin(VSS) bump_x bump_y
+foreach side {-1 1} {
+    set shift [expr {$side * $bump_pitch / 4.0}]
+    set offset_x [expr {fmod($bump_x + $shift - $core_x + $bump_pitch, $bump_pitch)}]
+    set offset_y [expr {fmod($bump_y + $shift - $core_y + $bump_pitch, $bump_pitch)}]
+    add_pdn_stripe -grid top -layer M9 -nets VSS -width $bump_strap_width -pitch $bump_pitch -offset $offset_x
+    add_pdn_stripe -grid top -layer M8 -nets VSS -width $bump_strap_width -pitch $bump_pitch -offset $offset_y
 }
 
 # Vias, with cut pitches that keep the V6 and V8 arrays legal
