@@ -67,6 +67,27 @@ merged the scan_en leaves (widest net 46 pins). Fixing the whole scan_en tree
 left the trunk unbuffered, with 0.71 ns of slew at the branch buffers, so only
 the leaves are fixed now.
 
+Static drop
+-----------
+
+Once the top's sign-off named the partition's own run, each partition counted
+with the 49.86 mW of its workload (398.9 mW over the eight), twice the 25 mW
+that the early drop run had assumed. The drop at the partitions then missed
+the top's 1.5% share:
+
+.. code-block:: text
+
+   fail drop/VDD: 1.8001 % (at most 1.5), 12.6 mV at u_partition_1 (192.408, 173.779)
+   fail drop/VSS: 1.9763 % (at most 1.5), 13.8 mV at u_partition_0 (77.208, 173.395)
+
+The M7 straps now stand 2.16 um apart instead of 5.4 um, at 0.608 um, the
+widest odd multiple of 32 nm that the M7 rules allow. That brought VDD under
+the share but left VSS at 1.79%, at the four outer partitions. VSS has 36
+bumps to VDD's 50, and its bump columns stop 50 um short of both die edges, so
+the outer partitions read about twice the drop of the inner ones (12.5 mV
+against 5 to 6 mV). One more VSS strap on M8 and M9 in each gap between the
+bump bands, clear of every pad, took VSS to 1.42%.
+
 Results
 -------
 
@@ -83,6 +104,7 @@ Global routing overflow (M2 to M7)       363                 0
 Partition pins without router access     872                 0
 Widest scan_en leaf net                  46 pins             41 pins
 Untied n-wells                           2,088               0
+Static drop, VDD and VSS                 1.80% and 1.98%     1.48% and 1.42%
 =======================================  ==================  ==================
 
 The final layout gave these figures at sign-off.
@@ -90,72 +112,85 @@ The final layout gave these figures at sign-off.
 =====================================  ================  ================
 Item                                   Target            Result
 =====================================  ================  ================
-Setup WNS at SS                        >= 0              +93.0 ps
-Hold WNS, worst corner                 >= 0              +11.5 ps
-Port register skew at SS               <= 55.6 ps        9.3 ps
-Clock pin slew at TT                   <= 60 ps          25.8 ps
+Setup WNS at SS                        >= 0              +139.2 ps
+Hold WNS, worst corner                 >= 0              +0.2 ps (FF)
+Port register skew, worst corner       <= 55.6 ps        13.1 ps
+Clock pin slew at TT                   <= 60 ps          24.6 ps
 Router violations, DRC (judged rules)  0                 0, 0
-Static drop, VDD and VSS               <= 1.5%           1.80%, 1.98%
-Cells at the top, cell area                              10,692, 1,843 um2
+Static drop, VDD and VSS               <= 1.5%           1.48%, 1.42%
+Cells at the top, cell area                              9,978, 1,789 um2
 =====================================  ================  ================
 
 The partitions_running register, which gates cmd_ready, op_ready, res_valid
-and cmd_done across the die, meets setup after the tree. The worst setup path
-at SS runs from cmd_valid into the sequencer's tail register (+93.0 ps).
+and cmd_done across the die, meets setup after the tree with +192.6 ps to
+cmd_ready at SS. The worst setup path at SS runs from op_valid into the enable
+of the ingress's activation clock gate (+139.2 ps). The worst hold path runs
+from op_data[106] into u_ingress.act_beat_data[106] at FF (+0.2 ps), because
+that register's gated branch arrives 49 ps after the register that the input
+delay counts from, at the slow end of the derates.
 
-The core_clk tree reaches the top's registers at 406 ps at SS (296 ps at TT,
-231 ps at FF) and the partitions' clock pins at 253 to 261 ps. The views
+The core_clk tree reaches the top's registers at 416 ps at SS (304 ps at TT,
+239 ps at FF). On the layout before the grid change it reached them at 406 ps
+and the partitions' clock pins at 253 to 261 ps. The views
 state 101 to 153 ps from the pin to the partition's registers, so the tree
-sees them balanced. In a flat run, with each level's extracted parasitics, the
-partitions' registers arrive at 479 ps on average at SS, 73 ps after the top's,
-and 43 ps after them at FF. The views' clock arcs read shorter than the
-partition's own sign-off arrival (208.9 ps at SS), and the offset follows from
-that. Flat timing between registers still passes, with +16.7 ps of setup from
-the partitions into the top at SS and +23.6 ps of hold from the top into the
-partitions at FF.
+sees them balanced. The views' clock arcs read shorter than the partition's
+own sign-off arrival (208.9 ps at SS), so the partitions' registers come late.
+The clock report (``make check-clocks``), which adds the partition's own
+insertion delay to the arrival at its pins, puts them 36.5 ps after the top's
+at SS. A flat run with each level's extracted parasitics, averaging every
+partition register's arrival midway between early and late, puts them 73 ps
+after at SS and 43 ps after at FF. Flat timing between registers still
+passes, with +16.7 ps of setup from the partitions into the top at SS and
++23.6 ps of hold from the top into the partitions at FF.
 
 Whole sign-off
 --------------
 
-The first whole run on this layout gave the setup, hold and power figures
-recorded in ``runs/signoff.csv``. Its report was overwritten by a second whole
-run, started after the structure and levels settings were corrected, and that
-second run had not finished when this record was written. The verdict of the
-first run was not kept. The checks were then run in groups on the same
-layout:
+The first whole run, on the layout before the grid change, failed two checks,
+both in the configuration:
 
 .. code-block:: text
 
-   PASS  slack        36 of 36 items passed
-   PASS  clocks       16 of 16 items passed
-   PASS  electrical   13 of 13 items passed
-   PASS  sdc          21 of 21 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  structure    7 of 7 items passed
-   PASS  crossings    9 of 9 items passed
-   PASS  levels       1 of 1 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  rtl          6 of 6 items passed
-   PASS  power        4 of 4 items passed
-   FAIL  ir           0 of 2 items passed
-           fail drop/VDD: 1.8001 % (at most 1.5), 12.6 mV at u_partition_1 (192.408, 173.779)
-           fail drop/VSS: 1.9763 % (at most 1.5), 13.8 mV at u_partition_0 (77.208, 173.395)
+   FAIL  structure    5 of 6 items passed
+           fail unread_input: 75 unread inputs not listed under [[allow]] what = "unread_input": apb_pwdata[10], apb_pwdata[11], ...
+   FAIL  levels       0 of 1 items passed
+           fail mpe_partition: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL mpe_top (not signed off): 27 passed; failed: structure, levels
 
-Placement, macros, grid, corners, parasitics, constrained and exceptions
-passed as well, and lock, design, bench, coverage and mutants pass in CI. The
-static drop misses the top's share. Each partition counts with the 49.86 mW of
-its own workload run, 398.9 mW over the eight, of which 41.5 mW a partition is
-in its memories. The early drop run that sized the grid assumed 25 mW a
-partition (top_placement_first). The drop item stands in ``signoff/pending``.
-DRC, LVS and the gate-level simulation of this layout were left to the second
-whole run. Runs of those groups on earlier versions of this layout passed
-DRC on 240 windows and LVS.
+The 75 inputs are the reserved bits apb_pwdata[31:3] and cmd_data[63:18],
+which the interface description has written as zero and ignored. They are now
+listed with that reason, and the configuration names the partition's own run.
+Every other check passed in that run, DRC among them (no marker in a judged
+rule on 240 windows, and 399,405 markers in rules that stock blocks break too)
+and LVS. That run counted no power in the partitions, so its drop read 0.14%
+and 0.20%. The second whole run, with the partition's run named, failed only
+the drop as above and was stopped during DRC. The third whole run, on the
+stronger grid, gave:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 484 s
+   PASS  clocks       16 of 16 items passed, 800 s
+   PASS  ir           2 of 2 items passed, 1313 s
+   PASS  routing      6 of 6 items passed, 1695 s
+   PASS  drc          3 of 3 items passed, 5868 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mpe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures replaced the first run's in ``runs/signoff.csv`` (a run of the
+moved groups with ``--record``). The whole run took 98 minutes on 4 threads,
+of which DRC took most.
 
 What was not checked
 --------------------
 
 The tree is balanced to the views, not to the flat arrival, so the offset
-above stands until the partition's views state its real insertion delay. The
-DRC deck ran on 240 of the die's 1,200 windows. Paths through the partitions'
-memories and the drop rest on typical-only memory models and assumed macro
-power, so they are estimates.
+above stands until the partition's views state its real insertion delay, and
+the flat figures above come from the layout before the grid change. Hold
+leaves 0.2 ps at FF on the ingress's input ports, and the drop leaves 0.02
+points of the top's share on VDD, and the early drop run
+(``make top-ir``) still assumes 25 mW a partition and feeds whole pads, so it
+reads lower than sign-off. The DRC deck ran on 240 of the die's 1,200 windows.
+Paths through the partitions' memories and the drop rest on typical-only
+memory models and assumed macro power, so they are estimates.
