@@ -114,10 +114,11 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
        partition (top_placement_first), while the routed partition draws
        8.4 mW outside its macros in the workload. The partition's sign-off
        drop check passed at 0.39% on VDD and 0.37% on VSS against 0.5%
-       (partition_route_1). The top's check failed at 1.80% on VDD and
-       1.98% on VSS against 1.5%, with each partition at the 49.86 mW of its
-       own workload run rather than the 25 mW the early run assumed
-       (top_route_1). Open.
+       (partition_route_1). The top's check first failed at 1.80% on VDD
+       and 1.98% on VSS against 1.5%, with each partition at the 49.86 mW of
+       its own workload run rather than the 25 mW the early run assumed. With
+       denser M7 straps and one more VSS strap on M8 and M9 between the bump
+       bands it passed at 1.48% and 1.42% (top_route_1).
    * - DR-6
      - medium
      - After reset, ACC tile 1 with one step and no overwrite adds to the

@@ -148,10 +148,8 @@ Open items
 These points are still open, and you should not integrate the views until
 they are closed:
 
-* The design has not passed sign-off. The partition has passed
-  (partition_route_1). The top has been routed to GDS on the routed
-  partition's views and has had one whole sign-off run (top_route_1), but it
-  has not yet given SIGNOFF PASS.
+* Both levels give SIGNOFF PASS (partition_route_1, top_route_1), but the
+  top's hold margin at FF is +0.2 ps and its VDD drop 1.48% of a 1.5% share.
 * The top's views (``make handoff``: abstract, Liberty at SS, TT and FF in the
   functional mode, netlist, SPEF and SDC) are written from the routed top, but
   they have not been checked against a flat run.

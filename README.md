@@ -31,11 +31,11 @@ commit column gives the commit that recorded each figure.
 | Partition utilization, routed | 53% | 54.3% | `partition_route_1` | d1b6ad2 |
 | SLVT share, partition | <= 32% | 14.5% | `partition_route_1` | d1b6ad2 |
 | Flat setup / hold between registers | >= 0 | +16.7 ps at SS / +10.7 ps at FF | `flat_timing_1` | e67f6d8 |
-| Top setup / hold | >= 0 | +93.0 ps at SS / +11.5 ps | `top_route_1` | 6a12e68 |
-| Top static drop | <= 1.5% | 1.80% VDD, 1.98% VSS (missed; estimate: assumed macro power) | `top_route_1` | b099034 |
-| Top sign-off | SIGNOFF PASS | not yet: every group run passes but the drop; DRC, LVS and gate-level simulation wait for a whole run | `top_route_1` | b099034 |
+| Top setup / hold | >= 0 | +139.2 ps at SS / +0.2 ps at FF | `top_route_1` | a9bd7b5 |
+| Top static drop | <= 1.5% | 1.48% VDD, 1.42% VSS (estimate: assumed macro power) | `top_route_1` | a9bd7b5 |
+| Top sign-off | SIGNOFF PASS | PASS, 30 checks | `top_route_1` | a9bd7b5 |
 | Channels and spine | <= 12 um | 11.99 um, 11.88 um | target check, placed layouts | 355d582 |
-| Cells, all levels | about 208,000 | 196,028 placed (8 x 23,167 + 10,692 at the top) | `partition_route_1`, `top_route_1` | 6a12e68 |
+| Cells, all levels | about 208,000 | 195,314 placed (8 x 23,167 + 9,978 at the top) | `partition_route_1`, `top_route_1` | a9bd7b5 |
 
 ## RTL freeze
 
@@ -51,35 +51,37 @@ from a report, a review or a failing test. The outlines at freeze are:
 
 Closed: the specification, the reference model and its cases, the RTL at
 full size (LANES = 4), the testbench (eleven runs, 100% of lines and
-branches), the constraints of both modes at both levels, and the partition,
-which is routed to GDS and signed off (SIGNOFF PASS). The flat timing across
-the levels passes between registers at every corner in both modes.
+branches), the constraints of both modes at both levels, and both levels,
+which are routed to GDS and each give SIGNOFF PASS (partition_route_1,
+top_route_1). Flat timing across the levels passes between registers at
+every corner in both modes (flat_timing_1).
 
 Open:
 
-- The top's static drop: 1.80% on VDD and 1.98% on VSS against its 1.5%
-  share, with each partition at the 49.86 mW of its own workload run. The
-  top's grid was sized by an early run at 25 mW a partition. The two items
-  stand in `signoff/pending`.
-- A whole sign-off run of the top on its final layout. The groups run one by
-  one pass (timing, clocks, electrical, routing, structure, crossings,
-  levels, equivalence, power), and DRC, LVS and the gate-level simulation of
-  the final layout are still to run.
+- Two margins at the top are thin: hold is +0.2 ps at FF (op_data into the
+  ingress's activation beat register, on a gated clock branch), and the VDD
+  drop is 1.48% against the top's 1.5% share.
 - The two clock trees are not balanced as the specification plans: the
   partitions' registers arrive 30 to 37 ps after the top's own
   (`make check-clocks`), because the partition's timing view reads its clock
   tree shorter than the routed tree. Flat timing passes with that offset.
+  It stands in `signoff/pending`.
 - An APB reset drops a raised request without waiting for its acknowledge,
   which is safe only while core_clk runs more than four times faster than
   apb_clk. A stress bench that is not kept in the repository found the
   limit, and the project's testbench does not test it.
 - Five mutants survive (top #8 and #20, partition #6, #95 and #107). Each was
   traced, and none changes a port for a legal input within the bench's limits.
-- The late kit update (ECO) has not started.
-- The drop and every path through the memories rest on the kit's typical-only
-  memory views and the assumed macro power, so they are estimates.
+- The late kit update (ECO) has not started. A whole `make signoff` from a
+  clean checkout has not been run.
+- The drop, the power and every path through the memories rest on the kit's
+  typical-only memory views and the assumed macro power, so they are
+  estimates. DRC ran on 240 of the top's 1,200 windows, as the command draws
+  them.
 
-The design is not signed off.
+Each level has passed its own whole sign-off run, but the design counts as
+signed off only when one `make signoff` from a clean checkout passes at every
+level with the project's checks, and that run has not been made.
 
 ## Building and testing
 
