@@ -48,6 +48,7 @@
       "+test=drain_order",
       "+test=unwritten",
       "+test=core_reset",
+      "+test=core_reset_short",
       "+test=apb_reset",
       "+test=apb_only_reset"
     ]

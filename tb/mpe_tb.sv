@@ -189,6 +189,15 @@ module mpe_tb;
   bit cmd_pending = 1'b0;
   bit op_pending = 1'b0;
 
+  // Beats captured until the outcome of a short core reset is known
+  bit           res_capture = 1'b0;
+  logic [255:0] capture_data [$];
+  bit           capture_last [$];
+  bit           capture_fired [$];
+  longint       capture_edge [$];
+  logic [255:0] cut_drain [$];
+  int           cut_next = 0;
+
   // Driver knobs
   int cmd_gap_percent = 0;
   int op_gap_percent = 0;
@@ -321,7 +330,7 @@ module mpe_tb;
     done_seen++;
   endfunction
 
-  function automatic void take_result();
+  function automatic void take_result(logic [255:0] data, bit last, longint transfer_edge);
     int n = res_seen;
     int drain = n / TILE_BEATS;
     int beat = n % TILE_BEATS;
@@ -331,19 +340,23 @@ module mpe_tb;
       res_seen++;
       return;
     end
-    if (res_data !== res_list[n] || res_last !== res_last_list[n]) begin
+    if (data !== res_list[n] || last !== res_last_list[n]) begin
       fail($sformatf("result beat %0d (drain %0d, row %0d, lane %0d): last %b, expected %b", n, drain,
-                     beat / LANES, beat % LANES, res_last, res_last_list[n]));
+                     beat / LANES, beat % LANES, last, res_last_list[n]));
       for (int p = 0; p < partition_count; p++)
-        if (res_data[32 * p +: 32] !== res_list[n][32 * p +: 32])
+        if (data[32 * p +: 32] !== res_list[n][32 * p +: 32])
           $display("    column %0d: got %h, expected %h", 8 * (beat % LANES) + p,
-                   res_data[32 * p +: 32], res_list[n][32 * p +: 32]);
+                   data[32 * p +: 32], res_list[n][32 * p +: 32]);
+      if (n > 0 && data === res_list[n - 1])
+        $display("    the beat repeats expected beat %0d, so the stream is one place late", n - 1);
+      if (n + 1 < res_list.size() && data === res_list[n + 1])
+        $display("    the beat is expected beat %0d, so the stream is one place early", n + 1);
     end
     if (beat == 0) begin
       if (drain >= drains_accepted) begin
         fail($sformatf("result beat %0d arrives before its DRAIN", n));
       end else begin
-        latency = int'(edge_count - drain_accept_edge[drain]);
+        latency = int'(transfer_edge - drain_accept_edge[drain]);
         if (drain_measured[drain]) begin
           measured_drains++;
           if (latency > max_drain_latency)
@@ -354,6 +367,13 @@ module mpe_tb;
       end
     end
     res_seen++;
+  endfunction
+
+  function automatic void capture_result(bit fired);
+    capture_data.push_back(res_data);
+    capture_last.push_back(res_last);
+    capture_fired.push_back(fired);
+    capture_edge.push_back(edge_count);
   endfunction
 
   function automatic void take_operand();
@@ -453,7 +473,9 @@ module mpe_tb;
       fail("unknown control output");
 
     // check the handshake rules outside reset
-    if (drive_mode == MODE_RUN && core_reset_edges == 0) begin
+    // A short reset takes effect after core_rst_n has risen again and may drop
+    // a held beat, so these rules are skipped up to the close edge of each fall.
+    if (drive_mode == MODE_RUN && core_reset_edges == 0 && edge_count > reset_fall_edge + RESET_CLOSE_EDGE) begin
       if (op_fired_before && op_ready === 1'b1)
         fail("op_ready high in the cycle after a transfer");
       if (cmd_fired_before && cmd_ready === 1'b1)
@@ -471,8 +493,10 @@ module mpe_tb;
     if (drive_mode == MODE_RUN) begin
       if (done_seen_high)
         take_done(cmd_done_tile);
-      if (res_fire)
-        take_result();
+      if (res_capture && res_valid === 1'b1)
+        capture_result(res_fire);
+      else if (res_fire)
+        take_result(res_data, res_last, edge_count);
       track_res_ready();
       if (op_fire)
         take_operand();
@@ -1161,6 +1185,18 @@ module mpe_tb;
   int pulse_widths [3] = '{1, 2, 20};
   int pulse_offsets = 8;
 
+  localparam int SINK_OPEN = 0;
+  localparam int SINK_STALLING = 1;
+  localparam int SINK_CLOSED = 2;
+
+  string sink_names [3] = '{"open", "stalling", "closed"};
+  int short_point_count = 3;
+  int short_points [3] = '{1, TILE_BEATS / 2, TILE_BEATS - 2};
+  int short_phase_count = 2;
+  real short_before_edge [2] = '{0.3, 0.7};
+  int resets_seen = 0;
+  int resets_missed = 0;
+
   task automatic set_backpressure();
     op_gap_percent = 15 + int'(seed % 4) * 10;
     cmd_gap_percent = 60 - int'(seed % 4) * 10;
@@ -1405,6 +1441,185 @@ module mpe_tb;
     repeat (cycles) @(posedge core_clk);
     #(core_period * 0.4);
     core_rst_n = 1'b1;
+  endtask
+
+  // Pull core_rst_n low for a number of periods, falling a fraction of a period before an edge
+  task automatic pulse_core_reset_at(real before_edge, real periods);
+    @(posedge core_clk);
+    #(core_period * (1.0 - before_edge));
+    core_rst_n = 1'b0;
+    reset_fall_edge = edge_count;
+    #(core_period * periods);
+    core_rst_n = 1'b1;
+  endtask
+
+  function automatic void start_capture();
+    capture_data.delete();
+    capture_last.delete();
+    capture_fired.delete();
+    capture_edge.delete();
+    res_capture = 1'b1;
+  endfunction
+
+  // Score the captured beats as the rest of the drain in progress
+  function automatic void score_capture();
+    res_capture = 1'b0;
+    foreach (capture_data[i])
+      if (capture_fired[i])
+        take_result(capture_data[i], capture_last[i], capture_edge[i]);
+  endfunction
+
+  // Name a beat by its place in the drain that the reset cut
+  function automatic string describe_cut_beat(logic [255:0] data, bit last, int next);
+    for (int n = 0; n < cut_drain.size(); n++)
+      if (data === cut_drain[n])
+        return $sformatf("beat %0d (row %0d, lane %0d, res_last %b) of the drain that the reset cut, %s",
+                         n, n / LANES, n % LANES, last,
+                         n < next ? "which was already transferred" : "which the reset should have discarded");
+    if (data === '0)
+      return $sformatf("an all-zero beat (res_last %b)", last);
+    return $sformatf("a beat that matches none of the cut drain (res_last %b, %h)", last, data);
+  endfunction
+
+  // Check the captured beats against a core reset that took effect
+  function automatic void check_capture_after_reset();
+    longint close_edge = reset_fall_edge + RESET_CLOSE_EDGE;
+    int next = cut_next;
+    int stale = 0;
+    string message;
+    string first_message;
+
+    res_capture = 1'b0;
+    for (int i = 0; i < capture_data.size(); i++) begin
+      // score beats transferred before the ports close
+      if (capture_edge[i] < close_edge) begin
+        if (capture_fired[i]) begin
+          if (next >= TILE_BEATS || capture_data[i] !== cut_drain[next] || capture_last[i] !== (next == TILE_BEATS - 1))
+            fail($sformatf("result beat at edge %0d, %0d edges after core_rst_n fell, is %s, expected beat %0d",
+                           capture_edge[i], capture_edge[i] - reset_fall_edge,
+                           describe_cut_beat(capture_data[i], capture_last[i], next), next));
+          next++;
+        end
+        continue;
+      end
+
+      // report each stale beat once, where it is transferred or last offered
+      if (!capture_fired[i] && i + 1 < capture_data.size() && capture_edge[i + 1] == capture_edge[i] + 1 &&
+          capture_data[i + 1] === capture_data[i] && capture_last[i + 1] === capture_last[i])
+        continue;
+      message = $sformatf("%s at edge %0d, %0d edges after core_rst_n fell: %s",
+                          capture_fired[i] ? "transferred" : "offered", capture_edge[i],
+                          capture_edge[i] - reset_fall_edge, describe_cut_beat(capture_data[i], capture_last[i], next));
+      $display("    stale result beat %s", message);
+      if (stale == 0)
+        first_message = message;
+      stale++;
+    end
+    if (stale > 0)
+      fail($sformatf("%0d stale result beats with no DRAIN since a core reset, the first %s", stale, first_message));
+  endfunction
+
+  task automatic short_reset_during_drain(int point, real before_edge, real periods, int sink);
+    logic [31:0] ctrl;
+    logic [31:0] status;
+    bit error;
+    int first;
+    bit seen;
+
+    note($sformatf("core_rst_n low for %0.1f periods from %0.1f of a period before an edge, after beat %0d, sink %s",
+                   periods, before_edge, point, sink_names[sink]));
+
+    // start a drain
+    res_stall_percent = sink == SINK_STALLING ? 50 : 0;
+    generate_books(0, 1);
+    generate_acc(0, 1'b1, 2, 0);
+    first = res_list.size();
+    generate_drain(0);
+    cut_drain.delete();
+    for (int n = first; n < res_list.size(); n++)
+      cut_drain.push_back(res_list[n]);
+    wait_commands(cmd_list.size());
+    wait_results(first + point);
+
+    // close the sink so that beats queue up behind it
+    if (sink == SINK_CLOSED) begin
+      res_stall_percent = 100;
+      wait_edges(16);
+    end
+
+    // pulse the reset while capturing every offered beat
+    cut_next = res_seen - first;
+    start_capture();
+    pulse_core_reset_at(before_edge, periods);
+    repeat (APB_RECOVERY_EDGES) @(posedge apb_clk);
+    settled_ctrl(ctrl);
+    if (ctrl !== 32'h3 && ctrl !== 32'h0)
+      fail($sformatf("CTRL after a short core reset: %h, expected 3 or its reset value 0", ctrl));
+    seen = ctrl !== 32'h3;
+    res_stall_percent = sink == SINK_STALLING ? 50 : 0;
+
+    // finish the drain if the domain kept running
+    if (!seen) begin
+      note("reset not seen, the drain goes on");
+      resets_missed++;
+      score_capture();
+      wait_idle();
+      expect_read(STATUS_ADDRESS, 32'h2, 32'h3);
+    end else begin
+      note("reset seen, CTRL at its reset value");
+      resets_seen++;
+
+      // restart the session
+      start_session();
+      model_reset();
+      expect_cmd_closed = 1'b1;
+
+      // wait for an idle engine with both tiles unwritten
+      status = 32'h1;
+      for (int poll = 0; poll < 20 && status[0] !== 1'b0; poll++) begin
+        apb_read(STATUS_ADDRESS, status, error);
+        if (error)
+          fail("STATUS read after a short core reset: PSLVERR");
+      end
+
+      // Recover with a full reset when the engine stays busy, because CTRL
+      // can't be written then and the next variant needs a clean start.
+      if (status[3:0] !== 4'h0) begin
+        check_capture_after_reset();
+        fail($sformatf("STATUS %h after a core reset and no command since: busy %b, drain %b, tiles written %b%b, expected all clear",
+                       status, status[0], status[3], status[2], status[1]));
+        note("recovering with a core reset of ten cycles");
+        core_reset(10, 1'b0);
+        repeat (APB_RECOVERY_EDGES) @(posedge apb_clk);
+      end
+    end
+
+    // run a fresh tile, with stale beats watched until its DRAIN
+    configure(1'b1, 1'b0);
+    if (seen)
+      check_status_flags(1'b0, 1'b0);
+    generate_books(0, 1);
+    generate_acc(1, 1'b0, 2, 0);
+    wait_complete();
+    if (res_capture)
+      check_capture_after_reset();
+    generate_drain(1);
+    wait_idle();
+  endtask
+
+  task automatic test_core_reset_short();
+    configure(1'b1, 1'b0);
+
+    for (int sink = SINK_OPEN; sink <= SINK_CLOSED; sink++)
+      for (int p = 0; p < short_point_count; p++)
+        for (int f = 0; f < short_phase_count; f++)
+          short_reset_during_drain(short_points[p], short_before_edge[f], 1.0, sink);
+
+    note("pulses that fall and rise between two edges");
+    for (int sink = SINK_OPEN; sink <= SINK_CLOSED; sink++)
+      short_reset_during_drain(TILE_BEATS / 2, 0.8, 0.5, sink);
+
+    note($sformatf("short core resets: %0d seen, %0d not seen", resets_seen, resets_missed));
   endtask
 
   task automatic test_apb_reset();
@@ -1696,6 +1911,7 @@ module mpe_tb;
       "drain_order": test_drain_order();
       "unwritten": test_unwritten();
       "core_reset": test_core_reset();
+      "core_reset_short": test_core_reset_short();
       "apb_reset": test_apb_reset();
       "apb_only_reset": test_apb_only_reset();
       default: fail($sformatf("unknown test %s", name));
