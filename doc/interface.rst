@@ -343,7 +343,10 @@ running, to be sure that the domain sees it.
 
 The domain's synchronized reset is asserted at the second rising edge of its
 clock after the reset port falls, or at the third when the fall comes too
-close to an edge to be sampled there. From the next edge until the domain
+close to an edge to be sampled there. A core reset that is seen holds the core
+domain in reset for at least six core_clk edges, however short the pulse, and
+has the full effect of a reset. A pulse across a single edge may be missed,
+and then has no effect at all. From the next edge until the domain
 leaves reset, none of op_ready, cmd_ready, res_valid, cmd_done and apb_pready
 is high, so no transfer completes. A transfer that completes at one of the
 edges before is discarded with the rest of the traffic. Once the domain

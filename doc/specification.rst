@@ -272,8 +272,15 @@ reset while its synchronized reset is asserted. The clock-gate wrapper forces
 its enable during reset, so gated registers take their reset values too.
 
 The top's synchronized core reset drives one register per partition, and the
-partition registers it once more. The partitions therefore leave reset two
-edges after the top does, and the top keeps its ports closed until then.
+partition registers it once more. The partitions therefore enter and leave
+reset two edges after the top does, and the top keeps its ports closed until
+they have left it. The top stretches its synchronized core reset so that the
+core domain stays in reset for at least six edges, however short the pulse at
+core_rst_n. That is four edges plus one for each of the two register stages,
+so every partition is reset before the top leaves reset, and no drain word that
+a partition sent before its own reset is taken by the top afterwards (finding
+DR-15 in :doc:`design_review`). The core domain's reset state that crosses to
+the APB side is the register that ends the stretch.
 
 op_ready, cmd_ready, res_valid, cmd_done and apb_pready are gated by their
 domain's synchronized reset after the port register, so no port accepts a

@@ -17,6 +17,7 @@ module mpe_apb_slave (
 
   input         core_clk,
   input         core_reset_n,
+  input         core_reset_done,
   output        reg_access,
   output        reg_write,
   output [11:0] reg_address,
@@ -49,7 +50,7 @@ module mpe_apb_slave (
 
   mpe_sync_bit u_core_reset_sync (
     .clk      (apb_clk),
-    .data_in  (core_reset_n),
+    .data_in  (core_reset_done),
     .data_out (core_running)
   );
 

@@ -46,13 +46,13 @@ module mpe_top (
   localparam DRAIN_DEPTH = 6;
 
   // Resets
-  wire core_reset_n;
+  wire core_sync_reset_n;
   wire apb_reset_n;
 
   mpe_reset_sync u_core_reset_sync (
     .clk        (core_clk),
     .reset_in_n (core_rst_n),
-    .reset_n    (core_reset_n)
+    .reset_n    (core_sync_reset_n)
   );
 
   mpe_reset_sync u_apb_reset_sync (
@@ -60,6 +60,26 @@ module mpe_top (
     .reset_in_n (apb_rst_n),
     .reset_n    (apb_reset_n)
   );
+
+  // Stretch the core reset to at least six cycles. The partitions reset two
+  // register stages later than the top, so a shorter reset lets the top leave
+  // reset while a partition still sends the words of a cut drain.
+  localparam RESET_HOLD_CYCLES = 5;
+
+  reg [2:0] reset_hold_count;
+  reg core_reset_done;
+
+  always @(posedge core_clk) begin
+    if (!core_sync_reset_n) begin
+      reset_hold_count <= 3'd0;
+      core_reset_done <= 1'b0;
+    end else if (!core_reset_done) begin
+      reset_hold_count <= reset_hold_count + 3'd1;
+      core_reset_done <= reset_hold_count == RESET_HOLD_CYCLES - 1;
+    end
+  end
+
+  wire core_reset_n = core_sync_reset_n & core_reset_done;
 
   // Partition resets, and the ports held closed until the partitions follow
   reg [7:0] partition_reset_n;
@@ -191,24 +211,25 @@ module mpe_top (
   );
 
   mpe_apb_slave u_apb (
-    .apb_clk        (apb_clk),
-    .apb_reset_n    (apb_reset_n),
-    .apb_paddr      (apb_paddr),
-    .apb_psel       (apb_psel),
-    .apb_penable    (apb_penable),
-    .apb_pwrite     (apb_pwrite),
-    .apb_pwdata     (apb_pwdata),
-    .apb_prdata     (apb_prdata),
-    .apb_pready     (apb_pready),
-    .apb_pslverr    (apb_pslverr),
-    .core_clk       (core_clk),
-    .core_reset_n   (core_reset_n),
-    .reg_access     (reg_access),
-    .reg_write      (reg_write),
-    .reg_address    (reg_address),
-    .reg_write_data (reg_write_data),
-    .reg_read_data  (reg_read_data),
-    .reg_error      (reg_error)
+    .apb_clk         (apb_clk),
+    .apb_reset_n     (apb_reset_n),
+    .apb_paddr       (apb_paddr),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .core_clk        (core_clk),
+    .core_reset_n    (core_reset_n),
+    .core_reset_done (core_reset_done),
+    .reg_access      (reg_access),
+    .reg_write       (reg_write),
+    .reg_address     (reg_address),
+    .reg_write_data  (reg_write_data),
+    .reg_read_data   (reg_read_data),
+    .reg_error       (reg_error)
   );
 
   mpe_drain #(

@@ -56,7 +56,7 @@ reason = "asynchronous APB reset port into its plain-flop synchronizer"
 # Core reset state seen in the APB domain
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.stages[1]"]
+from = ["core_reset_done"]
 reason = "the core domain's reset state, a level brought into apb_clk by two flops"
 
 # Four-phase request and acknowledge
