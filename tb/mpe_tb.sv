@@ -598,6 +598,11 @@ module mpe_tb;
   bit          apb_cut = 1'b0;
   int          apb_since_core_rise = 1000;
 
+  // Restart the count at every fall of core_rst_n, because the block below
+  // misses a reset that falls and rises between two apb_clk edges.
+  always @(negedge core_rst_n)
+    apb_since_core_rise = 0;
+
   always @(posedge apb_clk) begin : apb_master
     bit finished;
 
@@ -703,13 +708,29 @@ module mpe_tb;
       fail($sformatf("APB read at %h did not complete", address));
   endtask
 
+  // Read a register, retrying while the APB side still sees the core in reset
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data, output bit error);
+    int tries = 0;
+
+    error = 1'b1;
+    while (error && tries < 40) begin
+      apb_read(address, data, error);
+      tries++;
+      if (error && apb_result_start_since_rise >= APB_RECOVERY_EDGES) begin
+        fail($sformatf("read of %h, %0d apb_clk cycles after core reset: PSLVERR",
+                       address, apb_result_start_since_rise));
+        return;
+      end
+    end
+    if (error)
+      fail($sformatf("read of %h still gives PSLVERR after %0d tries", address, tries));
+  endtask
+
   task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
     logic [31:0] data;
     bit error;
-    apb_read(address, data, error);
-    if (error)
-      fail($sformatf("read of %h: PSLVERR", address));
-    else if ((data & mask) !== (expected & mask))
+    read_register(address, data, error);
+    if (!error && (data & mask) !== (expected & mask))
       fail($sformatf("read of %h: %h, expected %h (mask %h)", address, data, expected, mask));
   endtask
 
@@ -759,9 +780,9 @@ module mpe_tb;
     wait_complete();
     status = 32'h1;
     while (status[0] !== 1'b0 && polls < 50) begin
-      apb_read(STATUS_ADDRESS, status, error);
+      read_register(STATUS_ADDRESS, status, error);
       if (error)
-        fail("STATUS read: PSLVERR");
+        return;
       polls++;
     end
     if (status[0] !== 1'b0)
