@@ -5,13 +5,15 @@ Before design work started, the plan was reviewed by engineers who had no part
 in it and who had only the customer's statement of work and the plan. They
 worked concrete cases through it, recomputed its budgets and reported only
 faults they could show with a failing case. Each finding was fixed in the plan,
-and the fixes stand in :doc:`specification`. No limit was relaxed.
+and the fixes stand in :doc:`specification`. No limit was relaxed. A second
+reading of the plan after the first full pass gave DR-15, which a directed run
+showed on the RTL before it was fixed.
 
 The column "Covered by" names the testbench run or the project run that shows
 the fix. Status gives the result so far (passed, failed or planned) with the
 figure and the run that gave it. A name such as top_placement_first is a run
 record in ``runs/``. The testbench runs are those of :doc:`specification`,
-section Verification. All eleven pass on the RTL in the sign-off bench check
+section Verification. All twelve pass on the RTL in the sign-off bench check
 of mpe_top and of mpe_partition, which is tested where it stands in the top.
 The workload gives 64.0 MACs a cycle, an operand latency of 13 cycles and a
 drain latency of 7 cycles (figures in ``runs/signoff.csv``).
@@ -148,7 +150,7 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
        random starts at sign-off
      - passed. The four-state check passes 934 checks, with no control output
        unknown after reset, and passes again from random start states with
-       seeds 1 to 3. The partition's sign-off runs all eleven runs on its
+       seeds 1 to 3. The partition's sign-off runs all twelve runs on its
        synthesized and routed netlists from seeds 1 to 3 and an all-ones
        start, and they pass. The top's gate-level runs are planned.
    * - DR-9
@@ -214,3 +216,18 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
        on core_clk and 57 on apb_clk. The crossing check passes on the placed
        top with its 259 crossings under the seven ``[[crossing]]``
        entries of ``signoff/mpe_top.toml``.
+   * - DR-15
+     - high
+     - A core reset across one core_clk edge during a drain. The top's
+       synchronized reset lasts one cycle, but the partitions take it two
+       register stages later, so the top has left reset when a partition's
+       output register sends two more words of the cut drain. res_valid then
+       offers beats that no DRAIN requested, and the drain stays busy.
+     - The top stretches its synchronized core reset to at least six edges,
+       four plus one for each register stage on the way to the partitions.
+       The APB side reads the reset state from the flop that ends the
+       stretch.
+     - +test=core_reset_short
+     - passed after the fix. Before it, 6 of the 18 one-edge pulses gave two
+       stale beats each (beats 8 and 9, or 71 and 72, of the cut drain, 6 or
+       7 edges after core_rst_n fell).

@@ -580,7 +580,7 @@ reads. The self-checking top-level testbench is written from this
 specification by someone other than the author of the RTL. It checks each
 result against the model, derives the drain format from LANES, and also checks
 each partition where it stands. Each run is selected by a plusarg, and the
-backpressure run is made with two seeds, which gives eleven runs:
+backpressure run is made with two seeds, which gives twelve runs:
 
 ==============================  ======================================================
 Run                             What it shows
@@ -612,6 +612,11 @@ Run                             What it shows
                                 transfers are offered, with an APB read across each,
                                 and an access in the first cycle after the reset
                                 ends
++test=core_reset_short          core_rst_n low across exactly one core_clk edge
+                                early, midway and late in a drain, into an open,
+                                stalling or closed sink. Whether or not the reset
+                                is seen, no beat of the cut drain may follow it,
+                                and the next tile must arrive whole and in order
 +test=apb_reset                 the register map, commands held while enable is
                                 clear, CTRL writes while busy, APB writes cut by an
                                 APB reset, core resets of 1, 2 and 20 cycles during
