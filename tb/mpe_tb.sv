@@ -597,11 +597,31 @@ module mpe_tb;
   int          apb_waited = 0;
   bit          apb_cut = 1'b0;
   int          apb_since_core_rise = 1000;
+  int          apb_longest_access = 0;
+  realtime     core_fall_time = 0;
+  realtime     core_rise_time = 0;
 
   // Restart the count at every fall of core_rst_n, because the block below
   // misses a reset that falls and rises between two apb_clk edges.
-  always @(negedge core_rst_n)
+  always @(negedge core_rst_n) begin
     apb_since_core_rise = 0;
+    core_fall_time = $realtime;
+  end
+
+  always @(posedge core_rst_n)
+    core_rise_time = $realtime;
+
+  // Describe the last core reset as seen from now
+  function automatic string last_core_reset();
+    real fell = ($realtime - core_fall_time) / apb_period;
+    real rose = ($realtime - core_rise_time) / apb_period;
+    real held = (core_rise_time - core_fall_time) / core_period;
+
+    if (core_rst_n !== 1'b1)
+      return $sformatf("core_rst_n fell %0.1f apb_clk cycles ago and is still low", fell);
+    return $sformatf("core_rst_n last fell %0.1f and rose %0.1f apb_clk cycles ago, low for %0.1f core_clk cycles",
+                     fell, rose, held);
+  endfunction
 
   always @(posedge apb_clk) begin : apb_master
     bit finished;
@@ -647,6 +667,7 @@ module mpe_tb;
         end else if (apb_cut && apb_request_drop == APB_DROP_AFTER_RESET) begin
           finished = 1'b1;
         end else if (apb_pready === 1'b1) begin
+          check_access_length(apb_waited + 1);
           apb_result_completed = 1'b1;
           apb_result_data = apb_prdata;
           apb_result_error = apb_pslverr === 1'b1;
@@ -657,12 +678,8 @@ module mpe_tb;
           if (apb_reset_edges == 0 && $isunknown(apb_pready))
             fail("apb_pready unknown during a transfer");
           apb_waited++;
-          if (!apb_cut && apb_waited > APB_ACCESS_LIMIT && apb_since_core_rise > APB_ACCESS_LIMIT) begin
-            fail($sformatf("APB %s at %h: access phase longer than %0d cycles",
-                           apb_request_write ? "write" : "read", apb_request_address, APB_ACCESS_LIMIT));
-            finished = 1'b1;
-          end else if (apb_waited > APB_WAIT_LIMIT) begin
-            fail($sformatf("APB %s at %h hangs", apb_request_write ? "write" : "read", apb_request_address));
+          if (apb_waited > APB_WAIT_LIMIT) begin
+            fail($sformatf("APB %s at %h hangs, %s", apb_kind(), apb_request_address, last_core_reset()));
             finished = 1'b1;
           end
         end
@@ -675,6 +692,22 @@ module mpe_tb;
       end
     endcase
   end
+
+  // Name the direction of the current transfer
+  function automatic string apb_kind();
+    return apb_request_write ? "write" : "read";
+  endfunction
+
+  // Check the access cycles up to and including the one with apb_pready high.
+  // A core reset of any length gets no allowance, because the limit holds
+  // across it. Transfers cut by an APB reset never complete and are not checked.
+  function automatic void check_access_length(int cycles);
+    if (cycles > apb_longest_access)
+      apb_longest_access = cycles;
+    if (cycles > APB_ACCESS_LIMIT)
+      fail($sformatf("APB %s at %h: access phase of %0d apb_clk cycles, limit %0d, %s",
+                     apb_kind(), apb_request_address, cycles, APB_ACCESS_LIMIT, last_core_reset()));
+  endfunction
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output bit error, output bit completed,
@@ -1202,9 +1235,18 @@ module mpe_tb;
   int unmapped_count = 8;
   logic [11:0] unmapped_addresses [8] = '{12'h001, 12'h002, 12'h003, 12'h00C, 12'h010, 12'h040, 12'h800, 12'hFFC};
   int cut_count = 12;
-  int pulse_count = 3;
-  int pulse_widths [3] = '{1, 2, 20};
-  int pulse_offsets = 8;
+  // Hold the longest pulse for more than 16 apb_clk cycles, so that a transfer
+  // that meets it must end while the core is still in reset.
+  int pulse_count = 5;
+  int pulse_widths [5] = '{1, 2, 20, 40, 100};
+  int pulse_offsets = 16;
+
+  // Pulses fall from 0.4 ns to 46.9 ns after the apb_clk edge that requests
+  // the transfer, in steps of 3.1 ns, so that they meet the setup cycle and
+  // every access cycle at changing phases of both clocks.
+  function automatic real pulse_delay(int k);
+    return 0.4 + 3.1 * k;
+  endfunction
 
   localparam int SINK_OPEN = 0;
   localparam int SINK_STALLING = 1;
@@ -1753,8 +1795,9 @@ module mpe_tb;
     outcome_written = 0;
     outcome_lost = 0;
 
-    note("core resets of 1, 2 and 20 cycles during APB writes and reads");
-    for (int w = 0; w < pulse_count; w++)
+    for (int w = 0; w < pulse_count; w++) begin
+      note($sformatf("%0d-cycle core resets during APB writes and reads, falling at %0d points across the transfer",
+                     pulse_widths[w], pulse_offsets));
       for (int k = 0; k < pulse_offsets; k++) begin
         configure(1'b1, 1'b0);
         written = 32'h7;
@@ -1764,7 +1807,7 @@ module mpe_tb;
             if (!completed)
               fail("CTRL write across a core reset did not complete");
           end
-          pulse_core_reset(0.4 + 3.1 * k, pulse_widths[w]);
+          pulse_core_reset(pulse_delay(k), pulse_widths[w]);
         join
         start_session();
         model_reset();
@@ -1790,10 +1833,11 @@ module mpe_tb;
             else if (!error && data !== ID_VALUE)
               fail($sformatf("ID read across a %0d-cycle core reset: %h", pulse_widths[w], data));
           end
-          pulse_core_reset(0.4 + 3.1 * k, pulse_widths[w]);
+          pulse_core_reset(pulse_delay(k), pulse_widths[w]);
         join
         settled_ctrl(later);
       end
+    end
 
     note($sformatf("writes across core resets: %0d with PSLVERR, %0d executed, %0d cleared by the reset",
                    outcome_error, outcome_written, outcome_lost));
@@ -1970,6 +2014,7 @@ module mpe_tb;
     run_test(test_name);
     measure_rate();
     print_latencies();
+    note($sformatf("longest APB access phase %0d apb_clk cycles, limit %0d", apb_longest_access, APB_ACCESS_LIMIT));
     finish_run();
   end
 
