@@ -33,6 +33,14 @@ if {$clocked} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+    # Read the extraction back into timing
+    # Extraction stores the parasitics in the database only, and a view
+    # written straight after it has no wire delay at all (the clock arcs
+    # then read about 60 ps short at SS).
+    set spef_file [file rootname $::env(VIEW_LIB)].spef
+    write_spef $spef_file
+    read_spef $spef_file
 } else {
     estimate_parasitics -placement
 }
