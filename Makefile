@@ -21,9 +21,9 @@ partition-picture: $(PARTITION_FINAL_DEF)
 	    PICTURE_FILE=$(PARTITION_BUILD)/final.png PICTURE_WIDTH=420 \
 	    openroad -no_init -no_splash -exit scripts/partition_picture.tcl 2>&1 | grep -v '^\[INFO'
 
-# Sign-off of the routed partition
+# Sign-off of the routed partition; PARTITION_SIGNOFF_FLAGS=--record also writes its figures to runs/signoff.csv
 partition-signoff: $(PARTITION_FINAL_DEF) $(PARTITION_FINAL_GDS)
-	signoff run signoff/mpe_partition.toml --out $(PARTITION_BUILD)/signoff -j $(PARTITION_THREADS)
+	signoff run signoff/mpe_partition.toml --out $(PARTITION_BUILD)/signoff -j $(PARTITION_THREADS) $(PARTITION_SIGNOFF_FLAGS)
 
 # Early sign-off of the placed partition
 partition-early: $(PARTITION_DEF)
