@@ -150,9 +150,9 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
        random starts at sign-off
      - passed. The four-state check passes 934 checks, with no control output
        unknown after reset, and passes again from random start states with
-       seeds 1 to 3. The partition's sign-off runs all twelve runs on its
+       seeds 1 to 3. Each level's sign-off runs all twelve runs on its
        synthesized and routed netlists from seeds 1 to 3 and an all-ones
-       start, and they pass. The top's gate-level runs are planned.
+       start, and they pass (top_route_2).
    * - DR-9
      - medium
      - At 470 um width the partitions and channels left two 7 um strips for
@@ -172,10 +172,10 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
      - flat timing script (``make check-flat-timing``), against the
        partition's hold figures
      - passed. Flat between registers, with each level's extracted
-       parasitics, hold is +10.7 ps at FF and setup +16.7 ps at SS in both
+       parasitics, hold is +10.7 ps at FF and setup +36.8 ps at SS in both
        modes. The worst hold inside a partition copy reads the same flat as
        alone (a shift of 0.0 ps), so the 10 ps margin was not spent
-       (flat_timing_1).
+       (flat_timing_1, top_route_2).
    * - DR-11
      - low
      - The codebook and two accumulator macros stacked on one edge used

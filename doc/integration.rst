@@ -148,14 +148,14 @@ Open items
 These points are still open, and you should not integrate the views until
 they are closed:
 
-* Both levels give SIGNOFF PASS (partition_route_1, top_route_1), but the
-  top's hold margin at FF is +0.2 ps and its VDD drop 1.48% of a 1.5% share.
+* Both levels give SIGNOFF PASS in one run from a clean checkout
+  (top_route_2), but the top's VDD drop is 1.48% of a 1.5% share.
 * The top's views (``make handoff``: abstract, Liberty at SS, TT and FF in the
   functional mode, netlist, SPEF and SDC) are written from the routed top, but
   they have not been checked against a flat run.
 * The top and partition clock trees are not balanced to each other. The
-  partitions' registers arrive about 30 to 37 ps after the top's own, and flat
-  timing between registers passes with that offset (flat_timing_1).
+  partitions' registers arrive 22.8 ps before the top's own at SS, and flat
+  timing between registers passes with that offset (top_route_2).
 * The kit update ECO has not been made.
 * The bump pattern of the specification is an assumption. It has to be checked
   against the cluster's bump map.

@@ -14,4 +14,5 @@ top_placement_first        top        placement    +11.2      0          +36.1 (
 partition_route_1          partition  GDS          +37.5      0          +10.7       1 (derated)  0      10,219 core, 54.3%
 flat_timing_1              both       GDS          +16.7      0          +10.7       --           --     flat, registers judged
 top_route_1                top        GDS          +139.2     0          +0.2        0            0      116,000 die
+top_route_2                both       GDS          +92.7      0          +10.1       0            0      116,000 die
 =========================  =========  ===========  =========  =========  ==========  ===========  =====  ======================

@@ -9,7 +9,7 @@ mpe_partition,excepted_endpoints,0
 mpe_partition,exceptions,2
 mpe_partition,hold_slack_ns,0.010681
 mpe_partition,period_ns,1.111
-mpe_partition,power_mw,49.8587
+mpe_partition,power_mw,49.8358
 mpe_partition,setup_slack_ns,0.037515
 mpe_partition,synth_cells,20082
 mpe_partition,timed_endpoints,9606
@@ -17,16 +17,16 @@ mpe_partition,wire_length_um,142934
 mpe_top,bench_drain_latency_cycles,7
 mpe_top,bench_macs_per_cycle,64
 mpe_top,bench_operand_latency_cycles,13
-mpe_top,cell_area_um2,1789.05
+mpe_top,cell_area_um2,1822.97
 mpe_top,core_area_um2,114398
 mpe_top,die_area_um2,116000
 mpe_top,excepted_endpoints,284
 mpe_top,exceptions,10
-mpe_top,hold_slack_ns,0.000175
+mpe_top,hold_slack_ns,0.010087
 mpe_top,max_delays_ns,1.111
 mpe_top,period_ns,1.111
-mpe_top,power_mw,402.355
-mpe_top,setup_slack_ns,0.139161
-mpe_top,synth_cells,6707
-mpe_top,timed_endpoints,13782
-mpe_top,wire_length_um,201293
+mpe_top,power_mw,402.409
+mpe_top,setup_slack_ns,0.092749
+mpe_top,synth_cells,6758
+mpe_top,timed_endpoints,13798
+mpe_top,wire_length_um,202162
