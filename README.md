@@ -17,8 +17,8 @@ between them and the ports on the south (spine) edge.
 
 Figures are from the runs named. Those of `top_route_2` come from one
 `make signoff` on a clean checkout of commit `be4797e`, which rebuilt and
-signed off both levels. The commit column gives the commit that recorded each
-figure.
+signed off both levels. The commit column gives the commit on which each
+figure was measured.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
