@@ -29,3 +29,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_64x64 = 4.0
 macro_mw.fakeram7_64x256 = 3.0
+
+# outline at RTL freeze: die 103.22 x 103.22 um
+[[goal]]
+figure = "die_area_um2"
+max = 10655

@@ -96,3 +96,8 @@ max = 14
 [[goal]]
 figure = "bench_max_drain_latency_cycles"
 max = 9
+
+# outline at RTL freeze: die 500 x 232 um
+[[goal]]
+figure = "die_area_um2"
+max = 116000
