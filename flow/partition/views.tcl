@@ -45,6 +45,28 @@ if {$routed} {
     estimate_parasitics -placement
 }
 
+# Measure the mean register clock arrival
+# The top's tree balances each partition clock pin to this latency rather
+# than to the view's latest clock arc, which is a memory's clock pin.
+if {$clocked && [info exists ::env(VIEW_LATENCY)]} {
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+            continue
+        }
+        lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    }
+    if {![llength $arrivals]} {
+        error "views.tcl: no register clock pins to measure"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set file [open $::env(VIEW_LATENCY) w]
+    puts $file [format "core_clk %.2f %d" $mean [llength $arrivals]]
+    close $file
+    puts [format "Mean register clock arrival %.2f ps over %d registers" $mean [llength $arrivals]]
+}
+
 # Write the view, and the abstract with the first corner
 set view_name mpe_partition
 if {[info exists ::env(VIEW_NAME)]} {

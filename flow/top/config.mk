@@ -13,7 +13,10 @@ export ASAP7_USE_VT ?= RVT LVT
 export CORNER = WC
 PARTITION_VIEWS ?= $(top_repo_dir)/build/mpe_partition/views
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/mpe_partition.lef
-export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/mpe_partition_ss.lib
+# The libraries are copies of the views whose clock tree path arcs give the
+# partition's mean register arrival, which the tree balances to.
+PARTITION_CTS_VIEWS ?= $(top_repo_dir)/build/mpe_top/cts_views
+export ADDITIONAL_LIBS = $(PARTITION_CTS_VIEWS)/mpe_partition_ss.lib
 
 # Repair may size scan flops, which the platform bars, but never picks a flop
 # with Q or an unscannable one
@@ -49,8 +52,8 @@ export GLOBAL_PLACEMENT_ARGS = -overflow 0.03
 
 # Timing corners, each with the partition's view
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/mpe_partition_ss.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/mpe_partition_ff.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_CTS_VIEWS)/mpe_partition_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_CTS_VIEWS)/mpe_partition_ff.lib
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
@@ -62,7 +65,13 @@ export POST_CTS_TCL = $(top_flow_dir)/post_cts.tcl
 # Skew is bounded so that every register on a port path stays near the mean
 # arrival, which the port budgets count from. Nets into the partitions get no
 # wide rule, which their clock pins' gcells have no room for.
-export CTS_ARGS = -max_skew 20 -apply_ndr half
+# The tree is built from the LVT buffers that the partition's tree uses, so
+# that both trees' delays scale alike from the SS to the FF corner. With RVT
+# buffers the top's tree slowed more at SS than the partition's, and the
+# levels' register arrivals were 23 ps apart at SS and 28 ps at FF, in
+# opposite directions.
+export CTS_ARGS = -max_skew 20 -apply_ndr half \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(top_flow_dir)/pre_global_route.tcl
