@@ -173,7 +173,7 @@ $(PARTITION_BUILD)/final.odb: $(PARTITION_FINAL_DEF)
 $(PARTITION_VIEWS)/mpe_partition_%.lib: $(PARTITION_VIEW_DB) $(PARTITION_SDC) flow/partition/views.tcl
 	mkdir -p $(PARTITION_VIEWS)
 	env VIEW_LIBS="$(call partition_variable,$(partition_corner_$*)_NLDM_LIB_FILES) $(call partition_variable,MEMORY_LIBS)" \
-	    VIEW_DB=$(PARTITION_VIEW_DB) VIEW_SDC=$(PARTITION_SDC) VIEW_CORNER=$* VIEW_LIB=$@ \
+	    VIEW_DB=$(PARTITION_VIEW_DB) VIEW_SDC=$(PARTITION_SDC) VIEW_CORNER=$* VIEW_LIB=$@ VIEW_LATENCY=$(basename $@).latency \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    $(if $(filter ss,$*),VIEW_LEF=$(PARTITION_VIEWS)/mpe_partition.lef) \
 	    $(LAYPNR) -threads $(PARTITION_THREADS) -exit flow/partition/views.tcl 2>&1 | grep -v '^read \|^\[INFO' | tee $(basename $@).log

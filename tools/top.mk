@@ -26,8 +26,15 @@ TOP_ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HO
 
 TOP_NETLIST := $(TOP_BUILD)/synth/mpe_top.v
 TOP_PARTITION_GDS ?= $(abspath build/mpe_partition/final.gds)
-TOP_PARTITION_CORNERS := $(foreach corner,ss ff,$(TOP_PARTITION_VIEWS)/mpe_partition_$(corner).lib)
-TOP_ORFS += PARTITION_GDS=$(TOP_PARTITION_GDS) POST_SYNTH_TCL=$(abspath tools/top_layout.tcl)
+TOP_CTS_VIEWS := $(TOP_BUILD)/cts_views
+TOP_PARTITION_CORNERS := $(foreach corner,ss ff,$(TOP_CTS_VIEWS)/mpe_partition_$(corner).lib)
+TOP_ORFS += PARTITION_GDS=$(TOP_PARTITION_GDS) PARTITION_CTS_VIEWS=$(TOP_CTS_VIEWS) POST_SYNTH_TCL=$(abspath tools/top_layout.tcl)
+
+# Partition views whose clock tree path arcs give the mean register arrival,
+# which the layout reads so that the tree balances to the partitions' registers
+$(TOP_CTS_VIEWS)/mpe_partition_%.lib: $(TOP_PARTITION_VIEWS)/mpe_partition_%.lib scripts/partition_cts_view.py
+	@mkdir -p $(dir $@)
+	python3 scripts/partition_cts_view.py $< $(basename $<).latency $@
 
 # Each stage runs again only when the hash of its inputs changes, and a stage's
 # hash takes in the one before it
