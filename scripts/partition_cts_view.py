@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Partition view for the top's clock tree"""
 
+import os
 import re
 import sys
 
@@ -11,8 +12,12 @@ def fail(message):
 
 
 def read_latency(path):
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
     with open(path) as file:
         fields = file.read().split()
+    if fields == ["core_clk", "ideal"]:
+        return None
     if len(fields) != 3 or fields[0] != "core_clk":
         fail(f"{path} does not hold 'core_clk MEAN COUNT'")
     mean = float(fields[1])
@@ -33,6 +38,13 @@ def main():
     mean = read_latency(latency_path)
     with open(view_path) as file:
         text = file.read()
+
+    # Keep the view of a partition without a clock tree as it is
+    if mean is None:
+        with open(out_path, "w") as file:
+            file.write(text)
+        print(f"partition_cts_view: {out_path}: the partition's clock is ideal, so the view is copied unchanged")
+        return
 
     # Find the clock pin and its two clock tree path arcs
     pin = re.search(r'pin\("core_clk"\)\s*\{', text)

@@ -48,7 +48,11 @@ if {$routed} {
 # Measure the mean register clock arrival
 # The top's tree balances each partition clock pin to this latency rather
 # than to the view's latest clock arc, which is a memory's clock pin.
-if {$clocked && [info exists ::env(VIEW_LATENCY)]} {
+if {!$clocked && [info exists ::env(VIEW_LATENCY)]} {
+    set file [open $::env(VIEW_LATENCY) w]
+    puts $file "core_clk ideal"
+    close $file
+} elseif {[info exists ::env(VIEW_LATENCY)]} {
     set arrivals {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
