@@ -164,11 +164,43 @@ if {$level eq "flat"} {
     set inner_copy mpe_partition
 }
 
+# Mean register clock arrival in the partitions against the top's own
+# Memories are left out, as the top's tree balances to the registers. Arrival
+# properties are in the library's unit, picoseconds.
+set offset ""
+if {$level eq "flat" && !$estimate} {
+    set top_arrivals {}
+    set copy_arrivals {}
+    foreach pin [all_registers -clock core_clk -rise_clock core_clk -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+            continue
+        }
+        set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+        if {[string match u_partition_* [get_full_name $pin]]} {
+            lappend copy_arrivals $arrival
+        } else {
+            lappend top_arrivals $arrival
+        }
+    }
+    if {![llength $top_arrivals] || ![llength $copy_arrivals]} {
+        error "no core_clk registers to compare at one of the levels"
+    }
+    set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+    set copy_mean [expr {[tcl::mathop::+ {*}$copy_arrivals] / [llength $copy_arrivals]}]
+    set offset [expr {$copy_mean - $top_mean}]
+    puts [format "flat timing: core_clk registers arrive at %.1f ps in the partitions and %.1f ps at the top, an offset of %+.1f ps" \
+        $copy_mean $top_mean $offset]
+}
+
 # Figures of this corner and mode
 set kind [expr {$estimate ? "estimate" : ([llength $missing] ? "partial" : "extracted")}]
 set figures [open $::env(FLAT_FIGURES) w]
 foreach {name value} [list setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns inner_hold $inner] {
     puts $figures "$name [ps $value]"
+}
+if {$offset ne ""} {
+    puts $figures [format "clock_offset %.1f" $offset]
 }
 puts $figures "parasitics $kind"
 close $figures
