@@ -154,7 +154,7 @@ check-flat-timing: $(CHECKS_BUILD)/netlist/mpe_partition.v $(CHECKS_BUILD)/netli
 	    FLAT_TOP_SDC=$(CHECK_TOP_SDC) FLAT_FIGURES=$$base.flat FLAT_ALONE_FIGURES=$$base.alone \
 	    $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$base.flat.log 2>&1; \
 	    status=$$?; \
-	    grep -h -E "^(level|flat|partition) |^flat timing: (NO|inner|worst|between|over)|FAIL|PASS|ERROR|Error" $$base.alone.log $$base.flat.log; \
+	    grep -h -E "^(level|flat|partition) |^flat timing: (NO|inner|worst|between|over|core_clk)|FAIL|PASS|ERROR|Error" $$base.alone.log $$base.flat.log; \
 	    if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	  done; \
 	done; \
