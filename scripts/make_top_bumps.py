@@ -8,13 +8,14 @@ DIE_WIDTH = 500.0
 DIE_HEIGHT = 232.0
 BUMP_PITCH = 50.0
 PAD_SIZE = 16.0
-STRAP_WIDTH = 1.6
-STRAP_PITCH = 4.0
+STRAP_WIDTH = 2.0
+STRAP_PITCH = 4.2
 STRAPS_PER_GROUP = 5
 
-# The two rails are offset by half a pitch in x and y. The grid drops straps of
-# one rail that stand 2 um apart or less, so straps repeat every 4 um, five to a
-# bump row or column, and the three whose full width lies under a pad feed it.
+# The two rails are offset by half a pitch in x and y. The grid drops straps
+# that stand 2 um apart or less, and the rule allows 2 um of width, so straps
+# of 2 um repeat every 4.2 um, five to a bump row or column, and the three
+# whose full width lies under a pad feed it.
 ORIGINS = {"VDD": (25.0, 16.0), "VSS": (50.0, 41.0)}
 
 

@@ -2,8 +2,8 @@
 
 set bump_pitch 50.0
 set bump_pad 16.0
-set bump_strap_width 1.6
-set bump_strap_pitch 4.0
+set bump_strap_width 2.0
+set bump_strap_pitch 4.2
 set bump_straps 5
 set bump_origin(VDD) {25.0 16.0}
 set bump_origin(VSS) {50.0 41.0}

@@ -28,6 +28,8 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 1.062 -pitch 2.7 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.608 -spacing 0.472 -pitch 2.16 -offset 1.35
 
 # M8 and M9 straps, five of each rail's to a bump row or column
+# They carry no signals, so they are as wide as the rule allows. At 1.6 um the
+# drop at the partitions was 1.48% on VDD, with no room for the kit update.
 foreach net {VDD VSS} {
     lassign $bump_origin($net) bump_x bump_y
     for {set strap 0} {$strap < $bump_straps} {incr strap} {
