@@ -326,9 +326,13 @@ APB transfers
 The port follows the APB protocol with wait states and error response. A
 transfer has a setup cycle with apb_psel high and apb_penable low, then access
 cycles with both high until apb_pready is high. apb_prdata and apb_pslverr are
-valid in that last cycle. While apb_rst_n is high, an access phase ends within
-16 apb_clk cycles, also across a core reset. The register access crosses into
-the core domain, so a transfer always takes several cycles.
+valid in that last cycle. The register access crosses into the core domain,
+so a transfer always takes several cycles of both clocks. At the
+specification's clocks, while apb_rst_n is high, an access phase ends within
+16 apb_clk cycles, also across a core reset and after an APB reset. With a
+slower core_clk it takes longer, and the first transfer after an APB reset can
+take about twice as long as others, because the request that the reset cut is
+finished first.
 
 A transfer that completes with apb_pslverr high has no effect and reads zero.
 A read that completes without it returns the register's value at the
@@ -392,6 +396,7 @@ effect, even where the reset has since returned CTRL to its reset value.
 An APB reset cuts any transfer in progress, and apb_pready stays low during
 the reset. A write cut this way takes effect completely or not at all. Read
 CTRL back to see which, since it holds the old value or the new one and
-nothing else. The APB side drops a cut request without waiting for the
-acknowledge, so the core side must release it before the reset ends. This
-holds while core_clk runs at more than four times the apb_clk frequency.
+nothing else. A request that had already crossed to the core side before the
+reset is finished there after it, with its answer discarded, so the first
+transfer after an APB reset can wait longer for apb_pready. This holds at any
+ratio of the two clock frequencies and for an APB reset of any length.

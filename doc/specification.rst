@@ -7,7 +7,7 @@ rows by 8 x LANES columns from activations that arrive as FP16 and weights that
 arrive as 2- or 4-bit indices into per-group codebooks. Each lane forms a 2-way
 dot product per cycle and adds it to the tile in FP32, or INT8 products into
 INT32. The engine runs at 900 MHz on ASAP7 and is built as one top (mpe_top)
-and eight placed copies of one partition (mpe_partition), about 208,000 placed
+and eight placed copies of one partition (mpe_partition), about 196,000 placed
 cells and 40 SRAM macros in all.
 
 The port list, the command encoding and the APB registers are in
@@ -304,10 +304,17 @@ short reset was then answered with an error, and the reset cleared the answer
 registers while the APB side could still sample them as a good read of zero.
 
 The APB side's request address and data registers are not reset, which makes
-a transfer cut by an APB reset all or nothing. An APB reset drops a raised
-request without waiting for its acknowledge, so the core side must see the
-request fall and drop its acknowledge before the APB reset ends. This sets the lowest ratio of the two
-clock frequencies, which is given in :doc:`interface`, section Resets.
+a transfer cut by an APB reset all or nothing. An APB reset never drops a
+request that is raised and not yet answered, because the core side may have
+taken it already, and an answer that arrived after a dropped request would be
+taken for the next one. The request stays raised through the reset, its
+answer is discarded, and the next request waits until the acknowledge has
+fallen. The acknowledge synchronizer has no reset value that could be taken
+for the core's acknowledge. While the core domain is in reset, the core side
+holds its acknowledge high with an error, which also gives the handshake a
+known state from power-on. The handshake therefore holds at any ratio of the
+two clock frequencies and for an APB reset of any length (findings DR-19 and
+DR-21 in :doc:`design_review`).
 
 Modes
 ~~~~~
@@ -388,6 +395,14 @@ The average cell area is an estimate of about one scan flop (0.36 um2) to
 four logic cells (about 0.08 um2 each). The first synthesis replaces it with a
 count, and LANES moves it most.
 
+The requirements estimated 24,000 cells a partition and 16,000 at the top,
+208,000 in all. LANES is at 4, the largest value that they accept, and the
+design is built at full size, so the planned size is the measured one: 23,167
+cells a partition and about 10,400 at the top, about 196,000 in all. The top's
+own logic is mostly registers on the streams and the spine, which need fewer
+cells than the estimate allowed. Nothing is added to reach the estimate, and
+the outlines set from it at RTL freeze are kept.
+
 In its own frame the partition has all ports on its south edge, which faces
 the spine. Index pins lie toward the west end, activation pins in the middle
 and drain pins toward the east end, following the data flow. Clock, reset and
@@ -449,8 +464,8 @@ The outline follows from the partition side, the channels and the strips:
    height   2 x 105 + 12 + 2 x 5       = 232 um
 
 Channels between partition columns and the spine are 12 um wide, the limit set
-by die cost. The strips are 22 um wide. The top logic of 16,000 cells
-takes about 16,000 x 0.14 = 2,240 um2, about 22% of the two strips
+by die cost. The strips are 22 um wide. The top logic was planned at 16,000
+cells, about 16,000 x 0.14 = 2,240 um2, about 22% of the two strips
 (2 x 22 x 232 = 10,208 um2). The strips are kept this sparse because both
 256-bit streams and all spine buses converge on them. The 5 um bands along the
 north and south edges carry the south-edge pin routes to the strips and keep

@@ -29,6 +29,7 @@ module mpe_apb_slave (
   // APB side
 
   reg        request;
+  reg        abandoned;
   reg        response;
   reg        response_error;
   reg [31:0] response_data;
@@ -59,15 +60,18 @@ module mpe_apb_slave (
   // reset, because the core may have executed it before the reset was seen
   // here, and only the acknowledge tells.
   wire access = apb_psel & apb_penable & ~response;
-  wire start = access & ~request & ~acknowledge_synced;
+  wire start = access & ~request & (~acknowledge_synced | ~core_running);
   wire raise = start & core_running;
+  wire answered = request & acknowledge_synced;
 
-  // An APB reset drops a raised request without waiting for its acknowledge.
-  // The core side releases it within four core_clk periods, inside the
-  // shortest APB reset, so no late acknowledge can meet the next request.
+  // An APB reset keeps a request that is raised and not yet answered, and
+  // drops only its response. The core side may already have taken the
+  // request, and an answer that came after a dropped request would be taken
+  // for the next one.
   always @(posedge apb_clk) begin
     if (!apb_reset_n) begin
-      request <= 1'b0;
+      request <= request & ~acknowledge_synced;
+      abandoned <= request & ~acknowledge_synced;
       response <= 1'b0;
       response_error <= 1'b0;
       response_data <= 32'd0;
@@ -77,9 +81,10 @@ module mpe_apb_slave (
       response_data <= 32'd0;
     end else if (raise) begin
       request <= 1'b1;
-    end else if (request & acknowledge_synced) begin
+    end else if (answered) begin
       request <= 1'b0;
-      response <= 1'b1;
+      abandoned <= 1'b0;
+      response <= ~abandoned;
       response_error <= core_error;
       response_data <= core_read_data;
     end else begin
@@ -117,11 +122,20 @@ module mpe_apb_slave (
   // A cleared acknowledge looks to the APB side like the end of the previous
   // transfer, and cleared answer registers can be sampled as a good read of
   // zero. A request taken while the core is in reset fails and is not executed.
+  // The acknowledge is also raised with an error while the core is in reset,
+  // so that the APB side's reset can tell an idle handshake from a raised
+  // request from power-on.
   always @(posedge core_clk) begin
     if (new_request) begin
       acknowledge <= 1'b1;
       core_error <= ~core_reset_n | reg_error;
       core_read_data <= {32{core_reset_n}} & reg_read_data;
+    end else if (!core_reset_n) begin
+      acknowledge <= 1'b1;
+      if (!acknowledge) begin
+        core_error <= 1'b1;
+        core_read_data <= 32'd0;
+      end
     end else if (!request_synced) begin
       acknowledge <= 1'b0;
     end
