@@ -623,8 +623,18 @@ Run                             What it shows
                                 APB writes and reads, and transfers while the core
                                 is in reset
 +test=apb_only_reset            APB reset alone in mid-traffic, which leaves core
-                                traffic and registers untouched, and an access in
-                                the first cycle after it ends
+                                traffic and registers untouched, and an access in the
+                                first cycle after it ends. Then APB resets of one
+                                apb_clk cycle at every edge of a read or CTRL write,
+                                each followed at once by a read of another register,
+                                at the periods above, at 10 ns for both clocks and
+                                with core_clk at 15 ns and apb_clk at 10 ns. The read
+                                must return its own register, and a cut write must
+                                take effect completely or not at all before it. The
+                                limit on the access phase is held at the periods above
+                                only. +test=apb_reset_ack runs this part alone, at the
+                                periods given by +core_period_ns and +apb_period_ns if
+                                set
 ==============================  ======================================================
 
 The workload run prints three figures, which the sign-off limits of mpe_top

@@ -598,6 +598,7 @@ module mpe_tb;
   bit          apb_cut = 1'b0;
   int          apb_since_core_rise = 1000;
   int          apb_longest_access = 0;
+  bit          apb_access_limit_on = 1'b1;
   realtime     core_fall_time = 0;
   realtime     core_rise_time = 0;
 
@@ -702,6 +703,8 @@ module mpe_tb;
   // A core reset of any length gets no allowance, because the limit holds
   // across it. Transfers cut by an APB reset never complete and are not checked.
   function automatic void check_access_length(int cycles);
+    if (!apb_access_limit_on)
+      return;
     if (cycles > apb_longest_access)
       apb_longest_access = cycles;
     if (cycles > APB_ACCESS_LIMIT)
@@ -1938,6 +1941,226 @@ module mpe_tb;
     wait_idle();
   endtask
 
+  // One-cycle APB resets across the request and acknowledge handshake
+
+  // Each case issues a first transfer, pulls apb_rst_n low across one
+  // apb_clk edge at a swept point of it, and requests a read in the first
+  // cycle after the reset ends. The second read must return its own
+  // register, whatever the clock ratio, and a cut write must take effect
+  // completely or not at all, before that read.
+  localparam int ACK_SCENARIOS = 5;
+  localparam int ACK_FAILURE_LIMIT = 2;
+  localparam logic [11:0] ACK_UNMAPPED_ADDRESS = 12'h00C;
+  localparam logic [31:0] ACK_CTRL_A = 32'h5;
+  localparam logic [31:0] ACK_CTRL_B = 32'h2;
+
+  string       ack_clocks = "";
+  int          ack_failures = 0;
+  int          ack_cases = 0;
+  int          ack_first_cut = 0;
+  int          ack_positions = 0;
+  bit          ack_first_completed = 1'b0;
+  logic [31:0] ack_ctrl = '0;
+
+  function automatic string ack_scenario_name(int scenario);
+    case (scenario)
+      0: return "read ID, then read CTRL";
+      1: return "read CTRL, then read ID";
+      2: return "read of an unmapped address, then read ID";
+      3: return "CTRL write, then read CTRL";
+      default: return "CTRL write, then read ID";
+    endcase
+  endfunction
+
+  // Record a mismatch with the clocks and the reset's place in the first transfer
+  function automatic void ack_mismatch(int scenario, int position, real fall, string message);
+    string first = ack_first_completed ? "completed" : "cut";
+    ack_failures++;
+    fail($sformatf("clocks %s, %s, apb_rst_n low across apb_clk edge %0d of the first transfer (setup edge 0, fell %0.2f periods before it), first transfer %s: %s",
+                   ack_clocks, ack_scenario_name(scenario), position, 0.9 - fall, first, message));
+  endfunction
+
+  // Check one read against the register map
+  function automatic void ack_check_read(int scenario, int position, real fall, string which,
+                                         logic [11:0] address, logic [31:0] data, bit error,
+                                         logic [31:0] expected_ctrl);
+    logic [31:0] expected;
+    bit expected_error;
+
+    expected_error = address == ACK_UNMAPPED_ADDRESS;
+    expected = address == ID_ADDRESS ? ID_VALUE : address == CTRL_ADDRESS ? expected_ctrl : 32'h0;
+    if (data !== expected || error !== expected_error)
+      ack_mismatch(scenario, position, fall,
+                   $sformatf("%s read of %h returned %h with PSLVERR %b, expected %h with PSLVERR %b",
+                             which, address, data, error, expected, expected_error));
+  endfunction
+
+  // Lengthen one low phase of core_clk to move it against apb_clk
+  task automatic ack_shift_core_phase(real fraction);
+    real period = core_period;
+    @(posedge core_clk);
+    core_period = period * (1.0 + 2.0 * fraction);
+    @(negedge core_clk);
+    core_period = period;
+  endtask
+
+  task automatic ack_case(int scenario, int position, real fall);
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    logic [31:0] settled;
+    logic [31:0] written;
+    logic [11:0] first_address;
+    logic [11:0] second_address;
+    bit first_write;
+    bit first_error;
+    bit second_error;
+    bit settled_error;
+    bit settled_completed;
+    bit second_completed;
+    int failures_before = ack_failures;
+
+    first_write = scenario >= 3;
+    written = ack_ctrl === ACK_CTRL_A ? ACK_CTRL_B : ACK_CTRL_A;
+    case (scenario)
+      0: first_address = ID_ADDRESS;
+      1: first_address = CTRL_ADDRESS;
+      2: first_address = ACK_UNMAPPED_ADDRESS;
+      default: first_address = CTRL_ADDRESS;
+    endcase
+    second_address = scenario == 0 || scenario == 3 ? CTRL_ADDRESS : ID_ADDRESS;
+
+    // start the first transfer just after an apb_clk edge, and cut it
+    @(posedge apb_clk);
+    #(apb_period * 0.1);
+    fork
+      apb_access(first_write, first_address, written, first_data, first_error, ack_first_completed);
+      begin
+        repeat (position) @(posedge apb_clk);
+        #(apb_period * fall);
+        apb_rst_n = 1'b0;
+        @(posedge apb_clk);
+        #(apb_period * 0.5);
+        apb_rst_n = 1'b1;
+      end
+    join
+    ack_cases++;
+    if (!ack_first_completed)
+      ack_first_cut++;
+
+    // read in the first cycle after the reset
+    apb_access(1'b0, second_address, '0, second_data, second_error, second_completed);
+    if (!second_completed)
+      ack_mismatch(scenario, position, fall, $sformatf("read of %h after the reset did not complete", second_address));
+
+    if (!first_write) begin
+      if (ack_first_completed)
+        ack_check_read(scenario, position, fall, "first", first_address, first_data, first_error, ack_ctrl);
+      if (second_completed)
+        ack_check_read(scenario, position, fall, "second", second_address, second_data, second_error, ack_ctrl);
+    end else begin
+      // the write is settled once the second read has completed
+      apb_access(1'b0, CTRL_ADDRESS, '0, settled, settled_error, settled_completed);
+      if (!settled_completed || settled_error || (settled !== ack_ctrl && settled !== written))
+        ack_mismatch(scenario, position, fall,
+                     $sformatf("CTRL reads %h with PSLVERR %b after a cut write of %h over %h",
+                               settled, settled_error, written, ack_ctrl));
+      else if (ack_first_completed && (first_error || settled !== written))
+        ack_mismatch(scenario, position, fall,
+                     $sformatf("write of %h completed with PSLVERR %b but CTRL reads %h",
+                               written, first_error, settled));
+      else if (second_completed)
+        ack_check_read(scenario, position, fall, "second", second_address, second_data, second_error, settled);
+      ack_ctrl = settled;
+    end
+
+    // let the handshake return to idle, and read CTRL again after a mismatch
+    repeat (4) @(posedge core_clk);
+    repeat (3) @(posedge apb_clk);
+    if (ack_failures > failures_before) begin
+      repeat (20) @(posedge core_clk);
+      apb_access(1'b0, CTRL_ADDRESS, '0, settled, settled_error, settled_completed);
+      ack_ctrl = settled;
+    end
+  endtask
+
+  // Sweep every scenario over every reset position at one pair of clocks
+  task automatic ack_sweep(real core_ns, real apb_ns, int phases);
+    bit error;
+    logic [31:0] data;
+    realtime started;
+
+    ack_clocks = $sformatf("core_clk %0.3f ns, apb_clk %0.3f ns", core_ns, apb_ns);
+    ack_failures = 0;
+    ack_cases = 0;
+    ack_first_cut = 0;
+    note($sformatf("one-cycle APB resets across the handshake, %s", ack_clocks));
+
+    // change the clocks inside a reset of both domains
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    core_period = core_ns;
+    apb_period = apb_ns;
+    power_on();
+
+    // The access length limit is stated for the specification's clocks. A
+    // slower core_clk lengthens every access, and a read after a cut request
+    // must also wait for that request's handshake.
+    apb_access_limit_on = core_ns > 1.1 && core_ns < 1.12 && apb_ns > 4.99 && apb_ns < 5.01;
+    if (!apb_access_limit_on)
+      note($sformatf("%s: access length limit not applied away from the specification's clocks", ack_clocks));
+
+    expect_cmd_closed = 1'b0;
+    wait_edges(20);
+    repeat (12) @(posedge apb_clk);
+
+    ack_ctrl = ACK_CTRL_A;
+    apb_write(CTRL_ADDRESS, ack_ctrl, error);
+    if (error)
+      fail($sformatf("CTRL write at %s: PSLVERR", ack_clocks));
+    expect_read(CTRL_ADDRESS, ack_ctrl, 32'hFFFF_FFFF);
+
+    // time a whole read, and cut transfers at each of its edges and two more
+    @(posedge apb_clk);
+    #(apb_period * 0.1);
+    started = $realtime;
+    apb_read(ID_ADDRESS, data, error);
+    ack_positions = int'(($realtime - started) / apb_period) + 2;
+    note($sformatf("%s: a read takes %0d apb_clk edges from the request, reset swept over %0d edges",
+                   ack_clocks, ack_positions - 2, ack_positions));
+
+    // Stop a scenario after a few mismatches, so that every scenario and
+    // every pair of clocks reports before the bench's error limit ends the run.
+    for (int scenario = 0; scenario < ACK_SCENARIOS; scenario++) begin
+      int failures_before = ack_failures;
+      for (int phase = 0; phase < phases && ack_failures < failures_before + ACK_FAILURE_LIMIT; phase++) begin
+        real fall = 0.2 + 0.6 * phase / phases;
+        ack_shift_core_phase(0.37);
+        for (int position = 0; position < ack_positions && ack_failures < failures_before + ACK_FAILURE_LIMIT; position++)
+          ack_case(scenario, position, fall);
+      end
+    end
+
+    note($sformatf("%s: %0d cases, %0d first transfers cut, %0d mismatches",
+                   ack_clocks, ack_cases, ack_first_cut, ack_failures));
+  endtask
+
+  // Run at the specification's clocks, at equal clocks and with core_clk the
+  // slower, or at the clocks given by +core_period_ns and +apb_period_ns
+  task automatic test_apb_reset_ack();
+    real core_ns = 0.0;
+    real apb_ns = 0.0;
+
+    void'($value$plusargs("core_period_ns=%f", core_ns));
+    void'($value$plusargs("apb_period_ns=%f", apb_ns));
+    if (core_ns > 0.0 || apb_ns > 0.0) begin
+      ack_sweep(core_ns > 0.0 ? core_ns : core_period, apb_ns > 0.0 ? apb_ns : apb_period, 4);
+      return;
+    end
+    ack_sweep(1.111, 5.0, 2);
+    ack_sweep(10.0, 10.0, 4);
+    ack_sweep(15.0, 10.0, 3);
+  endtask
+
   // Scenario files of each test, each run from a core reset
   function automatic void test_files(string name, ref string files [$]);
     case (name)
@@ -1978,7 +2201,11 @@ module mpe_tb;
       "core_reset": test_core_reset();
       "core_reset_short": test_core_reset_short();
       "apb_reset": test_apb_reset();
-      "apb_only_reset": test_apb_only_reset();
+      "apb_only_reset": begin
+        test_apb_only_reset();
+        test_apb_reset_ack();
+      end
+      "apb_reset_ack": test_apb_reset_ack();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
