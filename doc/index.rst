@@ -14,3 +14,4 @@ boundary.
    microarchitecture
    integration
    design_review
+   mutants

@@ -77,8 +77,9 @@ Open:
   which is safe only while core_clk runs more than four times faster than
   apb_clk. The specification's clocks give 4.5 times, and the testbench runs
   at that ratio, but it has no run at a lower ratio.
-- Five mutants survive (top #8 and #20, partition #6, #95 and #107). Each was
-  traced, and none changes a port for a legal input within the bench's limits.
+- Four mutants survive (top #20, partition #6, #95 and #107). None can change
+  a port for any input that the interface allows, as `doc/mutants.rst` shows
+  for each. Top #8 is caught by the specials run.
 - The late kit update (ECO) has not started.
 - The drop, the power and every path through the memories rest on the kit's
   typical-only memory views and the assumed macro power, so they are
