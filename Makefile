@@ -37,6 +37,19 @@ ci-partition:
 	$(MAKE) partition-equiv
 	$(MAKE) partition-early
 
+# Kit update from the installed kit: banned cells, extraction rules and layer RC
+KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_UPDATE := build/kit_update
+KIT_UPDATE_FILES := $(KIT_UPDATE)/banned_cells.txt $(KIT_UPDATE)/rcx_patterns.rules $(KIT_UPDATE)/setRC.tcl
+
+.PHONY: kit-update
+kit-update: $(KIT_UPDATE_FILES)
+
+$(KIT_UPDATE)/banned_cells.txt: scripts/kit_update.py $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules $(wildcard $(KIT_DIR)/lib/*/*.lib*)
+	python3 scripts/kit_update.py --kit $(KIT_DIR) --out $(KIT_UPDATE)
+
+$(KIT_UPDATE)/rcx_patterns.rules $(KIT_UPDATE)/setRC.tcl: $(KIT_UPDATE)/banned_cells.txt
+
 # Top level
 -include tools/top.mk
 
