@@ -50,6 +50,9 @@ $(KIT_UPDATE)/banned_cells.txt: scripts/kit_update.py $(KIT_DIR)/setRC.tcl $(KIT
 
 $(KIT_UPDATE)/rcx_patterns.rules $(KIT_UPDATE)/setRC.tcl: $(KIT_UPDATE)/banned_cells.txt
 
+# Kit update ECO of the frozen partition and top
+include tools/eco.mk
+
 # Top level
 -include tools/top.mk
 

@@ -1,0 +1,68 @@
+# Kit update ECO steps: laypnr runs the scripts in eco/ on the frozen databases
+
+ECO_THREADS ?= 6
+ECO_PARTITION_BUILD ?= build/mpe_partition_eco
+ECO_PARTITION_START ?= $(PARTITION_BUILD)/final.odb
+ECO_PARTITION_DB := $(ECO_PARTITION_BUILD)/final.odb
+ECO_PARTITION_VIEWS := $(ECO_PARTITION_BUILD)/views
+ECO_PARTITION_SCRIPTS := eco/common.tcl eco/partition.tcl
+
+.PHONY: eco-partition eco-partition-views eco-partition-gds
+
+# Redo the ECO only when the frozen database, the kit update or the scripts change
+$(ECO_PARTITION_BUILD)/eco.hash: $(ECO_PARTITION_START) $(KIT_UPDATE_FILES) $(ECO_PARTITION_SCRIPTS) $(PARTITION_SDC) FORCE
+	$(partition_hash)
+
+eco-partition: $(ECO_PARTITION_DB)
+
+$(ECO_PARTITION_DB): $(ECO_PARTITION_BUILD)/eco.hash
+	@echo "eco-partition: replacing banned cells, repairing and rerouting $(ECO_PARTITION_START) with laypnr"
+	env ECO_SLOW_LIBS="$(call partition_variable,SLOW_LIB_FILES)" \
+	    ECO_FAST_LIBS="$(call partition_variable,FAST_LIB_FILES)" \
+	    ECO_START_DB=$(ECO_PARTITION_START) \
+	    ECO_SDC=$(PARTITION_SDC) \
+	    ECO_LAYER_RC=$(KIT_UPDATE)/setRC.tcl \
+	    ECO_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
+	    ECO_BANNED=$(KIT_UPDATE)/banned_cells.txt \
+	    ECO_DONT_USE="$(call partition_variable,DONT_USE_CELLS)" \
+	    ECO_FILL_CELLS="$(call partition_variable,FILL_CELLS)" \
+	    ECO_MIN_LAYER=$(call partition_variable,MIN_ROUTING_LAYER) \
+	    ECO_MAX_LAYER=$(call partition_variable,MAX_ROUTING_LAYER) \
+	    ECO_OUT=$(ECO_PARTITION_BUILD) \
+	    $(LAYPNR) -threads $(ECO_THREADS) -exit eco/partition.tcl 2>&1 \
+	    | grep -v '^read \|^\[INFO' | tee $(ECO_PARTITION_BUILD)/eco.log
+	@grep -q '^eco: cells ' $(ECO_PARTITION_BUILD)/eco.log || { echo "eco-partition: the ECO did not finish"; exit 1; }
+
+$(ECO_PARTITION_BUILD)/final.def $(ECO_PARTITION_BUILD)/final.v $(ECO_PARTITION_BUILD)/final.spef: $(ECO_PARTITION_DB)
+
+# Timing views of the ECO partition, one session per corner, on the updated rules
+# views.tcl takes setRC.tcl and rcx_patterns.rules from PLATFORM_DIR, which
+# for the ECO is the kit update's folder.
+eco-partition-views: $(foreach corner,ss tt ff,$(ECO_PARTITION_VIEWS)/mpe_partition_$(corner).lib) \
+    $(ECO_PARTITION_VIEWS)/mpe_partition.lef $(ECO_PARTITION_VIEWS)/mpe_partition.v
+
+$(ECO_PARTITION_VIEWS)/mpe_partition_%.lib: $(ECO_PARTITION_DB) $(PARTITION_SDC) flow/partition/views.tcl
+	mkdir -p $(ECO_PARTITION_VIEWS)
+	env VIEW_LIBS="$(call partition_variable,$(partition_corner_$*)_NLDM_LIB_FILES) $(call partition_variable,MEMORY_LIBS)" \
+	    VIEW_DB=$(ECO_PARTITION_DB) VIEW_SDC=$(PARTITION_SDC) VIEW_CORNER=$* VIEW_LIB=$@ \
+	    PLATFORM_DIR=$(KIT_UPDATE) \
+	    $(if $(filter ss,$*),VIEW_LEF=$(ECO_PARTITION_VIEWS)/mpe_partition.lef) \
+	    $(LAYPNR) -threads $(ECO_THREADS) -exit flow/partition/views.tcl 2>&1 | grep -v '^read \|^\[INFO' | tee $(basename $@).log
+
+$(ECO_PARTITION_VIEWS)/mpe_partition.lef: $(ECO_PARTITION_VIEWS)/mpe_partition_ss.lib
+
+$(ECO_PARTITION_VIEWS)/mpe_partition.v: $(ECO_PARTITION_DB)
+	mkdir -p $(ECO_PARTITION_VIEWS)
+	for kind in v spef sdc; do cp $(ECO_PARTITION_BUILD)/final.$$kind $(ECO_PARTITION_VIEWS)/mpe_partition.$$kind; done
+
+# GDS of the ECO partition, merged by the stock flow's KLayout step from its DEF
+ECO_PARTITION_FLOW := $(abspath $(ECO_PARTITION_BUILD)/flow)
+eco_partition_flow = $(subst NUM_CORES=$(PARTITION_THREADS),NUM_CORES=$(ECO_THREADS),$(subst WORK_HOME=$(abspath $(PARTITION_BUILD)/flow),WORK_HOME=$(ECO_PARTITION_FLOW),$(partition_flow)))
+
+eco-partition-gds: $(ECO_PARTITION_BUILD)/final.gds
+
+$(ECO_PARTITION_BUILD)/final.gds: $(ECO_PARTITION_DB)
+	mkdir -p $(ECO_PARTITION_FLOW)/results/asap7/mpe_partition/base $(ECO_PARTITION_FLOW)/logs/asap7/mpe_partition/base
+	cp $(ECO_PARTITION_BUILD)/final.def $(ECO_PARTITION_FLOW)/results/asap7/mpe_partition/base/6_final.def
+	$(eco_partition_flow) do-gds
+	cp $(ECO_PARTITION_FLOW)/results/asap7/mpe_partition/base/6_final.gds $@
