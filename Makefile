@@ -50,11 +50,11 @@ $(KIT_UPDATE)/banned_cells.txt: scripts/kit_update.py $(KIT_DIR)/setRC.tcl $(KIT
 
 $(KIT_UPDATE)/rcx_patterns.rules $(KIT_UPDATE)/setRC.tcl: $(KIT_UPDATE)/banned_cells.txt
 
-# Kit update ECO of the frozen partition and top
-include tools/eco.mk
-
 # Top level
 -include tools/top.mk
+
+# Kit update ECO of the frozen partition and top
+include tools/eco.mk
 
 # Checks beside sign-off
 include tools/checks.mk
@@ -62,9 +62,11 @@ include tools/checks.mk
 # Continuous integration
 include ci.mk
 
-# Every level from a clean checkout to GDS, its sign-off and the checks beside it
+# Every level from a clean checkout to GDS, the kit update ECO of each, their
+# sign-off and the checks beside them
 # Each step runs even after an earlier one fails, and the summary counts them.
-SIGNOFF_STEPS := partition-route partition-views partition-signoff top-route top-signoff checks handoff
+SIGNOFF_STEPS := partition-route partition-views partition-signoff top-route top-signoff \
+    eco-partition-views eco-partition-signoff eco-top-signoff checks handoff
 
 .PHONY: signoff
 signoff:

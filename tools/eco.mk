@@ -66,3 +66,62 @@ $(ECO_PARTITION_BUILD)/final.gds: $(ECO_PARTITION_DB)
 	cp $(ECO_PARTITION_BUILD)/final.def $(ECO_PARTITION_FLOW)/results/asap7/mpe_partition/base/6_final.def
 	$(eco_partition_flow) do-gds
 	cp $(ECO_PARTITION_FLOW)/results/asap7/mpe_partition/base/6_final.gds $@
+
+# Top ECO on the frozen top, with the ECO partition's views
+ECO_TOP_BUILD ?= build/mpe_top_eco
+ECO_TOP_START ?= $(TOP_RESULTS)/6_final.odb
+ECO_TOP_DB := $(ECO_TOP_BUILD)/final.odb
+ECO_TOP_SCRIPTS := eco/common.tcl eco/top.tcl
+ECO_TOP_PARTITION_LIBS := $(foreach corner,ss ff,$(ECO_PARTITION_VIEWS)/mpe_partition_$(corner).lib)
+eco_top_flow = $(subst PARTITION_GDS=$(TOP_PARTITION_GDS),PARTITION_GDS=$(abspath $(ECO_PARTITION_BUILD)/final.gds),\
+    $(subst PARTITION_VIEWS=$(TOP_PARTITION_VIEWS),PARTITION_VIEWS=$(abspath $(ECO_PARTITION_VIEWS)),\
+    $(subst NUM_CORES=$(TOP_THREADS),NUM_CORES=$(ECO_THREADS),$(TOP_ORFS))))
+eco_top_variable = $(shell $(eco_top_flow) print-$(1) | sed -n 's/^$(1): //p')
+
+.PHONY: eco-top eco-top-gds
+
+$(ECO_TOP_BUILD)/eco.hash: $(ECO_TOP_START) $(KIT_UPDATE_FILES) $(ECO_TOP_SCRIPTS) $(TOP_SDC) $(ECO_TOP_PARTITION_LIBS) FORCE
+	$(partition_hash)
+
+eco-top: $(ECO_TOP_DB)
+
+$(ECO_TOP_DB): $(ECO_TOP_BUILD)/eco.hash
+	@echo "eco-top: replacing banned cells, repairing and rerouting $(ECO_TOP_START) with laypnr"
+	env ECO_SLOW_LIBS="$(call eco_top_variable,SLOW_LIB_FILES)" \
+	    ECO_FAST_LIBS="$(call eco_top_variable,FAST_LIB_FILES)" \
+	    ECO_START_DB=$(ECO_TOP_START) \
+	    ECO_SDC=$(TOP_SDC) \
+	    ECO_LAYER_RC=$(KIT_UPDATE)/setRC.tcl \
+	    ECO_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
+	    ECO_BANNED=$(KIT_UPDATE)/banned_cells.txt \
+	    ECO_DONT_USE="$(call eco_top_variable,DONT_USE_CELLS)" \
+	    ECO_FILL_CELLS="$(call eco_top_variable,FILL_CELLS)" \
+	    ECO_MIN_LAYER=$(call eco_top_variable,MIN_ROUTING_LAYER) \
+	    ECO_MAX_LAYER=$(call eco_top_variable,MAX_ROUTING_LAYER) \
+	    ECO_OUT=$(ECO_TOP_BUILD) \
+	    $(LAYPNR) -threads $(ECO_THREADS) -exit eco/top.tcl 2>&1 \
+	    | grep -v '^read \|^\[INFO' | tee $(ECO_TOP_BUILD)/eco.log
+	@grep -q '^eco: cells ' $(ECO_TOP_BUILD)/eco.log || { echo "eco-top: the ECO did not finish"; exit 1; }
+
+$(ECO_TOP_BUILD)/final.def $(ECO_TOP_BUILD)/final.v $(ECO_TOP_BUILD)/final.spef: $(ECO_TOP_DB)
+
+# GDS of the ECO top, with the ECO partition's layout merged in
+ECO_TOP_FLOW := $(abspath $(ECO_TOP_BUILD)/orfs)
+
+eco-top-gds: $(ECO_TOP_BUILD)/final.gds
+
+$(ECO_TOP_BUILD)/final.gds: $(ECO_TOP_DB) $(ECO_PARTITION_BUILD)/final.gds
+	mkdir -p $(ECO_TOP_FLOW)/results/asap7/mpe_top/base $(ECO_TOP_FLOW)/logs/asap7/mpe_top/base
+	cp $(ECO_TOP_BUILD)/final.def $(ECO_TOP_FLOW)/results/asap7/mpe_top/base/6_final.def
+	$(subst WORK_HOME=$(TOP_BUILD)/orfs,WORK_HOME=$(ECO_TOP_FLOW),$(eco_top_flow)) do-gds
+	cp $(ECO_TOP_FLOW)/results/asap7/mpe_top/base/6_final.gds $@
+
+# Sign-off of both ECO levels; ECO_SIGNOFF_FLAGS=--record also writes their figures to runs/signoff.csv
+ECO_SIGNOFF_FLAGS ?=
+.PHONY: eco-partition-signoff eco-top-signoff
+
+eco-partition-signoff: $(ECO_PARTITION_DB) $(ECO_PARTITION_BUILD)/final.gds
+	signoff run signoff/mpe_partition_eco.toml --out $(ECO_PARTITION_BUILD)/signoff -j 4 $(ECO_SIGNOFF_FLAGS)
+
+eco-top-signoff: $(ECO_TOP_DB) $(ECO_TOP_BUILD)/final.gds
+	signoff run signoff/mpe_top_eco.toml --out $(ECO_TOP_BUILD)/signoff -j 4 $(ECO_SIGNOFF_FLAGS)
