@@ -79,7 +79,10 @@ Open:
   at that ratio, but it has no run at a lower ratio.
 - Five mutants survive (top #8 and #20, partition #6, #95 and #107). Each was
   traced, and none changes a port for a legal input within the bench's limits.
-- The late kit update (ECO) has not started.
+- The late kit update (ECO) has had one trial on copies of the closed
+  databases (`eco_trial_1`): both levels close on the scaled rules with no
+  banned instance, and the partition's setup falls to +11.2 ps. The ECO's
+  whole sign-off has not run.
 - The drop, the power and every path through the memories rest on the kit's
   typical-only memory views and the assumed macro power, so they are
   estimates. DRC ran on 240 of the top's 1,200 windows, as the command draws
