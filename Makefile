@@ -37,8 +37,24 @@ ci-partition:
 	$(MAKE) partition-equiv
 	$(MAKE) partition-early
 
+# Kit update from the installed kit: banned cells, extraction rules and layer RC
+KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_UPDATE := build/kit_update
+KIT_UPDATE_FILES := $(KIT_UPDATE)/banned_cells.txt $(KIT_UPDATE)/rcx_patterns.rules $(KIT_UPDATE)/setRC.tcl
+
+.PHONY: kit-update
+kit-update: $(KIT_UPDATE_FILES)
+
+$(KIT_UPDATE)/banned_cells.txt: scripts/kit_update.py $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules $(wildcard $(KIT_DIR)/lib/*/*.lib*)
+	python3 scripts/kit_update.py --kit $(KIT_DIR) --out $(KIT_UPDATE)
+
+$(KIT_UPDATE)/rcx_patterns.rules $(KIT_UPDATE)/setRC.tcl: $(KIT_UPDATE)/banned_cells.txt
+
 # Top level
 -include tools/top.mk
+
+# Kit update ECO of the frozen partition and top
+include tools/eco.mk
 
 # Checks beside sign-off
 include tools/checks.mk
@@ -46,9 +62,11 @@ include tools/checks.mk
 # Continuous integration
 include ci.mk
 
-# Every level from a clean checkout to GDS, its sign-off and the checks beside it
+# Every level from a clean checkout to GDS, the kit update ECO of each, their
+# sign-off and the checks beside them
 # Each step runs even after an earlier one fails, and the summary counts them.
-SIGNOFF_STEPS := partition-route partition-views partition-signoff top-route top-signoff checks handoff
+SIGNOFF_STEPS := partition-route partition-views partition-signoff top-route top-signoff \
+    eco-partition-views eco-partition-signoff eco-top-signoff checks handoff
 
 .PHONY: signoff
 signoff:
