@@ -62,16 +62,17 @@ include tools/checks.mk
 # Continuous integration
 include ci.mk
 
-# Every level from a clean checkout to GDS, the kit update ECO of each, their
-# sign-off and the checks beside them
+# Every level of the frozen design from a clean checkout to GDS, its sign-off
+# and the checks beside it, and apart from it the kit update ECO of each level
 # Each step runs even after an earlier one fails, and the summary counts them.
-SIGNOFF_STEPS := partition-route partition-views partition-signoff top-route top-signoff \
-    eco-partition-views eco-partition-signoff eco-top-signoff checks handoff
+SIGNOFF_STEPS := partition-route partition-views partition-signoff top-route top-signoff checks handoff
+ECO_SIGNOFF_STEPS := partition-route partition-views top-route \
+    eco-partition-views eco-partition-signoff eco-top-signoff
 
-.PHONY: signoff
-signoff:
+.PHONY: signoff signoff-eco
+signoff signoff-eco:
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(if $(filter signoff-eco,$@),$(ECO_SIGNOFF_STEPS),$(SIGNOFF_STEPS)); do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
 	    else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
