@@ -7,7 +7,9 @@ worked concrete cases through it, recomputed its budgets and reported only
 faults they could show with a failing case. Each finding was fixed in the plan,
 and the fixes stand in :doc:`specification`. No limit was relaxed. A second
 reading of the plan after the first full pass gave DR-15, which a directed run
-showed on the RTL before it was fixed.
+showed on the RTL before it was fixed. A third reading, of the plan's closure
+and kit update parts with the figures of the first signed-off layouts and of
+the landed design, gave DR-16 to DR-23.
 
 The column "Covered by" names the testbench run or the project run that shows
 the fix. Status gives the result so far (passed, failed or planned) with the
@@ -231,3 +233,106 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
      - passed after the fix. Before it, 6 of the 18 one-edge pulses gave two
        stale beats each (beats 8 and 9, or 71 and 72, of the cut drain, 6 or
        7 edges after core_rst_n fell).
+   * - DR-16
+     - high
+     - Each partition's logic draws about 30.9 mW, and the top's drop of
+       1.48% of its 1.5% share leaves room for about 2% more. The kit update
+       adds 5 to 8% of wire capacitance and a cell for each XOR, so the top
+       would read 1.51 to 1.53% after the ECO.
+     - The top's M8 and M9 straps, which carry no signals, are widened from
+       1.6 um to 2 um, the rule's widest, at a 4.2 um pitch. The grid is sized
+       with each partition's logic power 5% above the frozen figure.
+     - sign-off ir of the top, frozen and at ECO power (``top_route_3``);
+       ECO trial (``eco_trial_1``)
+     - passed on the frozen design: 1.28% on VDD and 1.25% on VSS, from 1.48%
+       and 1.42%. At 51.4 mW a partition (logic +5%): ECO_POWER_DROP.
+   * - DR-17
+     - medium
+     - Repair under the scaled layer RC on a routed database uses estimated
+       parasitics. Partition hold closed to 0 ps alone reads 4 to 6 ps worse
+       flat, and a setup path left with a few picoseconds fails once a new
+       cell's net detours.
+     - After each incremental reroute the ECO extracts with the updated rules
+       and repairs on those parasitics, keeping the partition's 10 ps of hold
+       margin, until the extracted timing closes at SS and FF.
+     - ECO trial (``eco_trial_1``), flat timing of the ECO hierarchy
+     - passed in the trial: three rounds closed the partition at +11.2 ps
+       setup and +14.9 ps hold at sign-off, and flat timing of the ECO
+       hierarchy passed (+10.3 ps setup at SS, +13.9 ps hold at FF between
+       registers). The ECO's own sign-off is planned.
+   * - DR-18
+     - medium
+     - An SLVT XOR replaced by an SLVT NOR2 and AOI21 adds an SLVT cell, which
+       can break the 32% cap. The ban said "unit drive or less", which took in
+       HB2xp67 to HB4xp67 and left "the next allowed size" of HB1xp67 banned
+       too.
+     - Replacements are LVT or RVT, and repair uses SLVT only within the cap.
+       The ban is one exact list, found by name in the installed Liberty by
+       the kit update script, which fails on a kit that lacks any of them.
+     - kit update script and its failure test; SLVT share and banned count of
+       the ECO trial
+     - passed in the trial: 23 cells banned, no banned instance left at either
+       level, SLVT share of the partition 10.95% after the ECO (14.5%
+       before). The ECO's own checks are planned.
+   * - DR-19
+     - medium
+     - With both clocks at 100 MHz, a read has been answered and the
+       acknowledge is high but not yet seen on the APB side. A one-cycle APB
+       reset drops the request, the next access raises its own at once, and
+       it completes with the first read's data.
+     - An APB reset keeps a raised request until its acknowledge and discards
+       the answer, and the next request waits for the acknowledge to fall.
+       The core side holds its acknowledge high with an error while the core
+       is in reset, which gives the handshake a known state from power-on.
+     - +test=apb_only_reset and +test=apb_reset_ack, at 1.111/5, 10/10 and
+       15/10 ns (core_clk/apb_clk)
+     - passed after the fix, also at 20/10, 40/10, 7/10 and 10/2.5 ns. Before
+       it, the run failed at 10/10 and 15/10 ns: the read after the reset
+       returned the cut transfer's answer (10 errors each, the cap a case).
+       The fix first planned, an acknowledge synchronizer reset to 1, passed
+       at 10/10 ns and failed at 15/10 ns, because a slow core could still
+       take the dropped request after the APB side had seen the acknowledge
+       low (``top_route_3``).
+   * - DR-20
+     - low
+     - The top's tree balanced each partition to its latest clock pin, a
+       memory's, so the partitions' registers were clocked 22.8 ps before
+       the top's at SS, against the trees' 20 ps. The ECO adds wire
+       capacitance and rebuilds no tree.
+     - Each partition clock pin is given the partition's measured mean
+       register arrival as its insertion delay in the top's tree, and the
+       top's tree uses the same LVT buffers as the partition's, so that both
+       scale alike between corners.
+     - clock report (``make check-clocks``) and flat timing, frozen and ECO
+     - passed on the frozen design: -3.9 ps at SS and -0.3 ps at FF in the
+       clock report, +0.9 ps and +0.5 ps flat (``top_route_3``). Before, the
+       offset was -22.8 ps at SS and +28.4 ps at FF. The ECO's offset is
+       planned.
+   * - DR-21
+     - medium
+     - The design dropped a raised request on an APB reset, which the
+       specification allowed only while core_clk ran more than four times
+       faster than apb_clk. A cluster that slows core_clk below 800 MHz with
+       APB at 200 MHz breaks it.
+     - Merged with DR-19. The specification and the interface description
+       drop the ratio limit.
+     - as DR-19
+     - as DR-19
+   * - DR-22
+     - low
+     - Five mutants survived with only a note that none changes a port
+       within the bench's limits.
+     - A written argument for each survivor that no input sequence the
+       interface allows shows it at a port, in :doc:`mutants`.
+     - sign-off mutant check
+     - top #8 is caught by +test=specials. Top #20 and partition #6, #95 and
+       #107 are argued in :doc:`mutants`.
+   * - DR-23
+     - low
+     - With LANES at its maximum the design has 23,167 cells a partition and
+       about 10,400 at the top, against estimates of 24,000, 16,000 and
+       208,000, and the documents still gave the estimates as the plan.
+     - :doc:`specification` gives the measured size as the planned size, with
+       its reason. Nothing is padded or cut.
+     - cell counts of the sign-off runs
+     - passed: the specification and the README give the measured size.
