@@ -674,6 +674,9 @@ module mpe_tb;
           apb_result_error = apb_pslverr === 1'b1;
           if ($isunknown(apb_pslverr))
             fail($sformatf("apb_pslverr unknown at address %h", apb_request_address));
+          if (apb_result_error && !apb_request_write && apb_prdata !== 32'd0)
+            fail($sformatf("read at %h completed with PSLVERR and data %h, not zero, %s",
+                           apb_request_address, apb_prdata, last_core_reset()));
           finished = 1'b1;
         end else begin
           if (apb_reset_edges == 0 && $isunknown(apb_pready))
@@ -1828,6 +1831,9 @@ module mpe_tb;
         else
           outcome_lost++;
 
+        // Leave a nonzero answer in the core side, so that a read answered
+        // during the reset shows whether its data was cleared
+        expect_read(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF);
         fork
           begin
             apb_access(1'b0, ID_ADDRESS, '0, data, error, completed);
