@@ -30,7 +30,7 @@ check_libs = $(foreach vt,L R SL,\
 	$(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 CHECK_MEMORY_LIBS := $(CHECK_LIB_DIR)/fakeram7_64x256.lib $(CHECK_LIB_DIR)/fakeregfile_64x64.lib
 
-.PHONY: checks check-reset check-scan check-scan-partition check-scan-top check-flat-timing check-clocks check-targets check-tests
+.PHONY: checks check-reset check-scan check-scan-partition check-scan-top check-flat-timing check-clocks check-targets check-eco check-tests
 
 checks:
 	@status=0; \
@@ -210,6 +210,30 @@ check-targets: $(CHECK_PARTITION_DEF) $(CHECK_TOP_DEF) $(CHECK_PARTITION_LEF)
 	@echo "check-targets: $(CHECK_PARTITION_DEF) and $(CHECK_TOP_DEF)"
 	@TARGET_LEFS="$(CHECK_CELL_LEFS) $(CHECK_PARTITION_LEF)" TARGET_PARTITION_DEF=$(CHECK_PARTITION_DEF) \
 	TARGET_TOP_DEF=$(CHECK_TOP_DEF) tclsh scripts/check_targets.tcl
+
+# Kit update ECO targets: banned cells, macro placement, SLVT share and changed instances
+# The inputs are not prerequisites, so that the check never starts an ECO run
+# and fails on a missing file instead.
+CHECK_ECO_BANNED ?= build/kit_update/banned_cells.txt
+CHECK_ECO_PARTITION_FROZEN ?= build/mpe_partition/final.def
+CHECK_ECO_TOP_FROZEN ?= build/mpe_top/final.def
+CHECK_ECO_PARTITION_BUILD ?= $(if $(ECO_PARTITION_BUILD),$(ECO_PARTITION_BUILD),build/mpe_partition_eco)
+CHECK_ECO_TOP_BUILD ?= $(if $(ECO_TOP_BUILD),$(ECO_TOP_BUILD),build/mpe_top_eco)
+CHECK_ECO_PARTITION_DEF ?= $(CHECK_ECO_PARTITION_BUILD)/final.def
+CHECK_ECO_PARTITION_NETLIST ?= $(CHECK_ECO_PARTITION_BUILD)/final.v
+CHECK_ECO_PARTITION_CHANGES ?= $(CHECK_ECO_PARTITION_BUILD)/changes.txt
+CHECK_ECO_TOP_DEF ?= $(CHECK_ECO_TOP_BUILD)/final.def
+CHECK_ECO_TOP_NETLIST ?= $(CHECK_ECO_TOP_BUILD)/final.v
+CHECK_ECO_TOP_CHANGES ?= $(CHECK_ECO_TOP_BUILD)/changes.txt
+
+check-eco:
+	@echo "check-eco: $(CHECK_ECO_PARTITION_DEF) and $(CHECK_ECO_TOP_DEF) against the frozen layouts"
+	@ECO_CHECK_BANNED=$(CHECK_ECO_BANNED) \
+	ECO_CHECK_PARTITION_FROZEN=$(CHECK_ECO_PARTITION_FROZEN) ECO_CHECK_PARTITION_DEF=$(CHECK_ECO_PARTITION_DEF) \
+	ECO_CHECK_PARTITION_NETLIST=$(CHECK_ECO_PARTITION_NETLIST) ECO_CHECK_PARTITION_CHANGES=$(CHECK_ECO_PARTITION_CHANGES) \
+	ECO_CHECK_TOP_FROZEN=$(CHECK_ECO_TOP_FROZEN) ECO_CHECK_TOP_DEF=$(CHECK_ECO_TOP_DEF) \
+	ECO_CHECK_TOP_NETLIST=$(CHECK_ECO_TOP_NETLIST) ECO_CHECK_TOP_CHANGES=$(CHECK_ECO_TOP_CHANGES) \
+	tclsh scripts/check_eco.tcl
 
 # Each check must fail on a bad input
 check-tests:
