@@ -67,7 +67,7 @@ include ci.mk
 # Each step runs even after an earlier one fails, and the summary counts them.
 SIGNOFF_STEPS := partition-route partition-views partition-signoff top-route top-signoff checks handoff
 ECO_SIGNOFF_STEPS := partition-route partition-views top-route \
-    eco-partition-views eco-partition-signoff eco-top-signoff
+    eco-partition-views eco-partition-signoff eco-top-signoff check-eco
 
 .PHONY: signoff signoff-eco
 signoff signoff-eco:

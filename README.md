@@ -110,6 +110,16 @@ reset, scan shift through every chain, flat timing, clock report, targets)
 and collects the hand-off views of both levels (GDS, LEF, Liberty per
 corner, netlist, SPEF and SDC) in `build/handoff`.
 
+`make signoff-eco` takes the frozen design through the kit update ECO at
+both levels, signs off each ECO level and ends with `make check-eco`. That
+check reads the frozen and ECO DEFs, the ECO netlists and the ECO's own
+record of its changes. It fails on any banned cell (the kit update's list,
+and XOR2 and XNOR2 of every size and Vt) at either level, on a macro that is
+not placed and oriented exactly as in the frozen layout, on an SLVT share over
+the limit at either level or over all levels, and on a count of changed
+instances (added, removed, resized, moved) that differs from the ECO's
+record. It prints those counts as a table for the run records.
+
 The project needs these tools on the machine:
 
 - `signoff`, the sign-off command, which judges every level
