@@ -30,11 +30,11 @@ check_libs = $(foreach vt,L R SL,\
 	$(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 CHECK_MEMORY_LIBS := $(CHECK_LIB_DIR)/fakeram7_64x256.lib $(CHECK_LIB_DIR)/fakeregfile_64x64.lib
 
-.PHONY: checks check-reset check-scan check-scan-partition check-scan-top check-flat-timing check-clocks check-targets check-tests
+.PHONY: checks check-reset check-scan check-scan-partition check-scan-top check-flat-timing check-top-model check-clocks check-targets check-tests
 
 checks:
 	@status=0; \
-	for check in check-reset check-scan check-flat-timing check-clocks check-targets; do \
+	for check in check-reset check-scan check-flat-timing check-top-model check-clocks check-targets; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -161,6 +161,52 @@ check-flat-timing: $(CHECKS_BUILD)/netlist/mpe_partition.v $(CHECKS_BUILD)/netli
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Top timing model against flat timing of its boundary paths in laypnr
+# The flat figures of a corner are kept, so that a new model is compared in
+# one short session.
+CHECK_MODEL_CORNERS ?= ss ff
+CHECK_TOP_MODEL_DIR ?= $(abspath build/mpe_top/views)
+CHECK_TOP_MODEL_OUT ?= $(CHECKS_BUILD)/top_model
+
+$(CHECKS_BUILD)/top_model/flat_%.figures: $(CHECKS_BUILD)/netlist/mpe_partition.v $(CHECKS_BUILD)/netlist/mpe_top.v scripts/compare_top_model.tcl
+	@mkdir -p $(dir $@)
+	@echo "check-top-model: flat boundary paths at $*"
+	@spef=$$(echo $* | tr a-z A-Z); \
+	COMPARE_VIEW=flat MPE_MODE=func COMPARE_CORNER=$* COMPARE_LIBS="$(CHECK_LIBS_$*)" \
+	COMPARE_PARTITION_NETLIST=$(CHECKS_BUILD)/netlist/mpe_partition.v COMPARE_TOP_NETLIST=$(CHECKS_BUILD)/netlist/mpe_top.v \
+	COMPARE_PARTITION_SPEF=$(CHECK_PARTITION_SPEF_DIR)/$$spef.spef COMPARE_TOP_SPEF=$(CHECK_TOP_SPEF_DIR)/$$spef.spef \
+	COMPARE_SDC=$(CHECK_TOP_SDC) COMPARE_FIGURES=$@ \
+	$(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/compare_top_model.tcl > $(basename $@).log 2>&1; \
+	status=$$?; grep -E "^compare top model|FAIL|ERROR|Error" $(basename $@).log; \
+	test $$status -eq 0 -a -s $@ || { echo "FAIL: flat boundary paths at $*"; exit 1; }
+
+check-top-model: $(foreach corner,$(CHECK_MODEL_CORNERS),$(CHECKS_BUILD)/top_model/flat_$(corner).figures $(CHECK_TOP_MODEL_DIR)/mpe_top_$(corner).lib)
+	@mkdir -p $(CHECK_TOP_MODEL_OUT)
+	@passed=0; failed=0; \
+	for corner in $(CHECK_MODEL_CORNERS); do \
+	    case $$corner in \
+	      ss) libs="$(CHECK_LIBS_ss)" ;; \
+	      ff) libs="$(CHECK_LIBS_ff)" ;; \
+	      tt) libs="$(CHECK_LIBS_tt)" ;; \
+	      *) echo "FAIL: unknown corner $$corner"; exit 1 ;; \
+	    esac; \
+	    base=$(CHECK_TOP_MODEL_OUT)/func_$$corner; \
+	    echo "check-top-model: mpe_top_$$corner.lib in a wrapper at $$corner"; \
+	    COMPARE_VIEW=model MPE_MODE=func COMPARE_CORNER=$$corner COMPARE_LIBS="$$libs" \
+	    COMPARE_MODEL=$(CHECK_TOP_MODEL_DIR)/mpe_top_$$corner.lib COMPARE_SDC=$(CHECK_TOP_SDC) COMPARE_FIGURES=$$base.model \
+	    $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/compare_top_model.tcl > $$base.model.log 2>&1; \
+	    status=$$?; grep -E "^compare top model|FAIL|ERROR|Error" $$base.model.log; \
+	    if [ $$status -eq 0 ]; then \
+	        COMPARE_VIEW=compare COMPARE_MODEL_FIGURES=$$base.model \
+	        COMPARE_FLAT_FIGURES=$(CHECKS_BUILD)/top_model/flat_$$corner.figures COMPARE_RESULT=$$base.differences \
+	        tclsh scripts/compare_top_model.tcl > $$base.log 2>&1; \
+	        status=$$?; cat $$base.log; \
+	    fi; \
+	    if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL: top model at $$corner"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # Clock insertion delay and port register skew in laypnr, one level and corner a session
 # The partition is measured from its clock pin without a driver, as its views
 # are written, so that the top adds its own arrival at that pin.
@@ -212,9 +258,11 @@ check-targets: $(CHECK_PARTITION_DEF) $(CHECK_TOP_DEF) $(CHECK_PARTITION_LEF)
 	TARGET_TOP_DEF=$(CHECK_TOP_DEF) tclsh scripts/check_targets.tcl
 
 # Each check must fail on a bad input
+CHECK_TESTS ?= $(sort $(wildcard tests/checks/*_test.sh))
+
 check-tests:
 	@passed=0; failed=0; \
-	for test in tests/checks/*_test.sh; do \
+	for test in $(CHECK_TESTS); do \
 	    echo "check-tests: $$test"; \
 	    if sh $$test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
