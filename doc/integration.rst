@@ -151,8 +151,12 @@ they are closed:
 * Both levels give SIGNOFF PASS in one run from a clean checkout
   (top_route_2), but the top's VDD drop is 1.48% of a 1.5% share.
 * The top's views (``make handoff``: abstract, Liberty at SS, TT and FF in the
-  functional mode, netlist, SPEF and SDC) are written from the routed top, but
-  they have not been checked against a flat run.
+  functional mode, netlist, SPEF and SDC) are written from the routed top. The
+  Liberty model differs from a flat run of the boundary paths by up to
+  14.8 ps, and its hold requirements at the inputs are up to 14 ps too small
+  (top_model_1), because the views are written from their own extraction
+  rather than the sign-off parasitics. Do not time core_rst_n and apb_rst_n
+  through the model, since their arcs include the clock insertion delay.
 * The top and partition clock trees are not balanced to each other. The
   partitions' registers arrive 22.8 ps before the top's own at SS, and flat
   timing between registers passes with that offset (top_route_2).

@@ -17,4 +17,5 @@ top_route_1                top        GDS          +139.2     0          +0.2   
 top_route_2                both       GDS          +92.7      0          +10.1       0            0      116,000 die
 eco_trial_1 (partition)    partition  ECO, GDS     +11.2      0          +14.9       --           0      10,219 core, 54.9%
 eco_trial_1 (top)          top        ECO, GDS     +91.3      0          +10.2       --           0      116,000 die
+top_model_1                top        views        --         --         --          --           --     model against flat
 =========================  =========  ===========  =========  =========  ==========  ===========  =====  ======================

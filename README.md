@@ -88,7 +88,11 @@ Open:
   typical-only memory views and the assumed macro power, so they are
   estimates. DRC ran on 240 of the top's 1,200 windows, as the command draws
   them.
-- The top's hand-off views have not been compared with a flat run.
+- The top's Liberty model differs from a flat run of its boundary paths by
+  up to 14.8 ps (`top_model_1`), optimistic for hold at the inputs, because
+  the views are written from their own extraction of the top rather than
+  from the sign-off parasitics. Its reset arcs include the clock insertion
+  delay and must not be used.
 
 ## Building and testing
 
