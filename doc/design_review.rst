@@ -245,7 +245,7 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
      - sign-off ir of the top, frozen and at ECO power (``top_route_3``);
        ECO trial (``eco_trial_1``)
      - passed on the frozen design: 1.28% on VDD and 1.25% on VSS, from 1.48%
-       and 1.42%. At 51.4 mW a partition (logic +5%): ECO_POWER_DROP.
+       and 1.42%. At 51.4 mW a partition (logic +5%): 1.32% and 1.29%.
    * - DR-17
      - medium
      - Repair under the scaled layer RC on a routed database uses estimated

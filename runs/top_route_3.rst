@@ -96,7 +96,7 @@ Static drop, VDD / VSS                 1.48% / 1.42%     1.28% / 1.25%
 =====================================  ================  ================
 
 The drop at ECO power, with each partition at 51.4 mW (its logic 5% above
-the frozen 30.9 mW), is ECO_POWER_DROP (``signoff run --only ir`` with
+the frozen 30.9 mW), is 1.32% on VDD and 1.29% on VSS (``signoff run --only ir`` with
 ``[power] macro_mw.mpe_partition = 51.4`` in a copy of the configuration
 that was not committed).
 
