@@ -71,12 +71,25 @@ Port           Use
 =============  =====================================================================
 core_clk       clock of the engine. Its tree inside the block is balanced to the
                partitions, and the Liberty model gives its insertion delay
-apb_clk        clock of the APB slave, asynchronous to core_clk and slower
-               than it by at least the ratio given in :doc:`interface`, section
-               Resets
+apb_clk        clock of the APB slave, asynchronous to core_clk, at any ratio
+               of the two frequencies
 core_rst_n     reset of the core_clk domain, active low, asynchronous
 apb_rst_n      reset of the apb_clk domain, active low, asynchronous
 =============  =====================================================================
+
+The mean insertion delay from each clock port to the registers, in the clock
+report of signoff_closing, is:
+
+=========  ========  ========  ========
+Clock      SS        TT        FF
+=========  ========  ========  ========
+core_clk   442.6 ps  333.0 ps  270.0 ps
+apb_clk    82.6 ps   61.4 ps   49.9 ps
+=========  ========  ========  ========
+
+The partitions' registers arrive within 4 ps of the top's own on average
+(-3.9 ps at SS, -1.8 ps at TT and -0.3 ps at FF), because the top's tree is
+balanced to the partitions' mean register arrival.
 
 Both resets are synchronized inside, so you can drive them from any source.
 To bring the block up, you follow this sequence:
@@ -148,8 +161,10 @@ Open items
 These points are still open, and you should not integrate the views until
 they are closed:
 
-* Both levels give SIGNOFF PASS in one run from a clean checkout
-  (top_route_2), but the top's VDD drop is 1.48% of a 1.5% share.
+* Both levels of the frozen design give SIGNOFF PASS in one run from a clean
+  checkout (signoff_closing). The top's drop is 1.28% on VDD and 1.25% on VSS
+  of its 1.5% share, and 1.32% and 1.29% with each partition's logic 5% above
+  its frozen power (top_route_3).
 * The top's views (``make handoff``: abstract, Liberty at SS, TT and FF in the
   functional mode, netlist, SPEF and SDC) are written from the routed top. The
   Liberty model differs from a flat run of the boundary paths by up to
@@ -157,16 +172,15 @@ they are closed:
   (top_model_1), because the views are written from their own extraction
   rather than the sign-off parasitics. Do not time core_rst_n and apb_rst_n
   through the model, since their arcs include the clock insertion delay.
-* The top and partition clock trees are not balanced to each other. The
-  partitions' registers arrive 22.8 ps before the top's own at SS, and flat
-  timing between registers passes with that offset (top_route_2).
-* The kit update ECO has not been made.
+* The kit update ECO has been tried once on copies of the closed databases
+  (eco_trial_1), and both levels closed on the updated rules with no banned
+  instance. The ECO has not had a whole sign-off, and its views are not yet
+  built by ``make signoff``.
 * The bump pattern of the specification is an assumption. It has to be checked
   against the cluster's bump map.
 * The order of the pins along each edge is set by the top's placement scripts
   (top_placement_first) and has not been agreed with the cluster.
-* The block's total power has not been measured. The routed partition draws
-  49.9 mW at TT in the workload, 41.5 mW of it in its macros
-  (partition_route_1). The top's drop analysis so far assumes 19 mW of macros
-  and 6 mW of logic in each partition (top_placement_first).
+* The block's power is an estimate: 402.4 mW at TT in the workload, of which
+  each partition draws 49.8 mW, 41.5 mW of it in its macros at the assumed
+  macro power (signoff_closing).
 * No test patterns have been generated.

@@ -18,4 +18,6 @@ top_route_2                both       GDS          +92.7      0          +10.1  
 eco_trial_1 (partition)    partition  ECO, GDS     +11.2      0          +14.9       --           0      10,219 core, 54.9%
 eco_trial_1 (top)          top        ECO, GDS     +91.3      0          +10.2       --           0      116,000 die
 top_model_1                top        views        --         --         --          --           --     model against flat
+top_route_3                top        GDS          +117.7     0          +9.8        0            0      116,000 die
+signoff_closing            both       GDS          +117.7     0          +9.8        0            0      116,000 die
 =========================  =========  ===========  =========  =========  ==========  ===========  =====  ======================

@@ -17,16 +17,16 @@ mpe_partition,wire_length_um,142934
 mpe_top,bench_drain_latency_cycles,7
 mpe_top,bench_macs_per_cycle,64
 mpe_top,bench_operand_latency_cycles,13
-mpe_top,cell_area_um2,1822.97
+mpe_top,cell_area_um2,1822.22
 mpe_top,core_area_um2,114398
 mpe_top,die_area_um2,116000
 mpe_top,excepted_endpoints,284
 mpe_top,exceptions,10
-mpe_top,hold_slack_ns,0.010087
+mpe_top,hold_slack_ns,0.009826
 mpe_top,max_delays_ns,1.111
 mpe_top,period_ns,1.111
-mpe_top,power_mw,402.409
-mpe_top,setup_slack_ns,0.092749
-mpe_top,synth_cells,6758
-mpe_top,timed_endpoints,13798
-mpe_top,wire_length_um,202162
+mpe_top,power_mw,402.384
+mpe_top,setup_slack_ns,0.117742
+mpe_top,synth_cells,6762
+mpe_top,timed_endpoints,13802
+mpe_top,wire_length_um,201205

@@ -7,92 +7,98 @@ into per-group codebooks and activations as FP16. The engine accumulates a
 cycle, on ASAP7 at 900 MHz. It is built as one top level (mpe_top) and eight
 copies of one hardened partition (mpe_partition), with 40 SRAM macros.
 
-![Routed partition](runs/partition_route_1.png)
+![Routed top](runs/signoff_closing.png)
 
-The routed partition (run `partition_route_1`): accumulator macros in columns
-on the west and east edges, the codebook SRAM on the north edge, the lanes
-between them and the ports on the south (spine) edge.
+The routed top (run `signoff_closing`): the eight partitions in two rows on
+either side of the spine, the ingress and APB slave in the west strip and the
+drain unit in the east strip.
 
 ## Targets and results
 
-Figures are from the runs named. Those of `top_route_2` come from one
-`make signoff` on a clean checkout of commit `be4797e`, which rebuilt and
-signed off both levels. The commit column gives the commit on which each
-figure was measured.
+Figures are from the runs named. Those of `signoff_closing` come from one
+`make signoff` on a clean checkout of commit `652359e`, which rebuilt and
+signed off both levels and ran the project's checks. The commit column gives
+the commit on which each figure was measured.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Sustained rate (workload) | >= 63.9 MACs a cycle | 64.0 | sign-off bench, both levels (`top_route_2`) | be4797e |
-| Operand latency | <= 14 cycles | 13 | sign-off bench (`top_route_2`) | be4797e |
-| Drain latency | <= 9 cycles | 7 | sign-off bench (`top_route_2`) | be4797e |
-| Lines and branches covered | >= 90% | 100%, 100% at both levels | sign-off coverage (`top_route_2`, CI) | be4797e |
-| Mutants caught, all / control | >= 85% / 70% | top 29 of 30 / 20 of 20; partition 29 of 30 / 18 of 20 | sign-off mutants (`top_route_2`, CI) | be4797e |
-| Partition sign-off | SIGNOFF PASS | PASS, 26 checks (lock not applicable outside the project folder) | `top_route_2` | be4797e |
-| Partition setup / hold | >= 0 at SS / FF | +37.5 ps / +10.7 ps | `partition_route_1` | d1b6ad2 |
-| Partition static drop | <= 0.5% | 0.39% VDD, 0.37% VSS (estimate: assumed macro power) | `partition_route_1` | d1b6ad2 |
-| Partition utilization, routed | 53% | 54.3% | `partition_route_1` | d1b6ad2 |
-| SLVT share, partition | <= 32% | 14.5% | `partition_route_1` | d1b6ad2 |
-| Flat setup / hold between registers | >= 0 | +36.8 ps at SS / +10.7 ps at FF | `top_route_2` (`make checks`) | be4797e |
-| Top setup / hold | >= 0 | +92.7 ps at SS / +10.1 ps at FF | `top_route_2` | be4797e |
-| Top static drop | <= 1.5% | 1.48% VDD, 1.42% VSS (estimate: assumed macro power) | `top_route_2` | be4797e |
-| Top sign-off | SIGNOFF PASS | PASS, 28 checks (lock not applicable outside the project folder) | `top_route_2` | be4797e |
-| Channels and spine | <= 12 um | 11.99 um, 11.88 um | target check, placed layouts | 355d582 |
-| Cells, all levels | about 208,000 | 195,733 placed (8 x 23,167 + 10,397 at the top) | `top_route_2` | be4797e |
+| Sustained rate (workload) | >= 63.9 MACs a cycle | 64.0 | sign-off bench, both levels (`signoff_closing`) | 652359e |
+| Operand latency | <= 14 cycles | 13 | sign-off bench (`signoff_closing`) | 652359e |
+| Drain latency | <= 9 cycles | 7 | sign-off bench (`signoff_closing`) | 652359e |
+| Lines and branches covered | >= 90% | 100%, 100% at both levels | sign-off coverage (`signoff_closing`) | 652359e |
+| Mutants caught, all / control | >= 85% / 70% | top 29 of 30 / 20 of 20; partition 29 of 30 / 18 of 20 | sign-off mutants (`signoff_closing`) | 652359e |
+| Partition sign-off | SIGNOFF PASS | PASS, 27 checks (lock not applicable outside the project folder) | `signoff_closing` | 652359e |
+| Partition setup / hold | >= 0 at SS / FF | +37.5 ps / +10.7 ps | `signoff_closing` | 652359e |
+| Partition static drop | <= 0.5% | 0.39% VDD, 0.37% VSS (estimate: assumed macro power) | `signoff_closing` | 652359e |
+| Partition utilization, routed | 53% | 54.3% | `signoff_closing` | 652359e |
+| Top sign-off | SIGNOFF PASS | PASS, 28 checks (lock not applicable outside the project folder) | `signoff_closing` | 652359e |
+| Top setup / hold | >= 0 | +117.7 ps at SS / +9.8 ps at FF | `signoff_closing` | 652359e |
+| Top static drop | <= 1.5%, and <= 1.40% for the kit update | 1.28% VDD, 1.25% VSS (estimate: assumed macro power) | `signoff_closing` | 652359e |
+| Top static drop at ECO power | <= 1.5% | 1.32% VDD, 1.29% VSS, each partition at 51.4 mW | `top_route_3` | 8de96d5 |
+| Flat setup / hold between registers | >= 0 | +36.8 ps at SS / +10.7 ps at FF, both modes | `signoff_closing` (`make checks`) | 652359e |
+| Clock offset, partitions less top | within 20 ps at SS and FF | -3.9 ps at SS, -0.3 ps at FF (clock report); +0.9 ps and +0.5 ps flat | `signoff_closing` (`make checks`) | 652359e |
+| SLVT share, partition / top / all levels | <= 32% | 14.5% / 0.0% / 13.7% | `signoff_closing` (`make checks`) | 652359e |
+| Channels and spine | <= 12 um | 11.98 um, 11.88 um | `signoff_closing` (`make checks`) | 652359e |
+| Outline at RTL freeze | die 10,655 um2 and 116,000 um2 | 103.22 x 103.22 um and 500 x 232 um | `signoff_closing` | 652359e |
+| Cells, all levels | planned size: 23,167 a partition, about 10,400 at the top | 195,702 placed (8 x 23,167 + 10,366 at the top) | `signoff_closing` | 652359e |
+
+The requirements estimated 24,000 cells a partition, 16,000 at the top and
+208,000 in all. LANES is at 4, the largest value they accept, so the planned
+size is the measured one, and nothing is added to reach the estimate (DR-23
+in the design review).
 
 ## RTL freeze
 
 The RTL is frozen at commit `e9e6e79`. A later RTL change needs a reason
-from a report, a review or a failing test. One change has been made since:
-commit `6509a94` holds the core reset for six edges at the top, because the
-run `+test=core_reset_short` showed stale result beats after a one-edge reset
-(DR-15 in the design review). The partition's RTL is unchanged. The outlines
-at freeze are:
+from a report, a review or a failing test. Two changes have been made since,
+both at the top:
+
+- Commit `6509a94` holds the core reset for six edges, because the run
+  `+test=core_reset_short` showed stale result beats after a one-edge reset
+  (DR-15 in the design review).
+- Commit `8de96d5` keeps a raised APB request through an APB reset until its
+  acknowledge, because the APB reset run failed with core_clk as slow as
+  apb_clk (DR-19 and DR-21).
+
+The partition's RTL is unchanged. The outlines at freeze are:
 
 | Level | Die | Core | Utilization |
 |---|---|---|---|
 | mpe_partition | 103.22 x 103.22 um | 101.20 x 100.98 um | 54.3% on the routed partition |
-| mpe_top | 500.00 x 232.00 um | 497.88 x 229.77 um | partitions and strips, see `top_route_2` |
+| mpe_top | 500.00 x 232.00 um | 497.88 x 229.77 um | partitions and strips |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its cases, the RTL at
-full size (LANES = 4), the testbench (twelve runs, 100% of lines and
-branches), the constraints of both modes at both levels, and both levels,
-which are routed to GDS. One `make signoff` from a clean checkout of
-`be4797e` rebuilt both levels and gave SIGNOFF PASS on each, and the
-project's checks (four-state reset, scan shift through all 36 chains, flat
-timing at every corner in both modes, clock report and targets) passed in the
-same run (`top_route_2`).
+full size (LANES = 4), the testbench (twelve runs, 100% of lines and branches), the
+constraints of both modes at both levels, and both levels of the frozen
+design, routed to GDS. One `make signoff` from a clean checkout of `652359e`
+rebuilt both levels and gave SIGNOFF PASS on each, with an empty pending
+list, and the project's checks (four-state reset, scan shift through all 36
+chains, flat timing at every corner in both modes, the top's timing model
+against flat timing, clock report and targets) passed in the same run
+(`signoff_closing`). The clock trees of the two levels are balanced to each
+other, the APB crossing holds at any clock ratio, and the top's grid leaves
+room for the kit update.
 
 Open:
 
-- The two clock trees are not balanced as the specification plans: the
-  partitions' registers arrive 22.8 ps before the top's own at SS
-  (`make check-clocks`), because the top's tree balances each partition to
-  its latest clock pin, a memory's. A buffer ahead of each partition's
-  clock pin was tried and cost hold margin. Flat timing passes with the
-  offset. It stands in `signoff/pending`.
-- The top's drop is 1.48% on VDD against its 1.5% share.
-- An APB reset drops a raised request without waiting for its acknowledge,
-  which is safe only while core_clk runs more than four times faster than
-  apb_clk. The specification's clocks give 4.5 times, and the testbench runs
-  at that ratio, but it has no run at a lower ratio.
+- The kit update ECO has scripts for both levels, its own target check and
+  one trial (`eco_trial_1`, on the databases of `top_route_2`): both levels
+  close on the scaled rules with no banned instance, and the partition's
+  setup falls from +37.5 to +11.2 ps. The ECO has had no whole sign-off, and
+  `make signoff` does not yet include it (`make signoff-eco` runs it).
+- The top's Liberty model asks up to 14 ps too little hold at the inputs
+  against flat timing, because the top's views extract the top themselves
+  instead of reading the sign-off parasitics, and its reset arcs carry the
+  clock insertion delay (`top_model_1`).
 - Four mutants survive (top #20, partition #6, #95 and #107). None can change
   a port for any input that the interface allows, as `doc/mutants.rst` shows
-  for each. Top #8 is caught by the specials run.
-- The late kit update (ECO) has had one trial on copies of the closed
-  databases (`eco_trial_1`): both levels close on the scaled rules with no
-  banned instance, and the partition's setup falls to +11.2 ps. The ECO's
-  whole sign-off has not run.
+  for each. Top #8 and #103 are caught by the specials and apb_reset runs.
 - The drop, the power and every path through the memories rest on the kit's
   typical-only memory views and the assumed macro power, so they are
   estimates. DRC ran on 240 of the top's 1,200 windows, as the command draws
   them.
-- The top's Liberty model differs from a flat run of its boundary paths by
-  up to 14.8 ps (`top_model_1`), optimistic for hold at the inputs, because
-  the views are written from their own extraction of the top rather than
-  from the sign-off parasitics. Its reset arcs include the clock insertion
-  delay and must not be used.
 
 ## Building and testing
 
@@ -106,7 +112,7 @@ mutant checks at both levels, the partition flow through placement with its
 checks, equivalence and early sign-off, the top placed on the partition's
 placed views with its floorplan check and early sign-off, and the failure
 tests of the project's own checks. `.ci/run` calls it after installing
-what is missing. It took 23 minutes on a clean clone of `be4797e` (15 cores).
+what is missing. It took 24 minutes on a clean clone of `881b994` (15 cores).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command on each, the project's own checks (`make checks`: four-state
