@@ -326,7 +326,10 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
        interface allows shows it at a port, in :doc:`mutants`.
      - sign-off mutant check
      - top #8 is caught by +test=specials. Top #20 and partition #6, #95 and
-       #107 are argued in :doc:`mutants`.
+       #107 are argued in :doc:`mutants`. Top #103, drawn in the new APB
+       crossing, survived its first run and is caught by +test=apb_reset
+       since that run checks that a read with PSLVERR reads zero
+       (signoff_closing).
    * - DR-23
      - low
      - With LANES at its maximum the design has 23,167 cells a partition and

@@ -1,14 +1,14 @@
 Surviving mutants
 =================
 
-The sign-off mutant check of the last complete runs (mpe_top and
-mpe_partition at commit be4797e, default seed) leaves four mutants that no
-testbench run catches: top #20 and partition #6, #95 and #107. No test can
+The sign-off mutant check (mpe_top and mpe_partition at commit be4797e, and
+again at 652359e in signoff_closing, default seed) leaves four mutants that
+no testbench run catches: top #20 and partition #6, #95 and #107. No test can
 catch them, because none of them changes a port of the top or of the
 partition for any input sequence that :doc:`interface` allows. The arguments
 below show this for each one from a property of the RTL that holds from
-reset. Top #8, which the README listed among the survivors, is caught on the
-current RTL.
+reset. Top #8 is caught by +test=specials. Top #103, drawn in the APB
+crossing's new code, is caught by +test=apb_reset.
 
 The numbers are those of the sign-off draw, which follows the text of each
 expression, so an edit of the RTL can renumber them. Each mutant is therefore
