@@ -1,0 +1,37 @@
+First whole sign-off of the ECO partition
+=========================================
+
+This run took the frozen partition of ``signoff_closing`` through the kit
+update ECO (``make kit-update eco-partition``) at commit ``3ac12c3`` and ran
+the whole sign-off of ``signoff/mpe_partition_eco.toml`` on it
+(``make eco-partition-signoff``), whose corners extract with the scaled
+rules. It was not a clean checkout, and it ran without ``--record``.
+
+The ECO replaced the same 1,995 banned instances as in ``eco_trial_1``, since
+the partition is unchanged, and closed in three rounds on extracted wires:
+
+.. code-block:: text
+
+   eco: 1995 banned instances in the frozen partition
+   eco: round_0 setup -93.8 ps, hold 8.5 ps
+   eco: cells 24404, added 1232, removed 0, resized 2435, moved 1073, banned 0, slvt_pct 10.95, setup_ps 4.6, hold_ps 14.9
+   SIGNOFF FAIL mpe_partition_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+           error run: runs/signoff.csv has no row for mpe_partition_eco: run once with --record, and commit it
+
+Every check passed but ``record``, which needs a row of the ECO partition in
+``runs/signoff.csv``. That row comes from a run with ``--record``, which has
+not been made, so the ECO partition is not signed off yet.
+
+=====================================  ================  ================
+Figure                                 Frozen            ECO
+=====================================  ================  ================
+Setup, SS / hold, FF                   +37.5 / +10.7 ps  +11.2 / +14.9 ps
+Drop, VDD / VSS                        0.39% / 0.37%     0.39% / 0.37%
+Power                                  49.84 mW          50.10 mW
+Placed cells, utilization              23,167, 54.3%     24,399, 54.9%
+Mutants, all / control                 29/30, 18/20      29/30, 18/20
+Router violations, DRC                 0, 0              0, 0
+=====================================  ================  ================
+
+The frozen check found pins, pin order and outline unchanged. Not run here:
+the ECO top's whole sign-off and the project's checks on the ECO hierarchy.
