@@ -86,8 +86,10 @@ Open:
 - The kit update ECO has scripts for both levels, its own target check and
   one trial (`eco_trial_1`, on the databases of `top_route_2`): both levels
   close on the scaled rules with no banned instance, and the partition's
-  setup falls from +37.5 to +11.2 ps. The ECO has had no whole sign-off, and
-  `make signoff` does not yet include it (`make signoff-eco` runs it).
+  setup falls from +37.5 to +11.2 ps. The ECO partition's first whole
+  sign-off passed every check but the record, which needs a run with
+  `--record` (`eco_partition_1`). The ECO top has had no whole sign-off, and
+  `make signoff` does not yet include the ECO (`make signoff-eco` runs it).
 - The top's Liberty model asks up to 14 ps too little hold at the inputs
   against flat timing, because the top's views extract the top themselves
   instead of reading the sign-off parasitics, and its reset arcs carry the
