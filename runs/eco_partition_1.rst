@@ -33,5 +33,35 @@ Mutants, all / control                 29/30, 18/20      29/30, 18/20
 Router violations, DRC                 0, 0              0, 0
 =====================================  ================  ================
 
-The frozen check found pins, pin order and outline unchanged. Not run here:
-the ECO top's whole sign-off and the project's checks on the ECO hierarchy.
+The frozen check found pins, pin order and outline unchanged. The project's
+checks on the ECO hierarchy were not run.
+
+ECO top, in part
+----------------
+
+The frozen top of ``signoff_closing`` then went through its ECO
+(``make eco-top``) on the ECO partition's views, written one corner a
+session. It held 11 XOR2 and XNOR2 in RVT, which became 11 gate pairs, and
+44 nets were rerouted with no repair needed. ``signoff run
+signoff/mpe_top_eco.toml --only slack,ir,frozen,clocks,electrical,routing,placement,macros``
+passed all eight groups, with each partition at the ECO partition's 50.10 mW:
+
+.. code-block:: text
+
+   eco: cells 10385, added 11, removed 0, resized 11, moved 11, banned 0, slvt_pct 0.00, setup_ps 115.1, hold_ps 9.8
+   PASS  frozen       3 of 3 items passed, 92 s
+   PASS  ir           2 of 2 items passed, 657 s
+   figures: ... setup_slack_ns=0.11639 hold_slack_ns=0.010174
+
+=====================================  ================  ================
+Top figure                             Frozen            ECO, in part
+=====================================  ================  ================
+Setup, SS / hold, FF                   +117.7 / +9.8 ps  +116.4 / +10.2 ps
+Drop, VDD / VSS                        1.28% / 1.25%     1.29% / 1.26%
+=====================================  ================  ================
+
+The first try of this run failed on a missing TT view of the ECO partition,
+because ``make eco-top`` builds only the SS and FF views that its layout
+reads. ``make eco-partition-views`` builds all three, and ``make
+signoff-eco`` runs it first. The ECO top's DRC, LVS, function, logic and
+power groups and its whole sign-off were not run.
