@@ -3,6 +3,10 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+# Cores of each sign-off run, and flags for all four ("--release --record" at a release)
+SIGNOFF_THREADS := 8
+SIGNOFF_FLAGS ?=
+
 # Partition
 include tools/partition.mk
 
@@ -22,8 +26,9 @@ partition-picture: $(PARTITION_FINAL_DEF)
 	    openroad -no_init -no_splash -exit scripts/partition_picture.tcl 2>&1 | grep -v '^\[INFO'
 
 # Sign-off of the routed partition; PARTITION_SIGNOFF_FLAGS=--record also writes its figures to runs/signoff.csv
+PARTITION_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 partition-signoff: $(PARTITION_FINAL_DEF) $(PARTITION_FINAL_GDS)
-	signoff run signoff/mpe_partition.toml --out $(PARTITION_BUILD)/signoff -j $(PARTITION_THREADS) $(PARTITION_SIGNOFF_FLAGS)
+	signoff run signoff/mpe_partition.toml --out $(PARTITION_BUILD)/signoff -j $(SIGNOFF_THREADS) $(PARTITION_SIGNOFF_FLAGS)
 
 # Early sign-off of the placed partition
 partition-early: $(PARTITION_DEF)
@@ -62,23 +67,48 @@ include tools/checks.mk
 # Continuous integration
 include ci.mk
 
-# Every level of the frozen design from a clean checkout to GDS, its sign-off
-# and the checks beside it, and apart from it the kit update ECO of each level
-# Each step runs even after an earlier one fails, and the summary counts them.
-SIGNOFF_STEPS := partition-route partition-views partition-signoff top-route top-signoff checks handoff
-ECO_SIGNOFF_STEPS := partition-route partition-views top-route \
-    eco-partition-views eco-partition-signoff eco-top-signoff check-eco
+# Every level to GDS and its sign-off: the frozen partition and top, then the
+# kit update ECO of each, with the checks beside sign-off on both designs and
+# the hand-off views.
+#
+# Sign-off runs one at a time, in this order: frozen partition, frozen top,
+# ECO partition, ECO top. Each phase below is one sign-off run or build,
+# with other work beside it in lanes of its own; lanes are parted by '+' and
+# the steps of a lane by ','. A lane's steps run in turn, each even after an
+# earlier one fails, and the summary counts every step. No two lanes of a
+# phase build the same file. The top's views wait for its sign-off, whose
+# parasitics they read.
+# SIGNOFF_FLAGS goes to all four runs: "--release --record" for a release.
+SIGNOFF_PHASES := \
+    partition-route,partition-views \
+    partition-signoff+top-route,eco-partition,eco-partition-gds \
+    top-signoff+eco-partition-views,eco-top,eco-top-gds \
+    eco-partition-signoff+top-views,checks+check-eco \
+    eco-top-signoff \
+    eco-top-views \
+    checks-eco+handoff
+SIGNOFF_LOGS := build/signoff_steps
 
-.PHONY: signoff signoff-eco
-signoff signoff-eco:
-	@passed=0; failed=0; \
-	for step in $(if $(filter signoff-eco,$@),$(ECO_SIGNOFF_STEPS),$(SIGNOFF_STEPS)); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
-	    else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+.PHONY: signoff
+signoff:
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	for phase in $(SIGNOFF_PHASES); do \
+	    echo "== phase $$phase"; \
+	    for lane in $$(echo $$phase | tr '+' ' '); do \
+	        ( for step in $$(echo $$lane | tr ',' ' '); do \
+	              echo "== $$step"; \
+	              if $(MAKE) --no-print-directory $$step; then echo passed > $(SIGNOFF_LOGS)/$$step.status; echo "== $$step passed"; \
+	              else echo failed > $(SIGNOFF_LOGS)/$$step.status; echo "== $$step FAILED"; fi; \
+	          done ) > $(SIGNOFF_LOGS)/$${lane%%,*}.log 2>&1 & \
+	    done; \
+	    wait; \
+	    for lane in $$(echo $$phase | tr '+' ' '); do cat $(SIGNOFF_LOGS)/$${lane%%,*}.log; done; \
 	done; \
-	echo "signoff steps: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	passed=$$(grep -l passed $(SIGNOFF_LOGS)/*.status | wc -l); failed=$$(grep -l failed $(SIGNOFF_LOGS)/*.status | wc -l); \
+	steps=$$(echo $(SIGNOFF_PHASES) | tr ' +,' '\n\n\n' | grep -c .); \
+	test $$((passed + failed)) -eq $$steps || echo "signoff: $$((steps - passed - failed)) steps left no status"; \
+	echo "signoff steps: $$passed passed, $$failed failed of $$steps"; \
+	test $$failed -eq 0 -a $$passed -eq $$steps
 
 # Hand-off views
 include tools/handoff.mk

@@ -30,11 +30,13 @@ check_libs = $(foreach vt,L R SL,\
 	$(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 CHECK_MEMORY_LIBS := $(CHECK_LIB_DIR)/fakeram7_64x256.lib $(CHECK_LIB_DIR)/fakeregfile_64x64.lib
 
-.PHONY: checks check-reset check-scan check-scan-partition check-scan-top check-flat-timing check-top-model check-clocks check-targets check-eco check-tests
+.PHONY: checks checks-eco port-timing check-reset check-reset-netlist check-scan check-scan-partition check-scan-top check-flat-timing check-top-model check-clocks check-targets check-eco check-tests
+
+CHECKS_LIST ?= check-reset check-reset-netlist check-scan check-flat-timing check-top-model port-timing check-clocks check-targets
 
 checks:
 	@status=0; \
-	for check in check-reset check-scan check-flat-timing check-top-model check-clocks check-targets; do \
+	for check in $(CHECKS_LIST); do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -45,23 +47,38 @@ CHECK_RESET_SEEDS ?= 1 2 3
 check_reset_sources = -I$(abspath $(CHECK_RESET_RTL)) $(abspath $(sort $(wildcard $(CHECK_RESET_RTL)/*.v))) \
 	$(abspath $(CHECK_MACRO_MODELS) $(CHECK_ICG_MODEL) tests/checks/reset_tb.sv)
 
-check-reset:
-	@mkdir -p $(CHECKS_BUILD)/reset
-	@echo "check-reset: four-state run of mpe_top from $(CHECK_RESET_RTL)"
-	@cd $(CHECKS_BUILD)/reset && \
-	$(POPPY) sim --top reset_tb --build-threads $(CHECK_THREADS) --threads $(CHECK_THREADS) --seed 1 \
-	    $(check_reset_sources) > four_state.log 2>&1; \
+# One four-state run of reset_tb, then one two-state run from a random start
+# for each seed: $(1) check, $(2) folder under CHECKS_BUILD, $(3) sources,
+# $(4) simulator flags, $(5) what is simulated
+define reset_runs
+	@mkdir -p $(CHECKS_BUILD)/$(2)
+	@echo "$(1): four-state run of $(5)"
+	@cd $(CHECKS_BUILD)/$(2) && \
+	$(POPPY) sim --top reset_tb --build-threads $(CHECK_THREADS) --threads $(CHECK_THREADS) --seed 1 $(4) \
+	    $(3) > four_state.log 2>&1; \
 	status=$$?; grep -v "has no time unit" four_state.log; \
-	test $$status -eq 0 && grep -qx "RESET CHECK PASS" four_state.log || { echo "FAIL: check-reset four-state run"; exit 1; }
+	test $$status -eq 0 && grep -qx "RESET CHECK PASS" four_state.log || { echo "FAIL: $(1) four-state run"; exit 1; }
 	@for seed in $(CHECK_RESET_SEEDS); do \
-	    echo "check-reset: two-state run of mpe_top from a random start, seed $$seed"; \
-	    ( cd $(CHECKS_BUILD)/reset && \
-	      $(POPPY) sim --top reset_tb --build-threads $(CHECK_THREADS) --threads $(CHECK_THREADS) --seed $$seed \
-	        --two-state=random:$$seed --two-state-module mpe_top $(check_reset_sources) > random_$$seed.log 2>&1 ); \
-	    status=$$?; grep -E "passed|FAIL|error" $(CHECKS_BUILD)/reset/random_$$seed.log; \
-	    test $$status -eq 0 && grep -qx "RESET CHECK PASS" $(CHECKS_BUILD)/reset/random_$$seed.log || { echo "FAIL: check-reset seed $$seed"; exit 1; }; \
+	    echo "$(1): two-state run of $(5) from a random start, seed $$seed"; \
+	    ( cd $(CHECKS_BUILD)/$(2) && \
+	      $(POPPY) sim --top reset_tb --build-threads $(CHECK_THREADS) --threads $(CHECK_THREADS) --seed $$seed $(4) \
+	        --two-state=random:$$seed --two-state-module mpe_top $(3) > random_$$seed.log 2>&1 ); \
+	    status=$$?; grep -E "passed|FAIL|error" $(CHECKS_BUILD)/$(2)/random_$$seed.log; \
+	    test $$status -eq 0 && grep -qx "RESET CHECK PASS" $(CHECKS_BUILD)/$(2)/random_$$seed.log || { echo "FAIL: $(1) seed $$seed"; exit 1; }; \
 	done
-	@echo "check-reset: PASS"
+	@echo "$(1): PASS"
+endef
+
+check-reset:
+	$(call reset_runs,check-reset,reset,$(check_reset_sources),,mpe_top from $(CHECK_RESET_RTL))
+
+# The same runs on the routed netlists of both levels, with the cell models
+# from the typical Liberty
+check_reset_netlist_sources = $(abspath $(CHECKS_BUILD)/cells/asap7_cells.v $(CHECK_ICG_MODEL) $(CHECK_MACRO_MODELS)) \
+	$(abspath $(CHECKS_BUILD)/netlist/mpe_partition.v $(CHECKS_BUILD)/netlist/mpe_top.v tests/checks/reset_tb.sv)
+
+check-reset-netlist: $(CHECKS_BUILD)/netlist/mpe_partition.v $(CHECKS_BUILD)/netlist/mpe_top.v $(CHECKS_BUILD)/cells/asap7_cells.v
+	$(call reset_runs,check-reset-netlist,reset_netlist,$(check_reset_netlist_sources),-nospecify,the netlists from $(CHECK_PARTITION_DEF) and $(CHECK_TOP_DEF))
 
 # Netlists without physical cells, written from the DEFs
 $(CHECKS_BUILD)/netlist/mpe_partition.v: $(CHECK_PARTITION_DEF) scripts/def_to_verilog.tcl
@@ -207,6 +224,11 @@ check-top-model: $(foreach corner,$(CHECK_MODEL_CORNERS),$(CHECKS_BUILD)/top_mod
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Worst port slack by edge of the block, from the flat boundary runs above
+port-timing: $(CHECKS_BUILD)/top_model/flat_ss.figures $(CHECKS_BUILD)/top_model/flat_ff.figures
+	@python3 scripts/port_timing.py --slow $(CHECKS_BUILD)/top_model/flat_ss.figures --fast $(CHECKS_BUILD)/top_model/flat_ff.figures \
+	    | tee $(CHECKS_BUILD)/top_model/port_timing.txt
+
 # Clock insertion delay and port register skew in laypnr, one level and corner a session
 # The partition is measured from its clock pin without a driver, as its views
 # are written, so that the top adds its own arrival at that pin.
@@ -292,3 +314,20 @@ check-tests:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The checks beside sign-off on the kit update ECO: its netlists, layouts,
+# views and its own sign-off parasitics, in build/checks_eco. The RTL reset
+# check is left out, as the ECO changes no RTL.
+CHECKS_ECO_BUILD ?= build/checks_eco
+
+checks-eco:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks \
+	    CHECKS_LIST="check-reset-netlist check-scan check-flat-timing check-top-model port-timing check-clocks check-targets" \
+	    CHECKS_BUILD=$(CHECKS_ECO_BUILD) \
+	    CHECK_PARTITION_DEF=$(CHECK_ECO_PARTITION_BUILD)/final.def CHECK_TOP_DEF=$(CHECK_ECO_TOP_BUILD)/final.def \
+	    CHECK_PARTITION_LEF=$(CHECK_ECO_PARTITION_BUILD)/views/mpe_partition.lef \
+	    CHECK_PARTITION_SPEF_DIR=$(CHECK_ECO_PARTITION_BUILD)/signoff/parasitics \
+	    CHECK_TOP_SPEF_DIR=$(CHECK_ECO_TOP_BUILD)/signoff/parasitics \
+	    CHECK_TOP_MODEL_DIR=$(abspath $(CHECK_ECO_TOP_BUILD)/views) \
+	    CHECK_CLOCK_PARTITION_LAYOUT=$(CHECK_ECO_PARTITION_BUILD)/final.def \
+	    CHECK_CLOCK_TOP_LAYOUT=$(CHECK_ECO_TOP_BUILD)/final.def

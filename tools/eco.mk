@@ -117,11 +117,11 @@ $(ECO_TOP_BUILD)/final.gds: $(ECO_TOP_DB) $(ECO_PARTITION_BUILD)/final.gds
 	cp $(ECO_TOP_FLOW)/results/asap7/mpe_top/base/6_final.gds $@
 
 # Sign-off of both ECO levels; ECO_SIGNOFF_FLAGS=--record also writes their figures to runs/signoff.csv
-ECO_SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 .PHONY: eco-partition-signoff eco-top-signoff
 
 eco-partition-signoff: $(ECO_PARTITION_DB) $(ECO_PARTITION_BUILD)/final.gds
-	signoff run signoff/mpe_partition_eco.toml --out $(ECO_PARTITION_BUILD)/signoff -j 4 $(ECO_SIGNOFF_FLAGS)
+	signoff run signoff/mpe_partition_eco.toml --out $(ECO_PARTITION_BUILD)/signoff -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_FLAGS)
 
 eco-top-signoff: $(ECO_TOP_DB) $(ECO_TOP_BUILD)/final.gds
-	signoff run signoff/mpe_top_eco.toml --out $(ECO_TOP_BUILD)/signoff -j 4 $(ECO_SIGNOFF_FLAGS)
+	signoff run signoff/mpe_top_eco.toml --out $(ECO_TOP_BUILD)/signoff -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_FLAGS)

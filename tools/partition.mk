@@ -35,8 +35,9 @@ partition_lefs = $(call partition_variable,TECH_LEF) $(call partition_variable,S
 # A stage depends on its hash file, so it runs again only on new content.
 define partition_hash
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^); $(if $(partition_hash_text),echo '$(partition_hash_text)';) } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+	@new=$@.new.$$$$; \
+	{ sha256sum $(filter-out FORCE,$^); $(if $(partition_hash_text),echo '$(partition_hash_text)';) } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 $(PARTITION_BUILD)/synth.hash: $(PARTITION_RTL) $(PARTITION_INCLUDES) $(PARTITION_SDC) tools/synth_partition.tcl $(PARTITION_CONFIG) FORCE

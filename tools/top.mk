@@ -40,8 +40,8 @@ $(TOP_CTS_VIEWS)/mpe_partition_%.lib: $(TOP_PARTITION_VIEWS)/mpe_partition_%.lib
 # hash takes in the one before it
 define top_hash
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 $(TOP_BUILD)/synth.hash: $(TOP_RTL) $(wildcard rtl/*.vh) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) tools/top_synth.tcl FORCE
@@ -108,9 +108,9 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.hash $(TOP_BUILD)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 # Sign-off of the routed top; TOP_SIGNOFF_FLAGS=--record also writes its figures to runs/signoff.csv
-TOP_SIGNOFF_FLAGS ?=
+TOP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 top-signoff: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_NETLIST)
-	signoff run signoff/mpe_top.toml --out build/mpe_top/signoff -j 4 $(TOP_SIGNOFF_FLAGS)
+	signoff run signoff/mpe_top.toml --out build/mpe_top/signoff -j $(SIGNOFF_THREADS) $(TOP_SIGNOFF_FLAGS)
 
 # Floorplan, pin, layer, tap and chain checks of the placed top, in OpenROAD
 TOP_CHECK_DEF ?= $(TOP_BUILD)/placed.def

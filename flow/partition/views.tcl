@@ -29,9 +29,12 @@ if {$clocked} {
     set_propagated_clock [all_clocks]
 }
 
-# Take the parasitics from the wires where there are any
+# Take the parasitics from the wires where there are any: from the sign-off
+# extraction of this corner where it is given (VIEW_SPEF), else extracted here
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$routed} {
+if {$routed && [info exists ::env(VIEW_SPEF)]} {
+    read_spef $::env(VIEW_SPEF)
+} elseif {$routed} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
     # Read the extraction back into timing

@@ -89,7 +89,7 @@ Open:
   setup falls from +37.5 to +11.2 ps. The ECO partition's first whole
   sign-off passed every check but the record, which needs a run with
   `--record` (`eco_partition_1`). The ECO top has had no whole sign-off, and
-  `make signoff` does not yet include the ECO (`make signoff-eco` runs it).
+  `make signoff` now includes the ECO at both levels; its first whole run is pending.
 - The top's Liberty model asks up to 14 ps too little hold at the inputs
   against flat timing, because the top's views extract the top themselves
   instead of reading the sign-off parasitics, and its reset arcs carry the
@@ -116,21 +116,28 @@ placed views with its floorplan check and early sign-off, and the failure
 tests of the project's own checks. `.ci/run` calls it after installing
 what is missing. It took 24 minutes on a clean clone of `881b994` (15 cores).
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the
-sign-off command on each, the project's own checks (`make checks`: four-state
-reset, scan shift through every chain, flat timing, clock report, targets)
-and collects the hand-off views of both levels (GDS, LEF, Liberty per
-corner, netlist, SPEF and SDC) in `build/handoff`.
+`make signoff` rebuilds every level from a clean checkout to GDS and signs
+off four designs, one sign-off run at a time: the frozen partition, the
+frozen top, and the kit update ECO of each (`make kit-update`, then the
+scripts in `eco/`). Beside the sign-off runs it builds the next level, runs
+the project's own checks on both designs (`make checks` and `make
+checks-eco`: four-state reset on the RTL and on the routed netlists, scan
+shift through every chain, flat timing with the clock offset, the top's
+timing model against flat timing, port timing by edge, clock report and
+targets), the ECO's target check (`make check-eco`) and collects the
+hand-off views (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF
+and SDC of both levels, for the frozen design in `build/handoff/frozen` and
+the ECO in `build/handoff/eco`). `make signoff SIGNOFF_FLAGS="--release
+--record"` is the release run.
 
-`make signoff-eco` takes the frozen design through the kit update ECO at
-both levels, signs off each ECO level and ends with `make check-eco`. That
-check reads the frozen and ECO DEFs, the ECO netlists and the ECO's own
-record of its changes. It fails on any banned cell (the kit update's list,
-and XOR2 and XNOR2 of every size and Vt) at either level, on a macro that is
-not placed and oriented exactly as in the frozen layout, on an SLVT share over
-the limit at either level or over all levels, and on a count of changed
-instances (added, removed, resized, moved) that differs from the ECO's
-record. It prints those counts as a table for the run records.
+`make check-eco` reads the frozen and ECO DEFs, the ECO netlists and the
+ECO's own record of its changes. It fails on any banned cell (the kit
+update's list, and XOR2 and XNOR2 of every size and Vt) at either level, on
+a macro that is not placed and oriented exactly as in the frozen layout, on
+an SLVT share over the limit at either level or over all levels, and on a
+count of changed instances (added, removed, resized, moved) that differs
+from the ECO's record. It prints those counts as a table for the run
+records.
 
 The project needs these tools on the machine:
 
