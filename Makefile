@@ -86,7 +86,7 @@ SIGNOFF_PHASES := \
     eco-partition-signoff+top-views,checks+check-eco \
     eco-top-signoff \
     eco-top-views \
-    checks-eco+handoff
+    checks-eco+handoff,top-picture,eco-top-picture
 SIGNOFF_LOGS := build/signoff_steps
 
 .PHONY: signoff

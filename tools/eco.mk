@@ -125,3 +125,13 @@ eco-partition-signoff: $(ECO_PARTITION_DB) $(ECO_PARTITION_BUILD)/final.gds
 
 eco-top-signoff: $(ECO_TOP_DB) $(ECO_TOP_BUILD)/final.gds
 	signoff run signoff/mpe_top_eco.toml --out $(ECO_TOP_BUILD)/signoff -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_FLAGS)
+
+# Picture of the routed ECO top with its signal wires, drawn by OpenROAD
+.PHONY: eco-top-picture
+eco-top-picture: $(ECO_TOP_BUILD)/final.png
+
+$(ECO_TOP_BUILD)/final.png: $(ECO_TOP_BUILD)/final.def $(ECO_PARTITION_VIEWS)/mpe_partition.lef scripts/top_picture.tcl
+	TOP_DEF=$< TOP_LEFS="$(filter-out $(TOP_PARTITION_LEF),$(TOP_LEFS)) $(abspath $(ECO_PARTITION_VIEWS))/mpe_partition.lef" \
+	TOP_PICTURE=$@ TOP_PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit scripts/top_picture.tcl
+	@echo "eco-top-picture: wrote $@"
