@@ -21,4 +21,5 @@ top_model_1                top        views        --         --         --     
 top_route_3                top        GDS          +117.7     0          +9.8        0            0      116,000 die
 signoff_closing            both       GDS          +117.7     0          +9.8        0            0      116,000 die
 eco_partition_1            partition  ECO, GDS     +11.2      0          +14.9       --           0      10,219 core, 54.9%
+eco_top_1                  top        ECO, GDS     +116.4     0          +10.2       --           0      116,000 die
 =========================  =========  ===========  =========  =========  ==========  ===========  =====  ======================
