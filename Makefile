@@ -3,8 +3,10 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-# Cores of each sign-off run, and flags for all four ("--release --record" at a release)
-SIGNOFF_THREADS := 8
+# Cores of each sign-off run, and flags for all four: "--release" at a release,
+# which compares each level's figures with runs/signoff.csv, or "--record" in
+# a run of its own to write them there
+SIGNOFF_THREADS := 10
 SIGNOFF_FLAGS ?=
 
 # Partition
@@ -78,7 +80,7 @@ include ci.mk
 # earlier one fails, and the summary counts every step. No two lanes of a
 # phase build the same file. The top's views wait for its sign-off, whose
 # parasitics they read.
-# SIGNOFF_FLAGS goes to all four runs: "--release --record" for a release.
+# SIGNOFF_FLAGS goes to all four runs: "--release" for a release.
 SIGNOFF_PHASES := \
     partition-route,partition-views \
     partition-signoff+top-route,eco-partition,eco-partition-gds \

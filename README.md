@@ -127,8 +127,9 @@ timing model against flat timing, port timing by edge, clock report and
 targets), the ECO's target check (`make check-eco`) and collects the
 hand-off views (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF
 and SDC of both levels, for the frozen design in `build/handoff/frozen` and
-the ECO in `build/handoff/eco`). `make signoff SIGNOFF_FLAGS="--release
---record"` is the release run.
+the ECO in `build/handoff/eco`). `make signoff SIGNOFF_FLAGS=--release` is the release run: it compares each
+level's figures with `runs/signoff.csv`, which a run with `--record` writes
+beforehand.
 
 `make check-eco` reads the frozen and ECO DEFs, the ECO netlists and the
 ECO's own record of its changes. It fails on any banned cell (the kit
