@@ -6,7 +6,7 @@ SHELL := /bin/bash
 # Cores of each sign-off run, and flags for all four: "--release" at a release,
 # which compares each level's figures with runs/signoff.csv, or "--record" in
 # a run of its own to write them there
-SIGNOFF_THREADS := 10
+SIGNOFF_THREADS := 12
 SIGNOFF_FLAGS ?=
 
 # Partition

@@ -243,9 +243,12 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
        1.6 um to 2 um, the rule's widest, at a 4.2 um pitch. The grid is sized
        with each partition's logic power 5% above the frozen figure.
      - sign-off ir of the top, frozen and at ECO power (``top_route_3``);
-       ECO trial (``eco_trial_1``)
+       ECO trial (``eco_trial_1``); sign-off ir of the ECO top
+       (``eco_top_1``, ``release_1_0``)
      - passed on the frozen design: 1.28% on VDD and 1.25% on VSS, from 1.48%
-       and 1.42%. At 51.4 mW a partition (logic +5%): 1.32% and 1.29%.
+       and 1.42%. At 51.4 mW a partition (logic +5%): 1.32% and 1.29%. The
+       ECO top reads 1.29% and 1.26%, with each partition at its ECO power of
+       50.1 mW.
    * - DR-17
      - medium
      - Repair under the scaled layer RC on a routed database uses estimated
@@ -259,7 +262,10 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
      - passed in the trial: three rounds closed the partition at +11.2 ps
        setup and +14.9 ps hold at sign-off, and flat timing of the ECO
        hierarchy passed (+10.3 ps setup at SS, +13.9 ps hold at FF between
-       registers). The ECO's own sign-off is planned.
+       registers). The ECO's own sign-off passed every design check at both
+       levels, with the same figures (``eco_partition_1``, ``eco_top_1``),
+       and flat timing of the ECO hierarchy (``make checks-eco``) passed at
+       SS, TT and FF in both modes with an inner hold shift of 0.0 ps.
    * - DR-18
      - medium
      - An SLVT XOR replaced by an SLVT NOR2 and AOI21 adds an SLVT cell, which
@@ -273,7 +279,10 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
        the ECO trial
      - passed in the trial: 23 cells banned, no banned instance left at either
        level, SLVT share of the partition 10.95% after the ECO (14.5%
-       before). The ECO's own checks are planned.
+       before). ``make check-eco`` passed on the ECO of the current frozen
+       design: no banned instance at either level, macros where they were,
+       SLVT 10.95% in the partition, 0.0% at the top and 10.4% over all
+       levels (``eco_partition_1``).
    * - DR-19
      - medium
      - With both clocks at 100 MHz, a read has been answered and the
@@ -306,8 +315,9 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
      - clock report (``make check-clocks``) and flat timing, frozen and ECO
      - passed on the frozen design: -3.9 ps at SS and -0.3 ps at FF in the
        clock report, +0.9 ps and +0.5 ps flat (``top_route_3``). Before, the
-       offset was -22.8 ps at SS and +28.4 ps at FF. The ECO's offset is
-       planned.
+       offset was -22.8 ps at SS and +28.4 ps at FF. After the ECO, flat
+       timing gives +1.9 ps at SS, +1.0 ps at TT and +1.1 ps at FF
+       (``eco_top_1``).
    * - DR-21
      - medium
      - The design dropped a raised request on an APB reset, which the
