@@ -265,7 +265,9 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
        registers). The ECO's own sign-off passed every design check at both
        levels, with the same figures (``eco_partition_1``, ``eco_top_1``),
        and flat timing of the ECO hierarchy (``make checks-eco``) passed at
-       SS, TT and FF in both modes with an inner hold shift of 0.0 ps.
+       SS, TT and FF in both modes with an inner hold shift of 0.0 ps. Both
+       ECO levels gave SIGNOFF PASS under the release bars
+       (``release_1_0``).
    * - DR-18
      - medium
      - An SLVT XOR replaced by an SLVT NOR2 and AOI21 adds an SLVT cell, which

@@ -8,27 +8,50 @@ store path. The outline and its derivation are in :doc:`specification`,
 section Floorplan. Port widths and the protocol at each port are in
 :doc:`interface`.
 
-Views
------
+What is delivered
+-----------------
 
-The Makefile builds the hand-off views from a clean checkout, for the frozen
-design and again for the kit update ECO. You integrate the ECO views once they
-pass sign-off.
+Two designs are delivered, each as both levels: the frozen design, signed off
+on the installed kit, and the kit update ECO of it, signed off on the updated
+rules (the kit update's banned cells and its scaled extraction). Integrate the
+ECO on the updated kit, and the frozen design only where the kit update does
+not apply. Both have the same outline, pins, pin order and macro placement.
+
+``make signoff`` rebuilds both from a clean checkout and signs off each of the
+four, and ``make handoff`` collects their views:
+
+=======================================  ========================================================
+Folder                                   Contents
+=======================================  ========================================================
+``build/handoff/frozen/mpe_top``         frozen top: ``mpe_top.gds``, ``mpe_top.lef``,
+                                         ``mpe_top_ss.lib``, ``mpe_top_tt.lib``, ``mpe_top_ff.lib``,
+                                         ``mpe_top.v``, ``mpe_top.spef``, ``mpe_top.sdc``
+``build/handoff/frozen/mpe_partition``   the same for the frozen partition (``mpe_partition.*``)
+``build/handoff/eco/mpe_top``            the same for the ECO top
+``build/handoff/eco/mpe_partition``      the same for the ECO partition
+=======================================  ========================================================
 
 =========  ==================================================================
 View       Contents
 =========  ==================================================================
-GDS        full layout of mpe_top with the partitions and macros merged
-LEF        abstract of mpe_top with pins, supply pins and routing
-           obstructions
-Liberty    timing model of mpe_top in func mode, one file for each corner
-           named in the specification, section Clocks
-Netlist    Verilog of mpe_top and mpe_partition after routing
-SPEF       parasitics of mpe_top and of mpe_partition, for flat timing
-SDC        constraints of mpe_top, one file a mode (func, shift)
+GDS        full layout; the top's has the eight partitions and all macros
+           merged, so it is the only GDS that you need to place
+LEF        abstract with pins, supply pins and routing obstructions
+Liberty    timing model in func mode, one file for each corner (SS, TT, FF),
+           each written in a session of its own with only that corner loaded.
+           The top's is written on the parasitics that its sign-off extracted,
+           with the clock tree path arcs that give its insertion delay
+Netlist    Verilog after routing; the top's instantiates mpe_partition eight
+           times
+SPEF       the level's routed parasitics, for flat timing: the top's without
+           the partitions, which take the partition's SPEF once a copy
+SDC        constraints in func mode as the layout tool wrote them after
+           routing. The port delays name a port register's clock pin as their
+           reference, so they count from the clock's arrival inside the block.
+           The shift mode's are in ``constraints/``, with MPE_MODE=shift
 =========  ==================================================================
 
-The SRAM macros have typical Liberty only, so the figures in the Liberty model
+The SRAM macros have typical Liberty only, so the figures in the Liberty models
 that involve them are estimates.
 
 Pins
@@ -53,43 +76,89 @@ south      scan_en, scan_in, scan_out                          between the APB g
 
 The layers and exact positions of the pins are those of the LEF.
 
-Supplies
---------
+Power
+-----
 
 The block has one supply pair, VDD and VSS, with no power gating and no
-level shifters. Its supply pins are the M9 straps of the top grid, and it
-expects a bump of each rail on the pattern given in :doc:`specification`,
-section Power grid. Each bump must land on the M9 straps under its pad. The
-static drop budget of the block assumes that pattern and the macro power
-stated in the specification.
+level shifters. Its supply pins are the M9 straps of the top grid (2 um wide
+at a 4.2 um pitch on M8 and M9), and it is fed from the cluster's bumps on the
+pattern of :doc:`specification`, section Power grid: each rail has a bump at
+a 50 um pitch in both directions, the two rails offset by half a pitch, and
+each bump lands on the M9 straps under a 16 um pad. On the block's outline
+that gives these bump sites, in um from the die's lower left corner:
 
-Clocks and resets
------------------
+====  ======  ===================================  ========================
+Rail  Bumps   x                                    y
+====  ======  ===================================  ========================
+VDD   50      25, 75, 125, ... 475 (10 columns)    16, 66, 116, 166, 216
+VSS   36      50, 100, 150, ... 450 (9 columns)    41, 91, 141, 191
+====  ======  ===================================  ========================
+
+Sign-off feeds each bump at nine points on the M9 straps under its pad
+(``signoff/mpe_top.power.toml``, written by ``scripts/make_top_bumps.py``).
+If the cluster's bump map differs, the drop below no longer holds, and the
+top's static drop has to be run again on the real sites.
+
+Static drop, at TT in the workload of the sign-off bench (release_1_0):
+
+==================  ===============  ===============  ================
+Design              Partition        Top              Budget
+==================  ===============  ===============  ================
+frozen              0.39% / 0.37%    1.28% / 1.25%    0.5% and 1.5%
+ECO                 0.39% / 0.37%    1.29% / 1.26%    0.5% and 1.5%
+==================  ===============  ===============  ================
+
+(VDD / VSS.) The two levels add, and the sum stays inside the 2% of the
+supply that the specification allows on each rail.
+
+The power figures are estimates. The block draws 402.4 mW at TT in the
+workload (frozen), of which each partition draws 49.8 mW (50.1 mW after the
+ECO), 41.5 mW of it in its five macros. The macros' power is the one assumed
+in the specification, since the kit's memory views have no power data, and
+their timing views are typical only. The drop rests on those figures too.
+
+Clocks
+------
 
 =============  =====================================================================
 Port           Use
 =============  =====================================================================
 core_clk       clock of the engine. Its tree inside the block is balanced to the
-               partitions, and the Liberty model gives its insertion delay
+               partitions' registers, and the Liberty model gives its insertion
+               delay as clock tree path arcs
 apb_clk        clock of the APB slave, asynchronous to core_clk, at any ratio
                of the two frequencies
-core_rst_n     reset of the core_clk domain, active low, asynchronous
-apb_rst_n      reset of the apb_clk domain, active low, asynchronous
 =============  =====================================================================
 
 The mean insertion delay from each clock port to the registers, in the clock
-report of signoff_closing, is:
+report of release_1_0 (``make checks`` and ``make checks-eco``), is:
 
-=========  ========  ========  ========
-Clock      SS        TT        FF
-=========  ========  ========  ========
-core_clk   442.6 ps  333.0 ps  270.0 ps
-apb_clk    82.6 ps   61.4 ps   49.9 ps
-=========  ========  ========  ========
+=========  ========  ========  ========  ========  ========  ========
+Clock      SS        TT        FF        SS, ECO   TT, ECO   FF, ECO
+=========  ========  ========  ========  ========  ========  ========
+core_clk   442.6 ps  333.0 ps  270.0 ps  449.8 ps  338.3 ps  274.3 ps
+apb_clk    82.6 ps   61.4 ps   49.9 ps   83.7 ps   62.1 ps   50.5 ps
+=========  ========  ========  ========  ========  ========  ========
 
-The partitions' registers arrive within 4 ps of the top's own on average
-(-3.9 ps at SS, -1.8 ps at TT and -0.3 ps at FF), because the top's tree is
-balanced to the partitions' mean register arrival.
+The ECO adds about 7 ps at SS, from the kit update's higher wire capacitance
+on a tree that it does not rebuild. The partitions' registers arrive within
+4 ps of the top's own on average (clock report, frozen: -3.9 ps at SS,
+-1.8 ps at TT and -0.3 ps at FF; ECO: -3.0 ps, -1.2 ps and +0.2 ps; flat
+timing gives +0.9, +0.4 and +0.5 ps frozen, and +1.9, +1.0 and +1.1 ps after
+the ECO), because the top's tree is balanced to the partitions' mean register
+arrival. Balance the cluster's tree to the block's clock pins with
+the insertion delay of the Liberty model, as the block's own port budgets
+count from that arrival.
+
+Resets
+------
+
+=============  =====================================================================
+Port           Use
+=============  =====================================================================
+core_rst_n     reset of the core_clk domain, active low, asynchronous
+apb_rst_n      reset of the apb_clk domain, active low, asynchronous
+=============  =====================================================================
 
 Both resets are synchronized inside, so you can drive them from any source.
 To bring the block up, you follow this sequence:
@@ -108,7 +177,14 @@ To bring the block up, you follow this sequence:
 Either domain can be reset alone at any time. What that does to traffic and
 registers is given in :doc:`interface`, section Resets. After a core reset
 alone you must write CTRL again, because the APB registers live in the core
-domain.
+domain. The resets have no port budget: sign-off times them with a maximum
+delay to their synchronizers, and their arcs in the Liberty model include the
+clock insertion delay, so do not time them through the model.
+
+The four-state reset check holds every output port at a known value from the
+first settled cycle in reset and through 64 idle cycles after release. It
+passes on the RTL and on the routed netlists of both levels, for the frozen
+design and the ECO, and again from random start states (seeds 1 to 3).
 
 Scan
 ----
@@ -128,11 +204,21 @@ shift   1         both clock ports at the shift period, from the tester
 The periods of both modes are in :doc:`specification`, section Clocks.
 Capture cycles are run in func. The reset ports do not disturb shifting.
 
-At the first placements each partition chain held 522 or 523 flops, and the
-top's own chains held 987, 985 and 985 flops on core_clk and 57 on apb_clk
-(run records partition_placement_first and top_placement_first in
-``runs/``). The scan shift simulation passes through all 36 chains of the
-placed layouts.
+The chains traced in the routed netlists (release_1_0, ``make check-scan``)
+are the same in the frozen design and the ECO:
+
+===================  ==========  ==============  ==========
+Chains               scan_in     Flops a chain   Clock
+===================  ==========  ==============  ==========
+partitions, 4 each   0 to 31     522 or 523      core_clk
+top                  32          988             core_clk
+top                  33, 34      986             core_clk
+top                  35          58              apb_clk
+===================  ==========  ==============  ==========
+
+That is 19,746 flops. The scan shift simulation shifts a pattern through all
+36 chains of the routed netlists of both designs. No test patterns have been
+generated.
 
 Timing at the ports
 -------------------
@@ -152,35 +238,105 @@ all, in shift          its clock   2.5 ns        2.5 ns
 Minimum input and output delays are 0. Each input is driven by a
 BUFx4_ASAP7_75t_R, and each output drives 10 fF. The cluster's logic must fit
 in the delays above. The block keeps the rest of the core_clk period, 611 ps
-after a west input and 666 ps after an east input. The resets are asynchronous
-and have no budget. scan_en is static in func.
+after a west input and 666 ps after an east input. scan_en is static in func.
 
-Open items
-----------
+The worst slack of each edge, flat through both levels on the sign-off
+parasitics in func mode (``make port-timing``), with the same budgets but
+counted from the edge at the clock port, as a parent that reads the Liberty
+model with its clock at the port sees them (ECO, release_1_0):
 
-These points are still open, and you should not integrate the views until
-they are closed:
+=============  ====================  =====================  =====================  =====================
+Edge           Input setup, SS       Input hold, FF         Output setup, SS       Output hold, FF
+=============  ====================  =====================  =====================  =====================
+west           +597.8 ps             -213.5 ps              -255.4 ps              +332.9 ps
+east           +615.5 ps             -220.7 ps              -208.6 ps              +317.1 ps
+south, APB     +2448.6 ps            -34.7 ps               +2359.5 ps             +109.5 ps
+south, scan    --                    -229.3 ps              --                     +104.4 ps
+=============  ====================  =====================  =====================  =====================
 
-* Both levels of the frozen design give SIGNOFF PASS in one run from a clean
-  checkout (signoff_closing). The top's drop is 1.28% on VDD and 1.25% on VSS
-  of its 1.5% share, and 1.32% and 1.29% with each partition's logic 5% above
-  its frozen power (top_route_3).
-* The top's views (``make handoff``: abstract, Liberty at SS, TT and FF in the
-  functional mode, netlist, SPEF and SDC) are written from the routed top. The
-  Liberty model differs from a flat run of the boundary paths by up to
-  14.8 ps, and its hold requirements at the inputs are up to 14 ps too small
-  (top_model_1), because the views are written from their own extraction
-  rather than the sign-off parasitics. Do not time core_rst_n and apb_rst_n
-  through the model, since their arcs include the clock insertion delay.
-* The kit update ECO has been tried once on copies of the closed databases
-  (eco_trial_1), and both levels closed on the updated rules with no banned
-  instance. The ECO has not had a whole sign-off, and its views are not yet
-  built by ``make signoff``.
-* The bump pattern of the specification is an assumption. It has to be checked
-  against the cluster's bump map.
-* The order of the pins along each edge is set by the top's placement scripts
-  (top_placement_first) and has not been agreed with the cluster.
-* The block's power is an estimate: 402.4 mW at TT in the workload, of which
-  each partition draws 49.8 mW, 41.5 mW of it in its macros at the assumed
-  macro power (signoff_closing).
-* No test patterns have been generated.
+Counted from the port, the block's inputs are captured and its outputs
+launched one insertion delay late (449.8 ps at SS and 274.3 ps at FF for
+core_clk), which moves setup slack from the outputs to the inputs and turns
+the inputs' zero minimum delay into a hold miss. With the cluster's tree
+balanced to the model's insertion delay, the slack is that of sign-off, which
+passes at every port. Read against the budgets, an input may arrive its budget
+plus its setup slack after the edge at the clock port (1,097.8 ps on the
+west edge at SS), and an output is valid the period less its budget less its
+setup slack after it (866.4 ps on the west edge at SS). The frozen design's
+figures are within 16 ps of these.
+
+The top's Liberty model matches flat timing of the same paths to within 7 ps
+on the data ports (``make check-top-model``, ECO, release_1_0): it asks up to
+6.9 ps more hold than flat at the inputs and gives the clock-to-output within
+1.3 ps. At scan_in it asks up to 10.0 ps less hold than flat. The reset
+ports' arcs differ by up to 414 ps, because they include the insertion
+delay.
+
+What the ECO changed
+--------------------
+
+The kit update bans 23 cells (``make kit-update`` finds them by name in the
+installed kit): every XOR2 and XNOR2 of every Vt, and the SLVT buffers and
+inverters of unit drive or less, as :doc:`specification`, section Kit update,
+states. It also raises the wire capacitance in the layer RC and the
+extraction rules. The ECO (``eco/``) replaced each banned
+instance on the frozen databases, an XOR2 by an AOI21 fed by a NOR2 of its
+inputs and an XNOR2 by an OAI21 fed by a NAND2, in LVT or RVT, placed the new
+cells with every other cell locked, repaired slew, setup and hold on the
+updated extraction, and rerouted the touched nets. Every register kept its
+name.
+
+The changed instances, from ``make check-eco`` (release_1_0):
+
+==============  =======  =======  =======  =======  ===========
+Level           Added    Removed  Resized  Moved    Banned left
+==============  =======  =======  =======  =======  ===========
+mpe_partition   1,232    0        2,435    1,073    0
+mpe_top         11       0        11       11       0
+==============  =======  =======  =======  =======  ===========
+
+In the partition, 1,039 XOR2 and XNOR2 became gate pairs and 956 banned
+buffers and inverters were swapped to LVT; the ECO then closed setup and hold
+on the updated extraction in three rounds of repair and reroute. At the top,
+11 XOR2 and XNOR2 became gate pairs, with no repair needed. A replaced gate
+counts as one instance resized (the XOR2 becomes the AOI21 under its name)
+and one added. The outline, the pins and their order, and the
+place and orientation of every macro are those of the frozen design.
+
+==============================  ================  ================
+Figure (release_1_0)            Frozen            ECO
+==============================  ================  ================
+Partition setup SS / hold FF    +37.5 / +10.7 ps  +11.2 / +14.9 ps
+Top setup SS / hold FF          +117.7 / +9.8 ps  +116.4 / +10.2 ps
+Partition cells                 23,167            24,399
+Top cells                       10,366            10,377
+SLVT, partition / all levels    14.5% / 13.7%     10.95% / 10.4%
+Partition power (TT, workload)  49.8 mW           50.1 mW
+==============================  ================  ================
+
+What was run and what was not
+-----------------------------
+
+Run, in one ``make signoff`` from a clean checkout at the release commit
+(release_1_0): the whole sign-off of all four designs, each SIGNOFF PASS with
+``--release``; the project's checks on both designs (four-state reset on the
+RTL and on the routed netlists, scan shift through all 36 chains, flat timing
+of both levels at SS, TT and FF in both modes with the clock offset, the
+top's model against flat timing, port timing, the clock report and the
+targets); the ECO's target check; and the hand-off views.
+
+Not run, or run in part:
+
+* DRC covers 240 of the top's 1,200 windows of 10 um, as the sign-off command
+  draws them. LVS traces metal and vias to the cells' pins; the kit has no
+  device-level deck.
+* The memories have typical timing views only, and their power is assumed,
+  so every path through them, the power and the drop are estimates.
+* No test patterns and no fault coverage: the scan chains are only shifted.
+* The top's model is checked in func mode only; shift mode is judged by
+  sign-off and flat timing.
+* The bump pattern is the specification's, not checked against the cluster's
+  bump map, and the order of the pins along each edge has not been agreed
+  with the cluster.
+* Four mutants survive the testbench (top #20, partition #6, #95 and #107),
+  each argued in the document on surviving mutants.

@@ -22,5 +22,6 @@ top_route_3                top        GDS          +117.7     0          +9.8   
 signoff_closing            both       GDS          +117.7     0          +9.8        0            0      116,000 die
 eco_partition_1            partition  ECO, GDS     +11.2      0          +14.9       --           0      10,219 core, 54.9%
 eco_top_1                  top        ECO, GDS     +116.4     0          +10.2       --           0      116,000 die
-eco_signoff_1              both       ECO, GDS     +116.4     0          +10.2       --           0      116,000 die
+eco_signoff_1              both       ECO, GDS     +11.2      0          +10.2       --           0      116,000 die
+release_1_0                all four   release      +11.2      0          +9.8        0            0      116,000 die
 =========================  =========  ===========  =========  =========  ==========  ===========  =====  ======================

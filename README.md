@@ -7,45 +7,80 @@ into per-group codebooks and activations as FP16. The engine accumulates a
 cycle, on ASAP7 at 900 MHz. It is built as one top level (mpe_top) and eight
 copies of one hardened partition (mpe_partition), with 40 SRAM macros.
 
-![Routed top](runs/signoff_closing.png)
+**Release 1.0 is commit `4b17ff5`.** One `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit rebuilt every
+level and gave SIGNOFF PASS under the release bars for all four designs: the
+frozen partition, the frozen top, and the kit update ECO of each. The
+project's own checks passed on both designs in the same run, and all 20
+steps of the run passed in 127 minutes (run `release_1_0`). The commits after
+`4b17ff5` change only documents and run records. The ECO is the design to integrate on the updated kit; its
+hand-off views and the integration notes are in `build/handoff/eco` and
+[doc/integration.rst](doc/integration.rst).
 
-The routed top (run `signoff_closing`): the eight partitions in two rows on
+![Routed ECO top](runs/release_1_0.png)
+
+The routed ECO top (run `release_1_0`): the eight partitions in two rows on
 either side of the spine, the ingress and APB slave in the west strip and the
 drain unit in the east strip.
 
 ## Targets and results
 
-Figures are from the runs named. Those of `signoff_closing` come from one
-`make signoff` on a clean checkout of commit `652359e`, which rebuilt and
-signed off both levels and ran the project's checks. The commit column gives
-the commit on which each figure was measured.
+All figures are from the run `release_1_0`, one `make signoff` on a clean
+checkout of commit `4b17ff5`, unless the row names another run.
 
-| Target | Limit | Result | Run | Commit |
-|---|---|---|---|---|
-| Sustained rate (workload) | >= 63.9 MACs a cycle | 64.0 | sign-off bench, both levels (`signoff_closing`) | 652359e |
-| Operand latency | <= 14 cycles | 13 | sign-off bench (`signoff_closing`) | 652359e |
-| Drain latency | <= 9 cycles | 7 | sign-off bench (`signoff_closing`) | 652359e |
-| Lines and branches covered | >= 90% | 100%, 100% at both levels | sign-off coverage (`signoff_closing`) | 652359e |
-| Mutants caught, all / control | >= 85% / 70% | top 29 of 30 / 20 of 20; partition 29 of 30 / 18 of 20 | sign-off mutants (`signoff_closing`) | 652359e |
-| Partition sign-off | SIGNOFF PASS | PASS, 27 checks (lock not applicable outside the project folder) | `signoff_closing` | 652359e |
-| Partition setup / hold | >= 0 at SS / FF | +37.5 ps / +10.7 ps | `signoff_closing` | 652359e |
-| Partition static drop | <= 0.5% | 0.39% VDD, 0.37% VSS (estimate: assumed macro power) | `signoff_closing` | 652359e |
-| Partition utilization, routed | 53% | 54.3% | `signoff_closing` | 652359e |
-| Top sign-off | SIGNOFF PASS | PASS, 28 checks (lock not applicable outside the project folder) | `signoff_closing` | 652359e |
-| Top setup / hold | >= 0 | +117.7 ps at SS / +9.8 ps at FF | `signoff_closing` | 652359e |
-| Top static drop | <= 1.5%, and <= 1.40% for the kit update | 1.28% VDD, 1.25% VSS (estimate: assumed macro power) | `signoff_closing` | 652359e |
-| Top static drop at ECO power | <= 1.5% | 1.32% VDD, 1.29% VSS, each partition at 51.4 mW | `top_route_3` | 8de96d5 |
-| Flat setup / hold between registers | >= 0 | +36.8 ps at SS / +10.7 ps at FF, both modes | `signoff_closing` (`make checks`) | 652359e |
-| Clock offset, partitions less top | within 20 ps at SS and FF | -3.9 ps at SS, -0.3 ps at FF (clock report); +0.9 ps and +0.5 ps flat | `signoff_closing` (`make checks`) | 652359e |
-| SLVT share, partition / top / all levels | <= 32% | 14.5% / 0.0% / 13.7% | `signoff_closing` (`make checks`) | 652359e |
-| Channels and spine | <= 12 um | 11.98 um, 11.88 um | `signoff_closing` (`make checks`) | 652359e |
-| Outline at RTL freeze | die 10,655 um2 and 116,000 um2 | 103.22 x 103.22 um and 500 x 232 um | `signoff_closing` | 652359e |
-| Cells, all levels | planned size: 23,167 a partition, about 10,400 at the top | 195,702 placed (8 x 23,167 + 10,366 at the top) | `signoff_closing` | 652359e |
+| Target | Limit | Frozen | Kit update ECO |
+|---|---|---|---|
+| Sign-off, partition | SIGNOFF PASS, --release | PASS, 29 checks | PASS, 30 checks |
+| Sign-off, top | SIGNOFF PASS, --release | PASS, 30 checks | PASS, 31 checks |
+| Sustained rate (workload) | >= 63.9 MACs a cycle | 64.0 | 64.0 |
+| Operand latency | <= 14 cycles | 13 | 13 |
+| Drain latency | <= 9 cycles | 7 | 7 |
+| Lines and branches covered | >= 90% | 100%, 100% at both levels | the same |
+| Mutants caught, all / control | >= 85% / 70% | top 29 of 30 / 20 of 20; partition 29 of 30 / 18 of 20 | the same |
+| Partition setup / hold | >= 0 at SS / FF | +37.5 ps / +10.7 ps | +11.2 ps / +14.9 ps |
+| Top setup / hold | >= 0 at SS / FF | +117.7 ps / +9.8 ps | +116.4 ps / +10.2 ps |
+| Flat setup / hold between registers | >= 0 | +36.8 ps / +10.7 ps | +10.3 ps / +13.1 ps |
+| Clock offset, partitions less top (flat) | within 20 ps | +0.9 ps at SS, +0.5 ps at FF | +1.9 ps at SS, +1.1 ps at FF |
+| Partition static drop | <= 0.5% | 0.39% VDD, 0.37% VSS | 0.39% VDD, 0.37% VSS |
+| Top static drop | <= 1.5%, and <= 1.40% for the kit update | 1.28% VDD, 1.25% VSS | 1.29% VDD, 1.26% VSS |
+| Power, TT workload (estimate) | -- | 402.4 mW | 404.6 mW |
+| SLVT share, partition / top / all levels | <= 32% | 14.5% / 0.0% / 13.7% | 10.95% / 0.0% / 10.4% |
+| Banned instances (kit update) | 0 at every level | -- | 0 and 0 |
+| Partition utilization, routed | 53% | 54.3% | 54.9% |
+| Channels and spine | <= 12 um | 11.98 um, 11.88 um | the same |
+| Outline | die 10,655 um2 and 116,000 um2 | 103.22 x 103.22 um and 500 x 232 um | unchanged |
+| Cells, all levels | planned: 23,167 a partition, about 10,400 at the top | 195,702 (8 x 23,167 + 10,366) | 205,569 (8 x 24,399 + 10,377) |
+| Top model against flat, data ports | stated | within 7 ps | within 7 ps |
 
-The requirements estimated 24,000 cells a partition, 16,000 at the top and
-208,000 in all. LANES is at 4, the largest value they accept, so the planned
-size is the measured one, and nothing is added to reach the estimate (DR-23
-in the design review).
+The drop, the power and every path through the memories rest on the kit's
+typical-only memory views and the assumed macro power, so they are
+estimates. The requirements estimated 24,000 cells a partition, 16,000 at the
+top and 208,000 in all. LANES is at 4, the largest value they accept, so the
+planned size is the measured one, and nothing is added to reach the estimate
+(DR-23 in the design review).
+
+## The kit update ECO
+
+The kit update bans 23 cells (every XOR2 and XNOR2, and the SLVT buffers and
+inverters of unit drive or less) and raises the wire capacitance. `make
+kit-update` reads both from the installed kit, and the scripts in `eco/` take
+the frozen databases through the ECO: each banned instance is replaced by
+allowed cells of the same function, the new cells are placed with every other
+cell locked, and the touched nets are rerouted and repaired on the updated
+extraction until setup and hold close at SS and FF. Outlines, pins, pin order
+and macro placement stay as they were, which the sign-off's frozen check and
+`make check-eco` confirm.
+
+Changed instances, from `make check-eco` in `release_1_0`:
+
+| Level | Added | Removed | Resized | Moved | Banned left |
+|---|---|---|---|---|---|
+| mpe_partition | 1,232 | 0 | 2,435 | 1,073 | 0 |
+| mpe_top | 11 | 0 | 11 | 11 | 0 |
+
+In the partition 1,039 XOR2 and XNOR2 became gate pairs and 956 banned
+buffers and inverters were swapped to LVT; the rest are repair. At the top
+11 XOR2 and XNOR2 became gate pairs, and no repair was needed.
 
 ## RTL freeze
 
@@ -60,47 +95,47 @@ both at the top:
   acknowledge, because the APB reset run failed with core_clk as slow as
   apb_clk (DR-19 and DR-21).
 
-The partition's RTL is unchanged. The outlines at freeze are:
+The partition's RTL is unchanged, and the ECO changes no RTL. The outlines at
+freeze are:
 
 | Level | Die | Core | Utilization |
 |---|---|---|---|
-| mpe_partition | 103.22 x 103.22 um | 101.20 x 100.98 um | 54.3% on the routed partition |
+| mpe_partition | 103.22 x 103.22 um | 101.20 x 100.98 um | 54.3% routed (54.9% after the ECO) |
 | mpe_top | 500.00 x 232.00 um | 497.88 x 229.77 um | partitions and strips |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its cases, the RTL at
-full size (LANES = 4), the testbench (twelve runs, 100% of lines and branches), the
-constraints of both modes at both levels, and both levels of the frozen
-design, routed to GDS. One `make signoff` from a clean checkout of `652359e`
-rebuilt both levels and gave SIGNOFF PASS on each, with an empty pending
-list, and the project's checks (four-state reset, scan shift through all 36
-chains, flat timing at every corner in both modes, the top's timing model
-against flat timing, clock report and targets) passed in the same run
-(`signoff_closing`). The clock trees of the two levels are balanced to each
-other, the APB crossing holds at any clock ratio, and the top's grid leaves
-room for the kit update.
+full size (LANES = 4), the testbench (twelve runs, 100% of lines and
+branches), the constraints of both modes at both levels, both levels of the
+frozen design and of the kit update ECO, routed to GDS and signed off under
+the release bars in one run from a clean checkout (`release_1_0`), with an
+empty pending list. The project's checks passed on both designs in that run:
+four-state reset on the RTL and on the routed netlists, scan shift through
+all 36 chains, flat timing at SS, TT and FF in both modes with the clock
+offset between the levels, the top's timing model against flat timing, port
+timing by edge, the clock report, the targets and the ECO's own targets. The
+hand-off views of both designs and the integration notes are built and
+written.
 
 Open:
 
-- The kit update ECO has scripts for both levels, its own target check and
-  one trial (`eco_trial_1`, on the databases of `top_route_2`): both levels
-  close on the scaled rules with no banned instance, and the partition's
-  setup falls from +37.5 to +11.2 ps. The ECO partition's first whole
-  sign-off passed every check but the record, which needs a run with
-  `--record` (`eco_partition_1`). The ECO top has had no whole sign-off, and
-  `make signoff` now includes the ECO at both levels; its first whole run is pending.
-- The top's Liberty model asks up to 14 ps too little hold at the inputs
-  against flat timing, because the top's views extract the top themselves
-  instead of reading the sign-off parasitics, and its reset arcs carry the
-  clock insertion delay (`top_model_1`).
+- The drop, the power and every path through the memories rest on the kit's
+  typical-only memory views and the assumed macro power, so they are
+  estimates.
+- DRC ran on 240 of the top's 1,200 windows of 10 um, as the sign-off command
+  draws them; LVS traces metal and vias to the cells' pins, as the kit has no
+  device-level deck.
+- The top's Liberty model, now written on the sign-off parasitics, is within
+  7 ps of flat timing on the data ports, but asks up to 10 ps less hold than
+  flat at scan_in, and its reset arcs carry the clock insertion delay
+  (`eco_top_1`, `release_1_0`).
 - Four mutants survive (top #20, partition #6, #95 and #107). None can change
   a port for any input that the interface allows, as `doc/mutants.rst` shows
   for each. Top #8 and #103 are caught by the specials and apb_reset runs.
-- The drop, the power and every path through the memories rest on the kit's
-  typical-only memory views and the assumed macro power, so they are
-  estimates. DRC ran on 240 of the top's 1,200 windows, as the command draws
-  them.
+- No test patterns have been generated; the chains are only shifted.
+- The bump pattern is the specification's, and the order of the pins along
+  each edge has not been agreed with the cluster.
 
 ## Building and testing
 
@@ -114,7 +149,8 @@ mutant checks at both levels, the partition flow through placement with its
 checks, equivalence and early sign-off, the top placed on the partition's
 placed views with its floorplan check and early sign-off, and the failure
 tests of the project's own checks. `.ci/run` calls it after installing
-what is missing. It took 24 minutes on a clean clone of `881b994` (15 cores).
+what is missing. It took 28 minutes on a clean clone of `59513cc` (15 cores),
+with an empty HOME; the later commits change no step of it.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and signs
 off four designs, one sign-off run at a time: the frozen partition, the
