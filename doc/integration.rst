@@ -48,7 +48,9 @@ SPEF       the level's routed parasitics, for flat timing: the top's without
 SDC        constraints in func mode as the layout tool wrote them after
            routing. The port delays name a port register's clock pin as their
            reference, so they count from the clock's arrival inside the block.
-           The shift mode's are in ``constraints/``, with MPE_MODE=shift
+           The frozen top's leaves scan_en free, as its layout timed the shift
+           paths too; the ECO top's holds scan_en at 0. The shift mode's
+           constraints are in ``constraints/``, with MPE_MODE=shift
 =========  ==================================================================
 
 The SRAM macros have typical Liberty only, so the figures in the Liberty models
