@@ -149,8 +149,8 @@ mutant checks at both levels, the partition flow through placement with its
 checks, equivalence and early sign-off, the top placed on the partition's
 placed views with its floorplan check and early sign-off, and the failure
 tests of the project's own checks. `.ci/run` calls it after installing
-what is missing. It took 28 minutes on a clean clone of `59513cc` (15 cores),
-with an empty HOME; the later commits change no step of it.
+what is missing. It passed all 7 steps in 23 minutes on a clean clone of the
+release commit `4b17ff5` (15 cores), with an empty HOME.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and signs
 off four designs, one sign-off run at a time: the frozen partition, the
