@@ -135,3 +135,17 @@ $(ECO_TOP_BUILD)/final.png: $(ECO_TOP_BUILD)/final.def $(ECO_PARTITION_VIEWS)/mp
 	TOP_PICTURE=$@ TOP_PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit scripts/top_picture.tcl
 	@echo "eco-top-picture: wrote $@"
+
+# Further draws of the DRC windows at each ECO level, one folder a draw
+# Sign-off's deck runs on a sample of the die's windows; each seed draws
+# another sample.
+DRC_DRAW_THREADS ?= 3
+.PHONY: eco-drc-draws eco-partition-drc-draws
+eco-drc-draws: eco-partition-drc-draws eco-top-drc-seed1 eco-top-drc-seed2
+eco-partition-drc-draws: eco-partition-drc-seed1 eco-partition-drc-seed2
+
+eco-partition-drc-seed%: $(ECO_PARTITION_DB) $(ECO_PARTITION_BUILD)/final.gds FORCE
+	signoff run signoff/mpe_partition_eco.toml --only drc --seed $* --out $(ECO_PARTITION_BUILD)/drc_seed$* -j $(DRC_DRAW_THREADS)
+
+eco-top-drc-seed%: $(ECO_TOP_DB) $(ECO_TOP_BUILD)/final.gds FORCE
+	signoff run signoff/mpe_top_eco.toml --only drc --seed $* --out $(ECO_TOP_BUILD)/drc_seed$* -j $(DRC_DRAW_THREADS)
