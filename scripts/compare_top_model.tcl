@@ -40,10 +40,16 @@ if {$view eq "compare"} {
             if {$key eq "port"} {
                 lassign $line key port direction max min
                 dict set figures port $port [list $direction $max $min]
+            } elseif {$key eq "clock"} {
+                lassign $line key port clock max min
+                dict set figures clock $port $clock [list $max $min]
             } elseif {$key eq "arc"} {
                 dict lappend figures arc [lindex $line 1] [lindex $line 2]
-            } else {
+            } elseif {$key in {corner mode source}} {
                 dict set figures $key [lrange $line 1 end]
+            } else {
+                puts "FAIL: $::env($variable) has an unparsed line: $line"
+                exit 1
             }
         }
         close $file
@@ -52,6 +58,9 @@ if {$view eq "compare"} {
                 puts "FAIL: $::env($variable) has no $key lines"
                 exit 1
             }
+        }
+        if {![dict exists $figures clock]} {
+            dict set figures clock {}
         }
         return $figures
     }
@@ -63,16 +72,38 @@ if {$view eq "compare"} {
         puts "FAIL: the model was timed at $corner in $mode and the flat run at [dict get $flat corner] in [dict get $flat mode]"
         exit 1
     }
+    set limit 1.0
     puts "compare top model: $corner in $mode, model from [dict get $model source]"
     puts "compare top model: flat from [dict get $flat source]"
 
-    # Match each port, then each kind of check on it
-    # A setup or clock-to-output difference counts from the max slacks and a
-    # hold difference from the min slacks. Both runs have the same port delays,
-    # so a slack difference is the difference of the requirement itself.
+    # Margin of the model over flat timing of one check
+    # Both runs have the same port delays, so the slack difference is the
+    # difference of the requirement itself. A model that asks more setup or
+    # hold, or gives a later latest or an earlier earliest clock-to-output,
+    # has less slack, so the margin (flat less model slack) is positive
+    # wherever the model is safe.
+    proc margin {port kind scope model_slack flat_slack} {
+        upvar failures failures
+        if {$model_slack eq "none" && $flat_slack eq "none"} {
+            return ""
+        }
+        if {$model_slack eq "none"} {
+            lappend failures "$port has a $kind path$scope flat ($flat_slack ps of slack) and none through the model"
+            return ""
+        }
+        if {$flat_slack eq "none"} {
+            lappend failures "$port has a $kind path$scope through the model ($model_slack ps of slack) and none flat"
+            return ""
+        }
+        return [expr {$flat_slack - $model_slack}]
+    }
+
+    # Match each port, then each kind of check on it, in all and by clock
+    set kinds {setup hold output_max output_min}
     set failures {}
     set untimed {}
-    set differences {}
+    set margins [dict create]
+    set compared 0
     set model_arcs [expr {[dict exists $model arc] ? [dict get $model arc] : {}}]
     foreach port [lsort -dictionary [dict keys [dict get $flat port]]] {
         if {![dict exists $model port $port]} {
@@ -89,27 +120,33 @@ if {$view eq "compare"} {
             continue
         }
         set arcs [expr {[dict exists $model_arcs $port] ? [dict get $model_arcs $port] : {}}]
-        if {$direction eq "input"} {
-            set kinds [list setup $model_max $flat_max 1 hold $model_min $flat_min 1]
-        } else {
-            set kinds [list output_max $model_max $flat_max 1 output_min $model_min $flat_min -1]
+        set kind_max [expr {$direction eq "input" ? "setup" : "output_max"}]
+        set kind_min [expr {$direction eq "input" ? "hold" : "output_min"}]
+        set port_compared 0
+        foreach {kind model_slack flat_slack} [list $kind_max $model_max $flat_max $kind_min $model_min $flat_min] {
+            set value [margin $port $kind "" $model_slack $flat_slack]
+            if {$value ne ""} {
+                dict set margins $port $kind $value
+                incr port_compared
+                incr compared
+            }
         }
-        set compared 0
-        foreach {kind model_slack flat_slack sign} $kinds {
-            if {$model_slack eq "none" && $flat_slack eq "none"} {
-                continue
+
+        # Each clock's paths on their own, so that one clock's worst path
+        # cannot hide another's
+        set flat_clocks [expr {[dict exists $flat clock $port] ? [dict get $flat clock $port] : {}}]
+        set model_clocks [expr {[dict exists $model clock $port] ? [dict get $model clock $port] : {}}]
+        foreach clock [lsort -unique [concat [dict keys $flat_clocks] [dict keys $model_clocks]]] {
+            set flat_pair [expr {[dict exists $flat_clocks $clock] ? [dict get $flat_clocks $clock] : {none none}}]
+            set model_pair [expr {[dict exists $model_clocks $clock] ? [dict get $model_clocks $clock] : {none none}}]
+            foreach kind [list $kind_max $kind_min] model_slack $model_pair flat_slack $flat_pair {
+                set value [margin $port $kind " to $clock" $model_slack $flat_slack]
+                if {$value ne "" && $value < -$limit} {
+                    lappend failures [format "%s is optimistic by %.1f ps in %s to %s" $port [expr {-$value}] $kind $clock]
+                }
             }
-            if {$model_slack eq "none"} {
-                lappend failures "$port has a $kind path flat ($flat_slack ps of slack) and none through the model"
-                continue
-            }
-            if {$flat_slack eq "none"} {
-                lappend failures "$port has a $kind path through the model ($model_slack ps of slack) and none flat"
-                continue
-            }
-            lappend differences [list $port $kind [expr {$sign * ($flat_slack - $model_slack)}]]
-            incr compared
         }
+
         set through [dict create setup $model_max hold $model_min \
             output [expr {$model_max ne "none" ? $model_max : $model_min}]]
         foreach arc $arcs {
@@ -117,7 +154,7 @@ if {$view eq "compare"} {
                 lappend failures "$port has a $arc arc in the model that times no path"
             }
         }
-        if {!$compared} {
+        if {!$port_compared} {
             if {[llength $arcs]} {
                 lappend failures "$port has model arcs ($arcs) and no compared check"
             } else {
@@ -131,18 +168,34 @@ if {$view eq "compare"} {
         }
     }
 
-    # Worst difference per group and kind, by size
-    set kinds {setup hold output_max output_min}
-    set worst [dict create]
-    foreach difference $differences {
-        lassign $difference port kind value
-        foreach key [list [port_group $port] all] {
-            if {![dict exists $worst $key $kind] || abs($value) > abs([lindex [dict get $worst $key $kind] 1])} {
-                dict set worst $key $kind [list $port $value]
+    # Table of every port
+    puts "compare top model: margin of the model over flat timing in ps (flat less model slack), negative where the model is optimistic"
+    puts [format "%-18s %-7s %9s %9s %9s %9s" port direction setup hold "c2o max" "c2o min"]
+    dict for {port values} $margins {
+        set cells {}
+        foreach kind $kinds {
+            lappend cells [expr {[dict exists $values $kind] ? [format %+.1f [dict get $values $kind]] : "-"}]
+        }
+        puts [format "%-18s %-7s %9s %9s %9s %9s" $port [lindex [dict get $flat port $port] 0] {*}$cells]
+        dict for {kind value} $values {
+            if {$value < -$limit} {
+                lappend failures [format "%s is optimistic by %.1f ps in %s" $port [expr {-$value}] $kind]
             }
         }
     }
-    puts "compare top model: differences are model less flat, in ps, of the setup and hold requirement at inputs and the latest and earliest clock-to-output"
+
+    # Smallest margin per group and kind
+    set worst [dict create]
+    dict for {port values} $margins {
+        dict for {kind value} $values {
+            foreach key [list [port_group $port] all] {
+                if {![dict exists $worst $key $kind] || $value < [lindex [dict get $worst $key $kind] 1]} {
+                    dict set worst $key $kind [list $port $value]
+                }
+            }
+        }
+    }
+    puts "compare top model: smallest margin per port group, in ps"
     puts [format "%-7s %-30s %-30s %-30s %-30s" group setup hold "clock-to-output max" "clock-to-output min"]
     set results [open $::env(COMPARE_RESULT) w]
     puts $results "corner $corner"
@@ -163,20 +216,20 @@ if {$view eq "compare"} {
         }
         puts [format "%-7s %-30s %-30s %-30s %-30s" $group {*}$cells]
     }
-    set largest ""
+    set smallest ""
     foreach kind $kinds {
         if {[dict exists $worst all $kind]} {
             lassign [dict get $worst all $kind] port value
-            if {$largest eq "" || abs($value) > abs([lindex $largest 2])} {
-                set largest [list $kind $port $value]
+            if {$smallest eq "" || $value < [lindex $smallest 2]} {
+                set smallest [list $kind $port $value]
             }
         }
     }
-    if {$largest ne ""} {
-        puts [format "compare top model: largest difference %+.1f ps, %s at %s" [lindex $largest 2] [lindex $largest 0] [lindex $largest 1]]
-        puts $results "largest [lindex $largest 0] [lindex $largest 1] [format %.1f [lindex $largest 2]]"
+    if {$smallest ne ""} {
+        puts [format "compare top model: smallest margin %+.1f ps, %s at %s" [lindex $smallest 2] [lindex $smallest 0] [lindex $smallest 1]]
+        puts $results "smallest [lindex $smallest 0] [lindex $smallest 1] [format %.1f [lindex $smallest 2]]"
     }
-    puts "compare top model: [llength $differences] checks compared on [dict size [dict get $flat port]] ports"
+    puts "compare top model: $compared checks compared on [dict size [dict get $flat port]] ports"
     if {[llength $untimed]} {
         puts "compare top model: untimed in both, [llength $untimed] ports: $untimed"
     }
@@ -184,11 +237,11 @@ if {$view eq "compare"} {
     foreach failure $failures {
         puts "FAIL: $failure"
     }
-    if {[llength $failures] || ![llength $differences]} {
+    if {[llength $failures] || !$compared} {
         puts "FAIL: compare top model at $corner in $mode"
         exit 1
     }
-    puts "PASS: compare top model at $corner in $mode"
+    puts "PASS: compare top model at $corner in $mode, no port optimistic by more than $limit ps"
     exit 0
 }
 
@@ -360,10 +413,14 @@ if {$view eq "model"} {
     exit 1
 }
 
-# Constraints of the mode, with the port delays at the clock ports
+# Cluster constraints of the mode, with the port delays at the clock ports
 # The clocks are not marked as built, so the port delays count from the
-# edge at the clock port in both runs. The model has no registers to take a
-# mean clock arrival over.
+# edge at the clock port in both runs. A model is written without drivers,
+# so that no driver delay is counted into its arcs.
+set write_model [expr {$view eq "flat" && [info exists ::env(COMPARE_WRITE_MODEL)]}]
+if {$write_model} {
+    set ::env(MPE_SDC_NO_DRIVER) 1
+}
 source [input_file COMPARE_SDC]
 if {$view eq "flat"} {
     # The memory macros have a typical view only, so they take twice the
@@ -374,21 +431,41 @@ if {$view eq "flat"} {
 }
 set_propagated_clock [all_clocks]
 
-# Worst slack of each port in ps, or none where no path is timed
+# Write the model of the flat design and stop
+if {$write_model} {
+    set library [file rootname [file tail $::env(COMPARE_WRITE_MODEL)]]
+    write_timing_model -library_name $library -cell_name mpe_top $::env(COMPARE_WRITE_MODEL)
+    puts "compare top model: wrote $::env(COMPARE_WRITE_MODEL) from flat timing at $corner in $mode"
+    exit 0
+}
+
+# Worst slack of each port in ps, or none where no path is timed, in all
+# and by the clock of each path
 proc port_slack {port delay} {
     if {[get_property $port direction] eq "input"} {
         set paths [find_timing_paths -path_delay $delay -from $port -group_path_count 1]
     } else {
         set paths [find_timing_paths -path_delay $delay -to $port -group_path_count 1]
     }
-    set worst ""
+    set worst [dict create]
     foreach path $paths {
         set slack [expr {[$path slack] * 1e12}]
-        if {abs($slack) < 1e9 && ($worst eq "" || $slack < $worst)} {
-            set worst $slack
+        if {abs($slack) >= 1e9} {
+            continue
+        }
+        set clock [get_property $path endpoint_clock]
+        set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
+        foreach key [list all $clock] {
+            if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+                dict set worst $key $slack
+            }
         }
     }
-    return [expr {$worst eq "" ? "none" : [format %.2f $worst]}]
+    return $worst
+}
+
+proc slack_text {worst key} {
+    return [expr {[dict exists $worst $key] ? [format %.2f [dict get $worst $key]] : "none"}]
 }
 
 set clock_ports {}
@@ -411,10 +488,15 @@ foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]]
     set direction [get_property $object direction]
     set max [port_slack $object max]
     set min [port_slack $object min]
-    if {$max ne "none" || $min ne "none"} {
+    if {[dict size $max] || [dict size $min]} {
         incr timed
     }
-    puts $figures "port $port $direction $max $min"
+    puts $figures "port $port $direction [slack_text $max all] [slack_text $min all]"
+    foreach clock [lsort -unique [concat [dict keys $max] [dict keys $min]]] {
+        if {$clock ne "all"} {
+            puts $figures "clock $port $clock [slack_text $max $clock] [slack_text $min $clock]"
+        }
+    }
 }
 if {$view eq "model"} {
     dict for {pin kinds} $arcs {

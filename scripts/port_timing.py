@@ -2,10 +2,10 @@
 """Port timing of mpe_top by edge, from the flat runs of its boundary paths.
 
 Reads the figures that make check-top-model writes for each corner
-(flat_CORNER.figures: the worst setup and hold slack of each port in ps, flat
-through both levels on the sign-off parasitics, with the port budgets of the
-constraints counted from the edge at the clock port) and prints, for each edge
-of the block and each direction, the worst setup slack at the slow corner and
+(flat_func_CORNER.figures: the worst setup and hold slack of each port in ps,
+flat through both levels on the sign-off parasitics, with the port budgets of
+the cluster's constraints counted from the edge at the clock port) and
+prints, for each edge of the block and each direction, the worst setup slack at the slow corner and
 the worst hold slack at the fast one. A missing file, an unparsed line or a
 port outside the edges fails.
 """
@@ -49,7 +49,7 @@ def read_figures(path):
             except ValueError:
                 fail(f"{path}:{number}: unparsed slack in '{line}'")
             ports[name] = (direction, *values)
-        elif fields[0] == "arc":
+        elif fields[0] in ("arc", "clock"):
             continue
         else:
             fail(f"{path}:{number}: unparsed line '{line}'")
