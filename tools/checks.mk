@@ -178,55 +178,60 @@ check-flat-timing: $(CHECKS_BUILD)/netlist/mpe_partition.v $(CHECKS_BUILD)/netli
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Top timing model against flat timing of its boundary paths in laypnr
-# The flat figures of a corner are kept, so that a new model is compared in
-# one short session.
-CHECK_MODEL_CORNERS ?= ss ff
+# Top timing models against flat timing of its boundary paths in laypnr,
+# under the constraints that the cluster applies, per mode and corner
+# The flat figures of each are kept, so that a new model is compared in one
+# short session. A model fails where it is optimistic by more than 1 ps at
+# any port, or where a port or arc is missing on either side.
+CHECK_MODEL_VIEWS ?= func_ss func_tt func_ff shift_ss shift_ff
 CHECK_TOP_MODEL_DIR ?= $(abspath build/mpe_top/views)
 CHECK_TOP_MODEL_OUT ?= $(CHECKS_BUILD)/top_model
+CHECK_CLUSTER_SDC ?= constraints/mpe_top_cluster.sdc
 
-$(CHECKS_BUILD)/top_model/flat_%.figures: $(CHECKS_BUILD)/netlist/mpe_partition.v $(CHECKS_BUILD)/netlist/mpe_top.v scripts/compare_top_model.tcl
+$(CHECKS_BUILD)/top_model/flat_%.figures: $(CHECKS_BUILD)/netlist/mpe_partition.v $(CHECKS_BUILD)/netlist/mpe_top.v \
+    scripts/compare_top_model.tcl $(CHECK_CLUSTER_SDC)
 	@mkdir -p $(dir $@)
-	@echo "check-top-model: flat boundary paths at $*"
-	@spef=$$(echo $* | tr a-z A-Z); \
-	COMPARE_VIEW=flat MPE_MODE=func COMPARE_CORNER=$* COMPARE_LIBS="$(CHECK_LIBS_$*)" \
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); spef=$$(echo $$corner | tr a-z A-Z); \
+	echo "check-top-model: flat boundary paths in $$mode at $$corner"; \
+	COMPARE_VIEW=flat MPE_MODE=$$mode COMPARE_CORNER=$$corner COMPARE_LIBS="$(CHECK_LIBS_$(word 2,$(subst _, ,$*)))" \
 	COMPARE_PARTITION_NETLIST=$(CHECKS_BUILD)/netlist/mpe_partition.v COMPARE_TOP_NETLIST=$(CHECKS_BUILD)/netlist/mpe_top.v \
 	COMPARE_PARTITION_SPEF=$(CHECK_PARTITION_SPEF_DIR)/$$spef.spef COMPARE_TOP_SPEF=$(CHECK_TOP_SPEF_DIR)/$$spef.spef \
-	COMPARE_SDC=$(CHECK_TOP_SDC) COMPARE_FIGURES=$@ \
+	COMPARE_SDC=$(CHECK_CLUSTER_SDC) COMPARE_FIGURES=$@ \
 	$(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/compare_top_model.tcl > $(basename $@).log 2>&1; \
 	status=$$?; grep -E "^compare top model|FAIL|ERROR|Error" $(basename $@).log; \
-	test $$status -eq 0 -a -s $@ || { echo "FAIL: flat boundary paths at $*"; exit 1; }
+	test $$status -eq 0 -a -s $@ || { echo "FAIL: flat boundary paths in $$mode at $$corner"; exit 1; }
 
-check-top-model: $(foreach corner,$(CHECK_MODEL_CORNERS),$(CHECKS_BUILD)/top_model/flat_$(corner).figures $(CHECK_TOP_MODEL_DIR)/mpe_top_$(corner).lib)
+check-top-model: $(foreach view,$(CHECK_MODEL_VIEWS),$(CHECKS_BUILD)/top_model/flat_$(view).figures)
 	@mkdir -p $(CHECK_TOP_MODEL_OUT)
 	@passed=0; failed=0; \
-	for corner in $(CHECK_MODEL_CORNERS); do \
+	for view in $(CHECK_MODEL_VIEWS); do \
+	    mode=$${view%%_*}; corner=$${view#*_}; \
 	    case $$corner in \
 	      ss) libs="$(CHECK_LIBS_ss)" ;; \
 	      ff) libs="$(CHECK_LIBS_ff)" ;; \
 	      tt) libs="$(CHECK_LIBS_tt)" ;; \
 	      *) echo "FAIL: unknown corner $$corner"; exit 1 ;; \
 	    esac; \
-	    base=$(CHECK_TOP_MODEL_OUT)/func_$$corner; \
-	    echo "check-top-model: mpe_top_$$corner.lib in a wrapper at $$corner"; \
-	    COMPARE_VIEW=model MPE_MODE=func COMPARE_CORNER=$$corner COMPARE_LIBS="$$libs" \
-	    COMPARE_MODEL=$(CHECK_TOP_MODEL_DIR)/mpe_top_$$corner.lib COMPARE_SDC=$(CHECK_TOP_SDC) COMPARE_FIGURES=$$base.model \
+	    base=$(CHECK_TOP_MODEL_OUT)/$$view; \
+	    echo "check-top-model: mpe_top_$$view.lib in a wrapper, $$mode at $$corner"; \
+	    COMPARE_VIEW=model MPE_MODE=$$mode COMPARE_CORNER=$$corner COMPARE_LIBS="$$libs" \
+	    COMPARE_MODEL=$(CHECK_TOP_MODEL_DIR)/mpe_top_$$view.lib COMPARE_SDC=$(CHECK_CLUSTER_SDC) COMPARE_FIGURES=$$base.model \
 	    $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/compare_top_model.tcl > $$base.model.log 2>&1; \
 	    status=$$?; grep -E "^compare top model|FAIL|ERROR|Error" $$base.model.log; \
 	    if [ $$status -eq 0 ]; then \
 	        COMPARE_VIEW=compare COMPARE_MODEL_FIGURES=$$base.model \
-	        COMPARE_FLAT_FIGURES=$(CHECKS_BUILD)/top_model/flat_$$corner.figures COMPARE_RESULT=$$base.differences \
+	        COMPARE_FLAT_FIGURES=$(CHECKS_BUILD)/top_model/flat_$$view.figures COMPARE_RESULT=$$base.differences \
 	        tclsh scripts/compare_top_model.tcl > $$base.log 2>&1; \
 	        status=$$?; cat $$base.log; \
 	    fi; \
-	    if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL: top model at $$corner"; fi; \
+	    if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL: top model in $$mode at $$corner"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # Worst port slack by edge of the block, from the flat boundary runs above
-port-timing: $(CHECKS_BUILD)/top_model/flat_ss.figures $(CHECKS_BUILD)/top_model/flat_ff.figures
-	@python3 scripts/port_timing.py --slow $(CHECKS_BUILD)/top_model/flat_ss.figures --fast $(CHECKS_BUILD)/top_model/flat_ff.figures \
+port-timing: $(CHECKS_BUILD)/top_model/flat_func_ss.figures $(CHECKS_BUILD)/top_model/flat_func_ff.figures
+	@python3 scripts/port_timing.py --slow $(CHECKS_BUILD)/top_model/flat_func_ss.figures --fast $(CHECKS_BUILD)/top_model/flat_func_ff.figures \
 	    | tee $(CHECKS_BUILD)/top_model/port_timing.txt
 
 # Clock insertion delay and port register skew in laypnr, one level and corner a session
