@@ -24,9 +24,14 @@ four, and ``make handoff`` collects their views:
 Folder                                   Contents
 =======================================  ========================================================
 ``build/handoff/frozen/mpe_top``         frozen top: ``mpe_top.gds``, ``mpe_top.lef``,
-                                         ``mpe_top_ss.lib``, ``mpe_top_tt.lib``, ``mpe_top_ff.lib``,
-                                         ``mpe_top.v``, ``mpe_top.spef``, ``mpe_top.sdc``
-``build/handoff/frozen/mpe_partition``   the same for the frozen partition (``mpe_partition.*``)
+                                         ``mpe_top_func_ss.lib``, ``mpe_top_func_tt.lib``,
+                                         ``mpe_top_func_ff.lib``, ``mpe_top_shift_ss.lib``,
+                                         ``mpe_top_shift_ff.lib``, ``mpe_top.v``,
+                                         ``mpe_top.spef``, ``mpe_top.sdc``,
+                                         ``mpe_top_cluster.sdc``
+``build/handoff/frozen/mpe_partition``   frozen partition: ``mpe_partition.gds``, ``.lef``,
+                                         ``mpe_partition_ss.lib``, ``_tt.lib``, ``_ff.lib``,
+                                         ``.v``, ``.spef``, ``.sdc``
 ``build/handoff/eco/mpe_top``            the same for the ECO top
 ``build/handoff/eco/mpe_partition``      the same for the ECO partition
 =======================================  ========================================================
@@ -37,10 +42,11 @@ View       Contents
 GDS        full layout; the top's has the eight partitions and all macros
            merged, so it is the only GDS that you need to place
 LEF        abstract with pins, supply pins and routing obstructions
-Liberty    timing model in func mode, one file for each corner (SS, TT, FF),
-           each written in a session of its own with only that corner loaded.
-           The top's is written on the parasitics that its sign-off extracted,
-           with the clock tree path arcs that give its insertion delay
+Liberty    the partition's: one timing model for each corner (SS, TT, FF),
+           in func mode. The top's: one model for each mode and corner
+           (func at SS, TT and FF, shift at SS and FF), written from flat
+           timing of both levels and fitted to it at every port, as
+           described in `Timing model`_ below
 Netlist    Verilog after routing; the top's instantiates mpe_partition eight
            times
 SPEF       the level's routed parasitics, for flat timing: the top's without
@@ -50,7 +56,9 @@ SDC        constraints in func mode as the layout tool wrote them after
            reference, so they count from the clock's arrival inside the block.
            The frozen top's leaves scan_en free, as its layout timed the shift
            paths too; the ECO top's holds scan_en at 0. The shift mode's
-           constraints are in ``constraints/``, with MPE_MODE=shift
+           constraints are in ``constraints/``, with MPE_MODE=shift.
+           ``mpe_top_cluster.sdc`` holds the constraints that the cluster
+           applies to the block in both modes (`Timing model`_)
 =========  ==================================================================
 
 The SRAM macros have typical Liberty only, so the figures in the Liberty models
@@ -179,9 +187,9 @@ To bring the block up, you follow this sequence:
 Either domain can be reset alone at any time. What that does to traffic and
 registers is given in :doc:`interface`, section Resets. After a core reset
 alone you must write CTRL again, because the APB registers live in the core
-domain. The resets have no port budget: sign-off times them with a maximum
-delay to their synchronizers, and their arcs in the Liberty model include the
-clock insertion delay, so do not time them through the model.
+domain. The resets have no port budget. Each reset path must instead arrive
+at its synchronizer within one core period (1,111 ps) without clock latency,
+and has no hold check, as `Timing model`_ states.
 
 The four-state reset check holds every output port at a known value from the
 first settled cycle in reset and through 64 idle cycles after release. It
@@ -243,17 +251,18 @@ in the delays above. The block keeps the rest of the core_clk period, 611 ps
 after a west input and 666 ps after an east input. scan_en is static in func.
 
 The worst slack of each edge, flat through both levels on the sign-off
-parasitics in func mode (``make port-timing``), with the same budgets but
-counted from the edge at the clock port, as a parent that reads the Liberty
-model with its clock at the port sees them (ECO, release_1_0):
+parasitics in func mode under the cluster's constraints (``make
+port-timing``), with the same budgets but counted from the edge at the clock
+pin, as a parent that reads the timing model sees them (ECO, run
+``top_model_2``):
 
 =============  ====================  =====================  =====================  =====================
 Edge           Input setup, SS       Input hold, FF         Output setup, SS       Output hold, FF
 =============  ====================  =====================  =====================  =====================
-west           +597.8 ps             -213.5 ps              -255.4 ps              +332.9 ps
-east           +615.5 ps             -220.7 ps              -208.6 ps              +317.1 ps
-south, APB     +2448.6 ps            -34.7 ps               +2359.5 ps             +109.5 ps
-south, scan    --                    -229.3 ps              --                     +104.4 ps
+west           +586.6 ps             -207.9 ps              -242.5 ps              +328.1 ps
+east           +604.3 ps             -215.2 ps              -195.7 ps              +312.3 ps
+south, APB     +2429.6 ps            -25.6 ps               +2382.0 ps             +101.7 ps
+south, scan    --                    -223.8 ps              --                     +96.7 ps
 =============  ====================  =====================  =====================  =====================
 
 Counted from the port, the block's inputs are captured and its outputs
@@ -262,17 +271,106 @@ core_clk), which moves setup slack from the outputs to the inputs and turns
 the inputs' zero minimum delay into a hold miss. With the cluster's tree
 balanced to the model's insertion delay, the slack is that of sign-off, which
 passes at every port. Read against the budgets, an input may arrive its budget
-plus its setup slack after the edge at the clock port (1,097.8 ps on the
+plus its setup slack after the edge at the clock port (1,086.6 ps on the
 west edge at SS), and an output is valid the period less its budget less its
-setup slack after it (866.4 ps on the west edge at SS). The frozen design's
-figures are within 16 ps of these.
+setup slack after it (853.5 ps on the west edge at SS). The frozen design's
+figures are within 16 ps of these. Release 1.0 read these figures with a
+driving cell on each clock port as well, which clocked every register 11 to
+13 ps later at SS.
 
-The top's Liberty model matches flat timing of the same paths to within 7 ps
-on the data ports (``make check-top-model``, ECO, release_1_0): it asks up to
-6.9 ps more hold than flat at the inputs and gives the clock-to-output within
-1.3 ps. At scan_in it asks up to 10.0 ps less hold than flat. The reset
-ports' arcs differ by up to 414 ps, because they include the insertion
-delay.
+Timing model
+------------
+
+The top's Liberty models are written from flat timing of both levels, one
+mode and corner a session. The session links the routed netlist of the top
+with the routed partition netlist behind each of its eight copies, reads the
+parasitics that each level's sign-off extracted, applies
+``mpe_top_cluster.sdc`` without drivers and writes the block as one cell.
+The model is then timed in a wrapper with the same ports under the same
+constraints, and each of its check and clock-to-output arcs is shifted by the
+difference between its port's figure and the flat figure, plus 0.2 ps. At
+every port the model therefore asks at least the setup and hold of flat
+timing, gives a latest clock-to-output no earlier and an earliest
+clock-to-output no later than flat timing, and differs from it by about
+0.2 ps. An arc whose check flat timing does not make under these
+constraints is dropped, which removes the hold arcs of the resets and, in
+func, the latest clock-to-output of the scan outputs.
+
+=========================  =====  ======  ==================================
+Model                      Mode   Corner  scan_en
+=========================  =====  ======  ==================================
+``mpe_top_func_ss.lib``    func   SS      held at 0, no arc
+``mpe_top_func_tt.lib``    func   TT      held at 0, no arc
+``mpe_top_func_ff.lib``    func   FF      held at 0, no arc
+``mpe_top_shift_ss.lib``   shift  SS      setup and hold to both clocks
+``mpe_top_shift_ff.lib``   shift  FF      setup and hold to both clocks
+=========================  =====  ======  ==================================
+
+Each output has two clock-to-output arcs. The one with an ``sdf_cond``
+holds the earliest times and the other the latest, so your timing tool takes
+the first for hold and the second for setup. The delay arcs are nominal, and
+the checks hold the block's own variation.
+
+Constraints of the cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You must time the block through its model with the constraints of
+``mpe_top_cluster.sdc``, written on the block's pins. Define core_clk and
+apb_clk at the clock pins as asynchronous clocks, at 1,111 ps and 5 ns in func
+and at 10 ns each in shift, with 33 ps of setup and 8 ps of hold uncertainty.
+Hold scan_en at 0 in func. In shift, leave scan_en free and time it against
+both clocks, because it changes between the shift and the capture cycles.
+Derate the model's delay arcs as your own cells (0.95 early and 1.05 late),
+since they are nominal. On each reset pin (core_rst_n and apb_rst_n), in both
+modes, apply a maximum delay of one core period (1,111 ps) without clock
+latency and no hold check. A Liberty arc cannot state that bound, so each
+reset's arc is a setup check against its own clock that holds the path inside
+the block plus the synchronizer's setup, without the insertion delay. Timed as
+an ordinary setup check against apb_clk, apb_rst_n would be allowed 5 ns less
+that path in func and 10 ns in shift, about 3.9 ns and 8.9 ns more than the
+synchronizer can take. The input and output delays in the file are the
+block's budgets from `Timing at the ports`_, counted from the edge at the clock
+pin. They stand in for the cluster's logic when the model is checked, and your
+own paths replace them.
+
+Check against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-top-model`` (and ``make checks-eco`` for the ECO) times each
+model in its wrapper and compares it with flat timing under the same
+constraints, at every port, for both edges and in each mode and corner. It
+prints the margin of each port and fails where the model is optimistic by
+more than 1 ps, or where a port, a path or an arc is present on one side
+only. The margin is flat less model slack, so it is positive where the model
+asks more. In run ``top_model_2`` every port group (op\_, cmd\_, res\_,
+apb_p, scan\_ and the resets) had a smallest margin of +0.2 ps in every
+check, which is the fit's guard. The last two columns give the smallest
+margin of the model as the flat session wrote it, before the fit, at core_rst_n
+and at scan_in[28]:
+
+======  =====  ======  ======  ================  ===============  =================
+Design  Mode   Corner  Checks  Smallest margin   Before the fit:  Before the fit:
+                                                 resets           scan_in hold
+======  =====  ======  ======  ================  ===============  =================
+frozen  func   SS      1,256   +0.2 ps           -400.0 ps        -11.8 ps
+frozen  func   TT      1,256   +0.2 ps           -300.7 ps        -9.1 ps
+frozen  func   FF      1,256   +0.2 ps           -243.7 ps        -6.7 ps
+frozen  shift  SS      1,330   +0.2 ps           -400.0 ps        -11.8 ps
+frozen  shift  FF      1,330   +0.2 ps           -243.7 ps        -6.7 ps
+ECO     func   SS      1,256   +0.2 ps           -407.8 ps        -13.7 ps
+ECO     func   TT      1,256   +0.2 ps           -306.5 ps        -9.5 ps
+ECO     func   FF      1,256   +0.2 ps           -248.2 ps        -6.9 ps
+ECO     shift  SS      1,330   +0.2 ps           -407.8 ps        -13.7 ps
+ECO     shift  FF      1,330   +0.2 ps           -248.2 ps        -6.9 ps
+======  =====  ======  ======  ================  ===============  =================
+
+Before the fit, every other port was within 5.7 ps of flat timing, and every
+clock-to-output within 0.2 ps. The shift models have 74 more checks than the
+func models: the setup of the scan inputs, the latest clock-to-output of the
+scan outputs, and scan_en against both clocks.
+
+The 76 ports untimed on both sides are apb_pwdata[31:3] and cmd_data[63:18],
+which drive nothing, and scan_en in func.
 
 What the ECO changed
 --------------------
@@ -327,6 +425,11 @@ of both levels at SS, TT and FF in both modes with the clock offset, the
 top's model against flat timing, port timing, the clock report and the
 targets); the ECO's target check; and the hand-off views.
 
+The top's models, their check against flat timing in both modes, port
+timing and the hand-off were run again for both designs in run
+``top_model_2``, on the databases and sign-off parasitics of release_1_0,
+without a new sign-off run.
+
 Not run, or run in part:
 
 * DRC covers 240 of the top's 1,200 windows of 10 um, as the sign-off command
@@ -335,8 +438,12 @@ Not run, or run in part:
 * The memories have typical timing views only, and their power is assumed,
   so every path through them, the power and the drop are estimates.
 * No test patterns and no fault coverage: the scan chains are only shifted.
-* The top's model is checked in func mode only; shift mode is judged by
-  sign-off and flat timing.
+* The top's models are checked at the block's pins only, with the drivers
+  and loads of the cluster constraints. The fit is exact at that point, and
+  the slopes of their tables over input slew and output load are those that
+  the flat session wrote, which were not compared with flat timing at other
+  slews and loads.
+* The models were read only by the timing tool that writes and checks them.
 * The bump pattern is the specification's, not checked against the cluster's
   bump map, and the order of the pins along each edge has not been agreed
   with the cluster.

@@ -174,7 +174,11 @@ if {$view eq "compare"} {
     dict for {port values} $margins {
         set cells {}
         foreach kind $kinds {
-            lappend cells [expr {[dict exists $values $kind] ? [format %+.1f [dict get $values $kind]] : "-"}]
+            if {[dict exists $values $kind]} {
+                lappend cells [format %+.1f [dict get $values $kind]]
+            } else {
+                lappend cells -
+            }
         }
         puts [format "%-18s %-7s %9s %9s %9s %9s" $port [lindex [dict get $flat port $port] 0] {*}$cells]
         dict for {kind value} $values {

@@ -13,7 +13,8 @@ level and gave SIGNOFF PASS under the release bars for all four designs: the
 frozen partition, the frozen top, and the kit update ECO of each. The
 project's own checks passed on both designs in the same run, and all 20
 steps of the run passed in 127 minutes (run `release_1_0`). The commits after
-`4b17ff5` change only documents and run records. The ECO is the design to integrate on the updated kit; its
+`4b17ff5` change only documents, run records and, in run `top_model_2`, the
+top's timing models, their check and the hand-off, with no layout changed. The ECO is the design to integrate on the updated kit; its
 hand-off views and the integration notes are in `build/handoff/eco` and
 [doc/integration.rst](doc/integration.rst).
 
@@ -50,7 +51,7 @@ checkout of commit `4b17ff5`, unless the row names another run.
 | Channels and spine | <= 12 um | 11.98 um, 11.88 um | the same |
 | Outline | die 10,655 um2 and 116,000 um2 | 103.22 x 103.22 um and 500 x 232 um | unchanged |
 | Cells, all levels | planned: 23,167 a partition, about 10,400 at the top | 195,702 (8 x 23,167 + 10,366) | 205,569 (8 x 24,399 + 10,377) |
-| Top model against flat, data ports | stated | within 7 ps | within 7 ps |
+| Top model against flat, every port, func and shift, SS and FF | never optimistic by more than 1 ps | +0.2 ps smallest margin (`top_model_2`) | +0.2 ps smallest margin (`top_model_2`) |
 
 The drop, the power and every path through the memories rest on the kit's
 typical-only memory views and the assumed macro power, so they are
@@ -126,10 +127,12 @@ Open:
 - DRC ran on 240 of the top's 1,200 windows of 10 um, as the sign-off command
   draws them; LVS traces metal and vias to the cells' pins, as the kit has no
   device-level deck.
-- The top's Liberty model, now written on the sign-off parasitics, is within
-  7 ps of flat timing on the data ports, but asks up to 10 ps less hold than
-  flat at scan_in, and its reset arcs carry the clock insertion delay
-  (`eco_top_1`, `release_1_0`).
+- The top's timing models are written from flat timing and fitted to it at
+  the block's pins, under the cluster's constraints
+  (`constraints/mpe_top_cluster.sdc`). They are exact there and never
+  optimistic (`top_model_2`), but their slopes over input slew and output
+  load have not been compared with flat timing elsewhere, and no tool but
+  the one that writes them has read them.
 - Four mutants survive (top #20, partition #6, #95 and #107). None can change
   a port for any input that the interface allows, as `doc/mutants.rst` shows
   for each. Top #8 and #103 are caught by the specials and apb_reset runs.
@@ -161,8 +164,9 @@ checks-eco`: four-state reset on the RTL and on the routed netlists, scan
 shift through every chain, flat timing with the clock offset, the top's
 timing model against flat timing, port timing by edge, clock report and
 targets), the ECO's target check (`make check-eco`) and collects the
-hand-off views (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF
-and SDC of both levels, for the frozen design in `build/handoff/frozen` and
+hand-off views (`make handoff`: GDS, LEF, netlist, SPEF and SDC of both
+levels, Liberty per corner for the partition and per mode and corner for the
+top with the cluster's constraints beside it, for the frozen design in `build/handoff/frozen` and
 the ECO in `build/handoff/eco`). `make signoff SIGNOFF_FLAGS=--release` is the release run: it compares each
 level's figures with `runs/signoff.csv`, which a run with `--record` writes
 beforehand.
