@@ -364,7 +364,7 @@ ECO     shift  SS      1,330   +0.2 ps           -407.8 ps        -13.7 ps
 ECO     shift  FF      1,330   +0.2 ps           -248.2 ps        -6.9 ps
 ======  =====  ======  ======  ================  ===============  =================
 
-Before the fit, every other port was within 5.7 ps of flat timing, and every
+Before the fit, every other port was within 5.8 ps of flat timing, and every
 clock-to-output within 0.2 ps. The shift models have 74 more checks than the
 func models: the setup of the scan inputs, the latest clock-to-output of the
 scan outputs, and scan_en against both clocks.
