@@ -62,6 +62,21 @@ export HOLD_SLACK_MARGIN = 10
 export TOP_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(top_flow_dir)/post_cts.tcl
+# The core clock trunk is built by hand before the tree, and the tree builder
+# then builds only the leaf trees below its taps.
+export PRE_CTS_TCL = $(top_flow_dir)/clock_trunk.tcl
+export TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export TRUNK_TAP_BUFFER = BUFx4_ASAP7_75t_L
+export TRUNK_TAP_STAGES = 2
+export TRUNK_GATE_TAP_STAGES = 2
+export TRUNK_GATE_CELL = ICGx5_ASAP7_75t_L
+# After the tree, groups of top registers that arrive early are delayed by
+# whole buffers, the larger above the step and the smaller below it.
+export TRUNK_PARTITION_LATENCY = $(PARTITION_VIEWS)/mpe_partition_ss.latency
+export TRUNK_CLOCK_DERATE = 0.05
+export TRUNK_BALANCE_BUFFERS = BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export TRUNK_BALANCE_STEP = 30
+export TRUNK_BALANCE_TOLERANCE = 10
 # Skew is bounded so that every register on a port path stays near the mean
 # arrival, which the port budgets count from. Nets into the partitions get no
 # wide rule, which their clock pins' gcells have no room for.

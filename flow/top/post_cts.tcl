@@ -10,6 +10,11 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# Bring the top's registers to the partitions' register arrival
+source [file join [file dirname [info script]] clock_balance.tcl]
+detailed_placement
+estimate_parasitics -placement
+
 # Repair setup and hold on the built tree
 repair_timing_helper
 detailed_placement
