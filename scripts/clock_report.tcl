@@ -136,6 +136,10 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
     dict set port_registers [get_full_name [get_cells -quiet -of_objects $pin]] 1
 }
 
+# Limit on each partition's register arrival against the top's registers
+set offset_limit $::env(CLOCK_OFFSET_LIMIT)
+set compared 0
+
 # Read the partition's figures at the top
 set partition {}
 if {[info exists ::env(CLOCK_PARTITION_FIGURES)] && $::env(CLOCK_PARTITION_FIGURES) ne ""} {
@@ -258,6 +262,19 @@ foreach clock [all_clocks] {
     figure $name "partition mean less top register mean" [expr {$copy_mean - $mean}] %+8.1f
     figure $name "latest partition copy less top register mean" [expr {$copy_most - $mean}] %+8.1f
     figure $name "earliest partition copy less top register mean" [expr {$copy_least - $mean}] %+8.1f
+
+    # Hold each partition's registers to the top's own
+    incr compared [llength $copies]
+    foreach item [lsort -index 1 $copies] {
+        lassign $item time copy
+        set offset [expr {$time - $mean}]
+        figure $name "$copy registers less top register mean" $offset %+8.1f
+        dict set figures $name,offset,$copy $offset
+        if {abs($offset) > $offset_limit} {
+            fail [format "%s registers of %s arrive %+.1f ps from the top's register mean at %s, beyond the %.1f ps limit" \
+                $name $copy $offset $corner $offset_limit]
+        }
+    }
 }
 
 # Give the verdict and keep the figures for the level above
@@ -273,4 +290,5 @@ if {[info exists ::env(CLOCK_FIGURES)]} {
     }
     close $file
 }
-puts "CLOCK REPORT DONE: insertion delay and port register skew of [join $clocks {, }] in $design at $corner, measured, with no limit applied"
+set verdict [expr {$compared ? "with each of $compared partition copies within $offset_limit ps of the top's registers" : "with no partition copy to compare"}]
+puts "CLOCK REPORT DONE: insertion delay and port register skew of [join $clocks {, }] in $design at $corner, $verdict"

@@ -168,6 +168,7 @@ if {$level eq "flat"} {
 # Memories are left out, as the top's tree balances to the registers. Arrival
 # properties are in the library's unit, picoseconds.
 set offset ""
+set copy_offsets {}
 if {$level eq "flat" && !$estimate} {
     set top_arrivals {}
     set copy_arrivals {}
@@ -177,20 +178,34 @@ if {$level eq "flat" && !$estimate} {
             continue
         }
         set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-        if {[string match u_partition_* [get_full_name $pin]]} {
-            lappend copy_arrivals $arrival
+        set name [get_full_name $pin]
+        set copy [lsearch -inline -glob $copies [lindex [split $name /] 0]]
+        if {$copy ne "" && [string match $copy/* $name]} {
+            dict lappend copy_arrivals $copy $arrival
         } else {
             lappend top_arrivals $arrival
         }
     }
-    if {![llength $top_arrivals] || ![llength $copy_arrivals]} {
+    if {![llength $top_arrivals] || ![dict size $copy_arrivals]} {
         error "no core_clk registers to compare at one of the levels"
     }
     set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
-    set copy_mean [expr {[tcl::mathop::+ {*}$copy_arrivals] / [llength $copy_arrivals]}]
+    set all_copies [concat {*}[dict values $copy_arrivals]]
+    set copy_mean [expr {[tcl::mathop::+ {*}$all_copies] / [llength $all_copies]}]
     set offset [expr {$copy_mean - $top_mean}]
     puts [format "flat timing: core_clk registers arrive at %.1f ps in the partitions and %.1f ps at the top, an offset of %+.1f ps" \
         $copy_mean $top_mean $offset]
+
+    # Offset of each copy, which the limit holds
+    foreach copy $copies {
+        if {![dict exists $copy_arrivals $copy]} {
+            error "no core_clk registers in $copy"
+        }
+        set arrivals [dict get $copy_arrivals $copy]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        dict set copy_offsets $copy [expr {$mean - $top_mean}]
+        puts [format "flat timing: core_clk registers in %s arrive at %.1f ps, %+.1f ps from the top's" $copy $mean [expr {$mean - $top_mean}]]
+    }
 }
 
 # Figures of this corner and mode
@@ -201,6 +216,9 @@ foreach {name value} [list setup_wns $setup_wns setup_tns $setup_tns hold_wns $h
 }
 if {$offset ne ""} {
     puts $figures [format "clock_offset %.1f" $offset]
+}
+dict for {copy value} $copy_offsets {
+    puts $figures [format "clock_offset_%s %.1f" $copy $value]
 }
 puts $figures "parasitics $kind"
 close $figures
@@ -258,6 +276,14 @@ if {$register_setup < 0} {
 if {$register_hold < 0} {
     puts "FAIL: hold WNS [ps $register_hold] ps between registers in $mode at $corner"
     incr failures
+}
+set offset_limit $::env(FLAT_OFFSET_LIMIT)
+dict for {copy value} $copy_offsets {
+    if {abs($value) > $offset_limit} {
+        puts [format "FAIL: core_clk registers in %s arrive %+.1f ps from the top's in %s at %s, beyond the %.1f ps limit" \
+            $copy $value $mode $corner $offset_limit]
+        incr failures
+    }
 }
 if {[llength $missing]} {
     puts "FAIL: [llength $missing] loaded drivers without parasitics in $mode at $corner"
