@@ -141,6 +141,7 @@ CHECK_FLAT_CORNERS ?= ss ff tt
 CHECK_PARTITION_SPEF_DIR ?= build/mpe_partition/signoff/parasitics
 CHECK_TOP_SPEF_DIR ?= build/mpe_top/signoff/parasitics
 CHECK_TOP_SDC ?= constraints/mpe_top.sdc
+CHECK_FLAT_OFFSET_LIMIT ?= 20
 CHECK_PARTITION_SDC ?= constraints/mpe_partition.sdc
 CHECK_LIBS_ss := $(call check_libs,SS) $(CHECK_MEMORY_LIBS)
 CHECK_LIBS_ff := $(call check_libs,FF) $(CHECK_MEMORY_LIBS)
@@ -168,7 +169,7 @@ check-flat-timing: $(CHECKS_BUILD)/netlist/mpe_partition.v $(CHECKS_BUILD)/netli
 	    MPE_MODE=$$mode FLAT_LEVEL=flat FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
 	    FLAT_PARTITION_NETLIST=$(CHECKS_BUILD)/netlist/mpe_partition.v FLAT_TOP_NETLIST=$(CHECKS_BUILD)/netlist/mpe_top.v \
 	    FLAT_PARTITION_SPEF=$(CHECK_PARTITION_SPEF_DIR)/$$spef.spef FLAT_TOP_SPEF=$(CHECK_TOP_SPEF_DIR)/$$spef.spef \
-	    FLAT_TOP_SDC=$(CHECK_TOP_SDC) FLAT_FIGURES=$$base.flat FLAT_ALONE_FIGURES=$$base.alone \
+	    FLAT_TOP_SDC=$(CHECK_TOP_SDC) FLAT_FIGURES=$$base.flat FLAT_ALONE_FIGURES=$$base.alone FLAT_OFFSET_LIMIT=$(CHECK_FLAT_OFFSET_LIMIT) \
 	    $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$base.flat.log 2>&1; \
 	    status=$$?; \
 	    grep -h -E "^(level|flat|partition) |^flat timing: (NO|inner|worst|between|over|core_clk)|FAIL|PASS|ERROR|Error" $$base.alone.log $$base.flat.log; \
@@ -236,6 +237,7 @@ CHECK_CLOCK_CORNERS ?= ss tt ff
 CHECK_CLOCK_LEVELS ?= partition top
 CHECK_CLOCK_PARTITION_LAYOUT ?= build/mpe_partition/final.def
 CHECK_CLOCK_TOP_LAYOUT ?= build/mpe_top/final.def
+CHECK_CLOCK_OFFSET_LIMIT ?= 20
 
 check-clocks:
 	@mkdir -p $(CHECKS_BUILD)/clock
@@ -263,7 +265,7 @@ check-clocks:
 	      *) echo "FAIL: unknown level $$level"; exit 1 ;; \
 	    esac; \
 	    echo "check-clocks: mpe_$$level at $$corner"; \
-	    env MPE_MODE=func CLOCK_CORNER=$$corner CLOCK_FIGURES=$$base.figures "$$@" \
+	    env MPE_MODE=func CLOCK_CORNER=$$corner CLOCK_FIGURES=$$base.figures CLOCK_OFFSET_LIMIT=$(CHECK_CLOCK_OFFSET_LIMIT) "$$@" \
 	      $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $$base.log 2>&1; \
 	    status=$$?; \
 	    grep -v -e "^\[INFO" -e "^read " -e "^generated-by" $$base.log; \
