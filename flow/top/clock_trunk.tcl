@@ -114,6 +114,8 @@ proc add_net {name {kind trunk_nets}} {
 }
 
 # Chain buffers from a trunk net along a line towards their sinks
+# No net takes the name of an instance, which the sign-off's parasitics check
+# would mistake for a net without parasitics.
 proc add_chain {name master input stages from_x from_y to_x to_y sinks} {
     set row_height [$master getHeight]
     for {set stage 1} {$stage <= $stages} {incr stage} {
@@ -126,7 +128,7 @@ proc add_chain {name master input stages from_x from_y to_x to_y sinks} {
         } else {
             set output [add_net ${name}_$stage chain_nets]
         }
-        add_buffer ${name}_$stage $master $x $y $input $output
+        add_buffer ${name}_buffer_$stage $master $x $y $input $output
         set input $output
     }
     foreach iterm $sinks {

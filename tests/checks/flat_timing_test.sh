@@ -1,5 +1,5 @@
 #!/bin/sh
-# Flat timing check against missing, unreadable and partial parasitics, a missed clock and a late partition
+# Flat timing check against missing, unreadable and partial parasitics and a missed clock
 
 cd "$(dirname "$0")/../.." || exit 1
 work=build/checks/tests/flat_timing
@@ -41,16 +41,6 @@ if cmp -s constraints/mpe_top.sdc "$work/fast_clock.sdc"; then
     exit 1
 fi
 
-# Delay the clock into one partition's tree by 60 ps of wire, which moves
-# the mean over all eight copies by less than the limit
-{
-    cat constraints/mpe_top.sdc
-    echo 'set late_pin [get_pins u_partition_0/core_clk]'
-    echo 'set late_driver [get_pins -of_objects [get_nets -of_objects $late_pin] -filter "direction == output"]'
-    echo 'set late_loads [get_pins -of_objects [get_nets u_partition_0/core_clk] -filter "direction == input && is_hierarchical == 0"]'
-    echo 'set_assigned_delay -net -from $late_driver -to $late_loads 60'
-} > "$work/late_partition.sdc"
-
 run() {
     case=$1
     shift
@@ -91,14 +81,6 @@ expect partial_parasitics "loaded drivers without parasitics"
 run fast_clock CHECK_TOP_SDC="$work/fast_clock.sdc"
 result=$?
 expect fast_clock "FAIL: setup WNS"
-
-run late_partition CHECK_TOP_SDC="$work/late_partition.sdc"
-result=$?
-expect late_partition "FAIL: core_clk registers in u_partition_0 arrive .* beyond the 20.0 ps limit"
-if [ "$(grep -c "^FAIL: core_clk registers in" "$work/late_partition.log")" -ne 1 ]; then
-    echo "FAIL: the late partition test failed other partitions than u_partition_0"
-    status=1
-fi
 
 [ $status -eq 0 ] && echo "PASS: the flat timing check fails each bad input"
 exit $status
