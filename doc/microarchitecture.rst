@@ -39,7 +39,8 @@ Module                   Level      Contents
 ``mpe_reset_sync``       both       reset synchronizer of plain flops
 ``mpe_sync_bit``         top        two-flop level synchronizer
 ``mpe_clock_gate``       both       ICGx1_ASAP7_75t_R with test enable and reset
-                                    override
+                                    override (ICGx5_ASAP7_75t_L in the top's
+                                    layout)
 ``mpe_partition``        partition  units below
 ``mpe_codebook``         partition  codebook SRAM wrapper, load buffer, shadow
                                     and active weight registers
@@ -187,3 +188,106 @@ drives the partition port ``core_rst_n``. The partition registers it once more
 and resets every register from that copy, so the partition leaves reset two
 edges after the top's synchronized reset is released. The top keeps
 ``op_ready``, ``cmd_ready``, ``res_valid`` and ``cmd_done`` low until then.
+
+Core clock trunk
+----------------
+
+core_clk reaches the partitions through a trunk that the layout builds before
+the clock tree. The tree builder then builds only the top's own leaf trees
+below the trunk's taps. The trunk has three stages of BUFx12f_ASAP7_75t_L,
+fixed in place, and every partition clock pin sees the same buffers and the
+same lengths of wire.
+
+=================  ===========================  ==========================================
+Stage              Place (um)                   Drives
+=================  ===========================  ==========================================
+port buffer        x = 250, south edge          the rise, 114.5 um on M7 up the centre
+                                                channel
+centre buffers     x = 250, spine centre        one half of the spine each, 114 um on M6
+branch buffers     x = 134.8 and 365.2, spine   one arm each, 57 um on M6 to a column,
+                                                then 6 um on M7 to each of its two pins
+=================  ===========================  ==========================================
+
+The spine's centre line is at y = 115.9 um, midway between the clock pins of
+the north and south partitions. The trunk's nets have a non-default rule of
+double spacing on M6 and M7, and clock nets that reach no register are routed
+on M6 and M7. The width stays the default, because the kit's width table
+allows no M6 or M7 wire between 0.032 and 0.16 um, and the router writes a
+wider rule as taper.
+
+Repeater spacing
+~~~~~~~~~~~~~~~~
+
+The extracted trunk wire has r = 15.1 ohm/um (vias included) and c = 0.146
+fF/um on M6 at double spacing. At SS with a 25 ps input slew, the Liberty
+tables give BUFx12f_ASAP7_75t_L an intrinsic delay t0 = 19.8 ps and a drive
+resistance Rd = 0.46 kohm (29.0 ps at 20 fF, 38.2 ps at 40 fF), with an input
+capacitance Cin = 2.26 fF. A stage of length L then takes
+
+  t(L) = t0 + Rd (c L + Cin) + 0.38 r c L^2 + 0.69 r L Cin
+
+and the delay per micron is least at
+
+  L = sqrt((t0 + Rd Cin) / (0.38 r c)) = sqrt(20.8 ps / 0.00084 ps/um^2) = 158 um,
+
+where a stage takes 56 ps, or 0.35 ps/um. Every segment of the trunk is
+shorter than that, so the buffers stand only where the floorplan puts them
+anyway: at the port, at the centre and at the branch points. A repeater inside
+a segment would add about 20 ps of intrinsic delay to save less than 10 ps of
+wire.
+
+Trunk delay
+~~~~~~~~~~~
+
+The same model gives the trunk's delay at SS stage by stage. The measured
+figures are the midpoint arrivals of run ``top_trunk_1`` on its sign-off
+parasitics.
+
+=========================================  =============  ==========  ==========
+Step                                       Load (fF)      Model (ps)  Measured
+=========================================  =============  ==========  ==========
+port driver of the constraints                                        4.6
+port buffer                                19.2           28.6        22.8
+rise, 114.5 um                                            14.8        14.9
+centre buffer                              24.5           31.1        28.6
+half spine, 114 um                                        20.7        20.9
+branch buffer                              28.9           33.1        32.5
+arm and stub, 63 um, two 9.5 fF pins                      15.2        16.6 to 18.2
+partition clock pin                                       148.1       139.1 to 142.5
+=========================================  =============  ==========  ==========
+
+The pins differ by 3.4 ps, mostly because the west half of the spine is 3 um
+longer than the east. Inside the partition the registers arrive 185.1 ps after
+the pin at SS, so the total insertion delay is about 326 ps by the views and
+336 ps by flat timing, against 442.6 ps with the tree of release 1.0.
+
+Taps for the top's registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each branch point also drives two chains towards the top's registers of its
+half (split at x = 250). Two BUFx4_ASAP7_75t_L lead to the middle of the
+ungated registers, and two BUFx12f_ASAP7_75t_L lead to the clock gates. The
+gates are sized up to ICGx5_ASAP7_75t_L, so that the tree of 257 registers
+behind each gate needs fewer levels. The tree builder builds the trees below
+the two register taps, the two gate taps and the nine gates. It does not
+balance one of these trees against another, so after the tree the layout
+measures each group's mean register arrival at SS by the placement estimate,
+and delays each group that arrives more than 10 ps before the partitions' mean
+register arrival by whole buffers ahead of it (BUFx4_ASAP7_75t_L while the gap
+is over 30 ps, BUFx12f_ASAP7_75t_L below). In run ``top_trunk_1`` this added
+26 buffers to ten of the eleven groups.
+
+===========================================  ==========  ==========
+Offset of each partition's registers          SS          FF
+against the top's (ps, run ``top_trunk_1``)
+===========================================  ==========  ==========
+clock report, from the partition view         -10.5 to    -6.3 to
+                                              -13.9       -9.6
+flat timing, func and shift                   +0.4 to     -1.3 to
+                                              -3.6        -5.0
+===========================================  ==========  ==========
+
+The clock report measures the partition from a clock pin without a driver,
+whereas flat timing drives the pin through the arm, so flat timing places the
+partition's registers about 10 ps later. Both checks fail a copy that is more
+than 20 ps from the top's registers.

@@ -254,11 +254,12 @@ acknowledge. The only other crossing is the core domain's reset state, which a
 level synchronizer brings into the APB domain.
 
 The core_clk pin is at the centre of the south edge. Its trunk rises through
-the centre channel to the spine and runs both ways along it, which balances the
-port registers in the west and east strips against the partitions' clock pins.
-The top tree is balanced to the partitions' insertion delay, so flat timing
-rather than the partition views sets the hold margin at the boundary. apb_clk
-drives a small local tree in the south-west corner.
+the centre channel to the spine and branches there as an H, with the same
+buffers and wire to every partition's clock pin (Microarchitecture, "Core
+clock trunk"). The top's registers are tapped from the trunk at its branch
+points and arrive with the partitions' registers, each partition within
+20 ps, so flat timing rather than the partition views sets the hold margin at
+the boundary. apb_clk drives a small local tree in the south-west corner.
 
 Resets
 ~~~~~~
