@@ -24,4 +24,5 @@ eco_partition_1            partition  ECO, GDS     +11.2      0          +14.9  
 eco_top_1                  top        ECO, GDS     +116.4     0          +10.2       --           0      116,000 die
 eco_signoff_1              both       ECO, GDS     +11.2      0          +10.2       --           0      116,000 die
 release_1_0                all four   release      +11.2      0          +9.8        0            0      116,000 die
+top_trunk_1                top        GDS          +107.4     0          +9.1        0            0      116,000 die
 =========================  =========  ===========  =========  =========  ==========  ===========  =====  ======================
