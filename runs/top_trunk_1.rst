@@ -29,11 +29,8 @@ are reached at 139.1 to 142.5 ps at SS.
 The first try tapped the top's registers at the branch points through one
 chain each and left the clock gates on the same taps. The tree builder
 balances the trees that it is given one by one, never one against another, so
-the registers behind the nine gates came 100 to 170 ps after the others::
-
-  [WARNING CTS-0928] By the timer the registers of core_clk lie 230.2 ps apart
-
-Building the gated trees first changed nothing, and a tree built from the
+the registers behind the nine gates came 100 to 170 ps after the others, and
+the registers of core_clk lay 230.2 ps apart by the timer. Building the gated trees first changed nothing, and a tree built from the
 port without the list of tap nets rebuilt the whole tree, with a clock slew of
 130 ps. The gates now have taps of their own, are sized up to
 ICGx5_ASAP7_75t_L, and every group that arrives early is delayed after the
@@ -44,15 +41,10 @@ Two faults of the router's output
 
 The rule of double width and spacing left the trunk at the default width and
 spacing, because the kit's width table on M6 and M7 has nothing between 0.032
-and 0.16 um::
-
-  [WARNING DRT-9973] Wires of wide rules on M6 M7 keep the least width and are
-  written as taper, without the rule's spacing
-  [INFO DRT-9922] 1055 um of the wire of nets with a non-default rule are
-  written as TAPER.
-
-The rule now asks for double spacing only, and 6 um of the trunk is written
-as taper, at the pins.
+and 0.16 um. The router wrote all 1055 um of the trunk's wire as taper. The
+rule now asks for double spacing only, and 6 um of the trunk, at the pins, is
+written as taper. The layout tool's own lines for both faults and for the
+balance after the tree are kept with the tools.
 
 The sign-off's parasitics check then failed four nets of the tap chains::
 
