@@ -9,7 +9,8 @@ and the fixes stand in :doc:`specification`. No limit was relaxed. A second
 reading of the plan after the first full pass gave DR-15, which a directed run
 showed on the RTL before it was fixed. A third reading, of the plan's closure
 and kit update parts with the figures of the first signed-off layouts and of
-the landed design, gave DR-16 to DR-23.
+the landed design, gave DR-16 to DR-23. A fourth reading, of the plan's
+release 1.1 section against the released design, gave DR-24 to DR-28.
 
 The column "Covered by" names the testbench run or the project run that shows
 the fix. Status gives the result so far (passed, failed or planned) with the
@@ -351,3 +352,20 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
        its reason. Nothing is padded or cut.
      - cell counts of the sign-off runs
      - passed: the specification and the README give the measured size.
+   * - DR-24
+     - high
+     - A trunk to the spine leaves the partitions' clock pins 57.6 and 172.8 um
+       from the centre channel. The longer way costs about one buffer stage
+       (35 ps at SS, 23 ps at FF), the tree below the taps sees no partition,
+       and the strips' registers come 17 to 30 ps off the inner or outer
+       partitions while the mean offset over all eight still reads near zero.
+     - The trunk is an H with the same buffers and wire to every partition
+       pin, the top's registers are tapped at its branch points and brought
+       to the partitions' register arrival, and the clock report and flat
+       timing give and limit the offset of each partition to 20 ps.
+     - clock report and flat timing per partition, SS and FF, frozen and ECO;
+       the clock offset test
+     - passed on the frozen design: each partition within -10.5 to -13.9 ps
+       at SS and -6.3 to -9.6 ps at FF in the clock report, +0.4 to -3.6 ps
+       and -1.3 to -5.0 ps flat (``top_trunk_1``). The ECO has not been run
+       on this layout.
