@@ -367,5 +367,6 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
        the clock offset test
      - passed on the frozen design: each partition within -10.5 to -13.9 ps
        at SS and -6.3 to -9.6 ps at FF in the clock report, +0.4 to -3.6 ps
-       and -1.3 to -5.0 ps flat (``top_trunk_1``). The ECO has not been run
-       on this layout.
+       and -1.3 to -5.0 ps flat (``top_trunk_1``). After the ECO, -10.0 to
+       -13.7 ps and -6.1 to -9.5 ps in the clock report, +1.1 to -3.0 ps and
+       -1.2 to -4.8 ps flat.

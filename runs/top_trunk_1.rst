@@ -4,11 +4,15 @@ First top route with the core clock trunk
 This run rebuilt the top from synthesis through routing on 5 threads, with
 the partition of ``release_1_0`` unchanged, on the working tree of commit
 ``308f857``. It was judged with ``signoff run --only
-parasitics,corners,clocks,slack,electrical`` and ``--only
-equiv,structure,crossings,placement,routing``, each with an output folder of
-its own, and with the clock report (SS, TT, FF), flat timing (func and shift
-at SS, TT and FF), the scan shift, the netlist reset check and the new clock
-offset test on the parasitics of the first of those runs.
+parasitics,corners,clocks,slack,electrical``, ``--only
+equiv,structure,crossings,placement,routing`` and ``--only gatesim``, each
+with an output folder of its own, and with the clock report (SS, TT, FF),
+flat timing (func and shift at SS, TT and FF), the scan shift, the netlist
+reset check and the new clock offset test on the parasitics of the first of
+those runs. The kit update ECO was then run on this layout and on the
+partition of ``release_1_0`` (``make eco-top``), and judged with ``signoff run
+--only parasitics,clocks,slack`` and the clock report and flat timing (func at
+SS and FF) on its parasitics.
 
 .. image:: top_trunk_1.png
    :width: 500
@@ -79,15 +83,20 @@ partition's inner hold in flat timing, FF           +10.7 ps      +10.7 ps
 global route overflow, router violations            0, 0          0, 0
 ==================================================  ============  ==============
 
-Offsets are in ps, the partitions' registers less the top's.
-Every check of both partial sign-off runs passed. The release's offset was
-reported only as one mean over all partitions (-3.9 ps at SS and -0.3 ps at
-FF), so no figure per partition stands beside the new ones.
+Offsets are in ps, the partitions' registers less the top's. The release's
+offset was reported only as one mean over all partitions (-3.9 ps at SS and
+-0.3 ps at FF), so no figure per partition stands beside the new ones. Every
+check of the three partial sign-off runs passed.
+
+After the kit update ECO, which added 11 cells and resized 11 at the top, each
+partition's offset was -10.0 to -13.7 ps at SS and -6.1 to -9.5 ps at FF in
+the clock report, and +1.1 to -3.0 ps at SS and -1.2 to -4.8 ps at FF in flat
+timing. The top's registers arrived at 343.2 ps at SS.
 
 Not run
 -------
 
-No whole sign-off was run, so DRC, LVS, the drop, power, the bench, gate-level
-simulation and the record are unchecked on this layout. The kit update ECO
-was not run again on it, and the top's Liberty model and its comparison with
-flat timing were not rebuilt.
+No whole sign-off was run, so DRC, LVS, the antenna check, the drop, power,
+the bench, coverage, mutants and the record are unchecked on this layout, and
+the ECO top was only extracted and timed. The top's Liberty model and its
+comparison with flat timing were not rebuilt.
