@@ -91,7 +91,9 @@ check of the three partial sign-off runs passed.
 After the kit update ECO, which added 11 cells and resized 11 at the top, each
 partition's offset was -10.0 to -13.7 ps at SS and -6.1 to -9.5 ps at FF in
 the clock report, and +1.1 to -3.0 ps at SS and -1.2 to -4.8 ps at FF in flat
-timing. The top's registers arrived at 343.2 ps at SS.
+timing. The top's registers arrived at 343.2 ps at SS. The partial sign-off
+of the ECO top passed parasitics, slack and clocks, with setup +104.4 ps and
+hold +10.4 ps.
 
 Not run
 -------
