@@ -25,4 +25,5 @@ eco_top_1                  top        ECO, GDS     +116.4     0          +10.2  
 eco_signoff_1              both       ECO, GDS     +11.2      0          +10.2       --           0      116,000 die
 release_1_0                all four   release      +11.2      0          +9.8        0            0      116,000 die
 top_model_2                top        views        --         --         --          --           --     models against flat
+top_trunk_1                top        GDS          +107.4     0          +9.1        0            0      116,000 die
 =========================  =========  ===========  =========  =========  ==========  ===========  =====  ======================
