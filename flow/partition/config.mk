@@ -48,6 +48,12 @@ export MACRO_PIN_KEEPOUT = 8
 export TAPCELL_TCL = $(PARTITION_FLOW)/tapcell.tcl
 export TAP_DISTANCE = 25
 
+# Spare cells
+# They are placed with the taps, after CORE_UTILIZATION has sized the core
+# from the netlist, so the outline is the same as without them.
+export SPARE_CELLS_TCL = $(REPO)/flow/spares.tcl
+export SPARE_GROUPS = $(PARTITION_FLOW)/spare_groups.txt
+
 # Power grid
 export PDN_TCL = $(PARTITION_FLOW)/pdn.tcl
 

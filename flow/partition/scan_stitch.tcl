@@ -43,9 +43,10 @@ proc snake {flops upward} {
 }
 
 # Collect the scan flops
+# Spare flops stay out of the chains until a fix uses them.
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         lappend flops [list $inst {*}[centre_of $inst]]
     }
 }

@@ -9,3 +9,7 @@ tapcell \
     -distance $::env(TAP_DISTANCE) \
     -halo_width_x $::env(MACRO_ROWS_HALO_X) \
     -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+# Place the spare cell groups
+# They go in ahead of the power grid, whose global connection then reaches them.
+source $::env(SPARE_CELLS_TCL)

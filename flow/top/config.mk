@@ -34,6 +34,8 @@ export TAPCELL_TCL = $(top_flow_dir)/tapcell.tcl
 # Use the partition's tap cell, so that a layout check of the top finds the
 # taps inside the partitions among the top's own cells
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+export SPARE_CELLS_TCL = $(top_repo_dir)/flow/spares.tcl
+export SPARE_GROUPS = $(top_flow_dir)/spare_groups.txt
 export PDN_TCL = $(top_flow_dir)/pdn.tcl
 
 # Routing layers, with M8 and M9 kept for supply

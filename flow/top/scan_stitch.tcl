@@ -158,9 +158,10 @@ proc outside_partitions {block x y} {
 }
 
 # Sort the scan flops by clock domain
+# Spare flops stay out of the chains until a fix uses them.
 set flops [dict create]
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         dict lappend flops [clock_port [$inst findITerm CLK]] $inst
     }
 }

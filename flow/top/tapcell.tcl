@@ -38,3 +38,7 @@ foreach row [$block getRows] {
     }
 }
 puts "Placed $count taps in [llength [$block getRows]] rows"
+
+# Place the spare cell groups
+# They go in ahead of the power grid, whose global connection then reaches them.
+source $::env(SPARE_CELLS_TCL)
