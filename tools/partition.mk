@@ -46,7 +46,8 @@ $(PARTITION_BUILD)/synth.hash: $(PARTITION_RTL) $(PARTITION_INCLUDES) $(PARTITIO
 # Hooks of the stages from the clock tree on stay out of the placement's inputs.
 PARTITION_ROUTE_CONFIG := $(abspath flow/partition/route.mk)
 PARTITION_CTS_HOOKS := flow/partition/clock_prepare.tcl flow/partition/clock_repair.tcl
-PARTITION_PLACE_HOOKS := $(filter-out %/views.tcl $(PARTITION_CTS_HOOKS),$(wildcard flow/partition/*.tcl))
+PARTITION_PLACE_HOOKS := $(filter-out %/views.tcl $(PARTITION_CTS_HOOKS),$(wildcard flow/partition/*.tcl)) \
+    flow/spares.tcl flow/partition/spare_groups.txt
 
 $(PARTITION_BUILD)/place.hash: $(PARTITION_NETLIST) $(PARTITION_SDC) $(PARTITION_CONFIG) $(PARTITION_PLACE_HOOKS) FORCE
 	$(partition_hash)

@@ -12,7 +12,7 @@ TOP_SDC := constraints/mpe_top.sdc
 TOP_CTS_FILES := flow/top/post_cts.tcl flow/top/report_place.tcl
 TOP_ROUTE_FILES := flow/top/pre_global_route.tcl flow/top/pre_final_report.tcl
 TOP_LAYOUT_FILES := $(filter-out $(TOP_CTS_FILES) $(TOP_ROUTE_FILES) flow/top/ir_early.tcl flow/top/write_def.tcl,\
-	$(wildcard flow/top/*.tcl flow/top/*.mk)) flow/top/report_place.tcl
+	$(wildcard flow/top/*.tcl flow/top/*.mk)) flow/top/report_place.tcl flow/spares.tcl flow/top/spare_groups.txt
 
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/mpe_top/base
 TOP_ORFS_LOGS := $(TOP_BUILD)/orfs/logs/asap7/mpe_top/base
