@@ -160,11 +160,27 @@ foreach in $scan_inputs {
     }
 }
 
+# Tell whether anything reads a flop's output
+proc is_read {inst} {
+    set net [input_net $inst QN]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    expr {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0}
+}
+
 # Find scan flops of this level that no chain passes through
+# A spare flop joins a chain only when a fix uses it, so one that nothing
+# reads is left out. A spare flop whose output is read must be chained.
 set scan_flops 0
 set unchained 0
+set idle_spares 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]] && ![info exists chained([$inst getName])] && ![is_read $inst]} {
+        incr idle_spares
         continue
     }
     incr scan_flops
@@ -184,6 +200,7 @@ foreach entry $table {
     incr total [lindex $entry 2]
 }
 puts "scan chains: [llength $table] of [llength $scan_outputs] chains traced, $total flops in them, [array size chained] of $scan_flops in $design itself"
+puts "scan chains: $idle_spares spare flops that nothing reads left out"
 
 # Write the chain table for the shift run
 set file [open $::env(SCAN_TABLE) w]

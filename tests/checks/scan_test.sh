@@ -1,5 +1,5 @@
 #!/bin/sh
-# Scan check against a cut chain and a flop that never shifts
+# Scan check against a cut chain, a flop that never shifts and a read spare flop
 
 cd "$(dirname "$0")/../.." || exit 1
 work=build/checks/tests/scan
@@ -19,7 +19,7 @@ import sys
 placed, work = sys.argv[1], sys.argv[2]
 text = open(placed).read()
 components = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
-scan_flops = set(re.findall(r"-\s+(\S+)\s+SDFH\S*", components))
+scan_flops = {name for name in re.findall(r"-\s+(\S+)\s+SDFH\S*", components) if not name.startswith("spare_")}
 
 def cut(pin):
     for match in re.finditer(r"\(\s+(\S+)\s+" + pin + r"\s+\)", text[text.index("\nNETS "):]):
@@ -37,10 +37,22 @@ print(f"scan test: cut the scan input of {flop}")
 changed, flop = cut("SE")
 open(f"{work}/open_enable.def", "w").write(changed)
 print(f"scan test: left the scan enable of {flop} open")
+
+# A spare flop whose output a spare inverter reads, outside every chain
+spare = "spare_g00_flop"
+if f"- {spare} SDFH" not in components:
+    sys.exit(f"no spare flop {spare}")
+changed = text.replace(" ( spare_g00_inv_0 A )", "", 1)
+changed = re.sub(r"^NETS (\d+) ;", lambda m: f"NETS {int(m.group(1)) + 1} ;\n- spare_g00_read ( {spare} QN ) ( spare_g00_inv_0 A ) + USE SIGNAL ;",
+                 changed, count=1, flags=re.M)
+if changed == text:
+    sys.exit("could not wire the spare flop")
+open(f"{work}/read_spare.def", "w").write(changed)
+print(f"scan test: wired {spare}/QN to spare_g00_inv_0/A")
 PYTHON
 
 status=0
-for case in good cut open_enable; do
+for case in good cut open_enable read_spare; do
     def=$work/$case.def
     [ $case = good ] && def=$placed
     echo "scan test: $case"
@@ -59,6 +71,16 @@ done
 # The open enable must be found by the shift run, since the trace cannot see it
 if ! grep -q "FAIL: check-scan shift" "$work/open_enable.log"; then
     echo "FAIL: the shift run did not find the open scan enable"
+    status=1
+fi
+
+# Spare flops that nothing reads are left out, and a read one is not
+if ! grep -q "^scan chains: [1-9][0-9]* spare flops that nothing reads left out" "$work/good.log"; then
+    echo "FAIL: the scan check left out no idle spare flop in the placed partition"
+    status=1
+fi
+if ! grep -q "FAIL: spare_g00_flop is on no chain" "$work/read_spare.log"; then
+    echo "FAIL: the scan check did not name the read spare flop"
     status=1
 fi
 
