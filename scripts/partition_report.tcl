@@ -22,6 +22,8 @@ set taps 0
 set tap_area 0.0
 set macros 0
 set macro_area 0.0
+set spares 0
+set spare_area 0.0
 array set flavour {L 0 R 0 SL 0 SRAM 0}
 array set kind {register 0 clock_gate 0 buffer 0 logic 0}
 foreach inst [$block getInsts] {
@@ -43,6 +45,10 @@ foreach inst [$block getInsts] {
     }
     incr cells
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        set spare_area [expr {$spare_area + $area}]
+    }
     if {[regexp {_ASAP7_75t_(\w+)$} $name -> vt]} {
         incr flavour($vt)
     }
@@ -63,6 +69,7 @@ puts [format "cells             %d (%.1f um2)" $cells $cell_area]
 foreach name {register clock_gate buffer logic} {
     puts [format "  %-15s %d" $name $kind($name)]
 }
+puts [format "  %-15s %d (%.1f um2), counted in the kinds above" spares $spares $spare_area]
 puts [format "SLVT              %d (%.1f%% of cells)" $flavour(SL) [expr {100.0 * $flavour(SL) / max($cells, 1)}]]
 puts [format "LVT               %d (%.1f%%)" $flavour(L) [expr {100.0 * $flavour(L) / max($cells, 1)}]]
 puts [format "RVT               %d (%.1f%%)" $flavour(R) [expr {100.0 * $flavour(R) / max($cells, 1)}]]

@@ -62,7 +62,13 @@ if {!$clocked && [info exists ::env(VIEW_LATENCY)]} {
         if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
             continue
         }
-        lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+        # Skip registers that no clock reaches, the idle spare flops
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {abs($early) > 1e6 || abs($late) > 1e6} {
+            continue
+        }
+        lappend arrivals [expr {($early + $late) / 2.0}]
     }
     if {![llength $arrivals]} {
         error "views.tcl: no register clock pins to measure"
