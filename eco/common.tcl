@@ -11,6 +11,20 @@ proc read_design {} {
     }
     read_db $::env(ECO_START_DB)
     set ::clock_tree_built 1
+
+    # Keep repair off the spare cells and their ties
+    # The flop stays free of dont_touch, which stops the tree builder.
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] && ![string match *_flop [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string match spare_* [$net getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
     foreach sdc $::env(ECO_SDC) {
         read_sdc $sdc
     }
