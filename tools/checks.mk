@@ -30,9 +30,9 @@ check_libs = $(foreach vt,L R SL,\
 	$(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 CHECK_MEMORY_LIBS := $(CHECK_LIB_DIR)/fakeram7_64x256.lib $(CHECK_LIB_DIR)/fakeregfile_64x64.lib
 
-.PHONY: checks checks-eco port-timing check-reset check-reset-netlist check-scan check-scan-partition check-scan-top check-flat-timing check-top-model check-clocks check-targets check-eco check-tests
+.PHONY: checks checks-eco port-timing check-spares check-reset check-reset-netlist check-scan check-scan-partition check-scan-top check-flat-timing check-top-model check-clocks check-targets check-eco check-tests
 
-CHECKS_LIST ?= check-reset check-reset-netlist check-scan check-flat-timing check-top-model port-timing check-clocks check-targets
+CHECKS_LIST ?= check-spares check-reset check-reset-netlist check-scan check-flat-timing check-top-model port-timing check-clocks check-targets
 
 checks:
 	@status=0; \
@@ -40,6 +40,24 @@ checks:
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
+
+# Spare cells of both levels against their group plans
+# With the frozen layouts given, as checks-eco gives them, each spare's master
+# and place must also be as they were. The banned list comes from make
+# kit-update and is not a prerequisite, so that a missing list fails.
+CHECK_SPARES_BANNED ?= build/kit_update/banned_cells.txt
+CHECK_SPARES_PARTITION_FROZEN ?=
+CHECK_SPARES_TOP_FROZEN ?=
+
+check-spares:
+	@status=0; \
+	python3 scripts/check_spares.py --level partition --def $(CHECK_PARTITION_DEF) --plan flow/partition/spare_groups.txt \
+	    --banned $(CHECK_SPARES_BANNED) --lef $(CHECK_CELL_LEFS) \
+	    $(if $(CHECK_SPARES_PARTITION_FROZEN),--frozen $(CHECK_SPARES_PARTITION_FROZEN)) || status=1; \
+	python3 scripts/check_spares.py --level top --def $(CHECK_TOP_DEF) --plan flow/top/spare_groups.txt \
+	    --banned $(CHECK_SPARES_BANNED) --lef $(CHECK_CELL_LEFS) $(CHECK_PARTITION_LEF) \
+	    $(if $(CHECK_SPARES_TOP_FROZEN),--frozen $(CHECK_SPARES_TOP_FROZEN)) || status=1; \
+	test $$status -eq 0 && echo "check-spares: PASS" || { echo "FAIL: check-spares"; exit 1; }
 
 # Four-state reset check, then from random start states
 CHECK_RESET_RTL ?= rtl
@@ -322,8 +340,9 @@ CHECKS_ECO_BUILD ?= build/checks_eco
 
 checks-eco:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks \
-	    CHECKS_LIST="check-reset-netlist check-scan check-flat-timing check-top-model port-timing check-clocks check-targets" \
+	    CHECKS_LIST="check-spares check-reset-netlist check-scan check-flat-timing check-top-model port-timing check-clocks check-targets" \
 	    CHECKS_BUILD=$(CHECKS_ECO_BUILD) \
+	    CHECK_SPARES_PARTITION_FROZEN=$(CHECK_ECO_PARTITION_FROZEN) CHECK_SPARES_TOP_FROZEN=$(CHECK_ECO_TOP_FROZEN) \
 	    CHECK_PARTITION_DEF=$(CHECK_ECO_PARTITION_BUILD)/final.def CHECK_TOP_DEF=$(CHECK_ECO_TOP_BUILD)/final.def \
 	    CHECK_PARTITION_LEF=$(CHECK_ECO_PARTITION_BUILD)/views/mpe_partition.lef \
 	    CHECK_PARTITION_SPEF_DIR=$(CHECK_ECO_PARTITION_BUILD)/signoff/parasitics \
