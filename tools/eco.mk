@@ -135,3 +135,36 @@ $(ECO_TOP_BUILD)/final.png: $(ECO_TOP_BUILD)/final.def $(ECO_PARTITION_VIEWS)/mp
 	TOP_PICTURE=$@ TOP_PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit scripts/top_picture.tcl
 	@echo "eco-top-picture: wrote $@"
+
+# Metal-only trial of the spares on the routed ECO partition, outside make signoff
+# laypnr rewires one group's NAND2, inverter and flop and reroutes the touched
+# nets; the sign-off's frozen check then holds the layout to the ECO
+# partition's base layers.
+TRIAL_BUILD ?= build/mpe_partition_trial
+TRIAL_GROUP ?= spare_g12
+TRIAL_SIGNOFF ?= build/so_trial
+TRIAL_FLOW := $(abspath $(TRIAL_BUILD)/flow)
+
+.PHONY: spare-trial
+
+spare-trial: $(ECO_PARTITION_DB)
+	mkdir -p $(TRIAL_BUILD)
+	@echo "spare-trial: rewiring $(TRIAL_GROUP) in $(ECO_PARTITION_DB) with laypnr"
+	env ECO_SLOW_LIBS="$(call partition_variable,SLOW_LIB_FILES)" \
+	    ECO_FAST_LIBS="$(call partition_variable,FAST_LIB_FILES)" \
+	    ECO_START_DB=$(ECO_PARTITION_DB) \
+	    ECO_SDC=$(PARTITION_SDC) \
+	    ECO_LAYER_RC=$(KIT_UPDATE)/setRC.tcl \
+	    ECO_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
+	    ECO_MIN_LAYER=$(call partition_variable,MIN_ROUTING_LAYER) \
+	    ECO_MAX_LAYER=$(call partition_variable,MAX_ROUTING_LAYER) \
+	    TRIAL_GROUP=$(TRIAL_GROUP) \
+	    ECO_OUT=$(TRIAL_BUILD) \
+	    $(LAYPNR) -threads $(ECO_THREADS) -exit eco/spare_trial.tcl 2>&1 \
+	    | grep -v '^read \|^\[INFO' | tee $(TRIAL_BUILD)/trial.log
+	@grep -q '^trial: wrote ' $(TRIAL_BUILD)/trial.log || { echo "spare-trial: the trial did not finish"; exit 1; }
+	mkdir -p $(TRIAL_FLOW)/results/asap7/mpe_partition/base $(TRIAL_FLOW)/logs/asap7/mpe_partition/base
+	cp $(TRIAL_BUILD)/final.def $(TRIAL_FLOW)/results/asap7/mpe_partition/base/6_final.def
+	$(subst WORK_HOME=$(ECO_PARTITION_FLOW),WORK_HOME=$(TRIAL_FLOW),$(eco_partition_flow)) do-gds
+	cp $(TRIAL_FLOW)/results/asap7/mpe_partition/base/6_final.gds $(TRIAL_BUILD)/final.gds
+	signoff run signoff/mpe_partition_trial.toml --only frozen --out $(TRIAL_SIGNOFF)
