@@ -297,10 +297,20 @@ proc scan_sinks {net} {
     }
     return $found
 }
+# Leave out the spare flops that nothing reads, which join no chain until a
+# fix uses them
 set scan_flops 0
+set idle_spares 0
 set plain_flops {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    if {[string match SDFH* $name] && [string match spare_* [$inst getName]]} {
+        set output [[$inst findITerm QN] getNet]
+        if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+            incr idle_spares
+            continue
+        }
+    }
     if {[string match SDFH* $name]} {
         incr scan_flops
     } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $name]} {
@@ -330,7 +340,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend lengths $length
     incr stitched $length
 }
-judge [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops are on the chains"
+judge [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops are on the chains ($idle_spares idle spare flops left out)"
 if {[llength $lengths]} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     judge [expr {$spread <= [llength $lengths]}] "chain lengths $lengths are balanced"

@@ -300,16 +300,27 @@ proc clock_of {inst} {
     return ""
 }
 
+# Leave out the spare flops that nothing reads, which join no chain until a
+# fix uses them
 set scan_flops [dict create]
+set idle_spares 0
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
     if {[string match DFF* $cell]} {
         check 0 "[$inst getName] is a $cell, not a scan flop"
     }
+    if {[string match SDF* $cell] && [string match spare_* [$inst getName]]} {
+        set output [[$inst findITerm QN] getNet]
+        if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+            incr idle_spares
+            continue
+        }
+    }
     if {[string match SDF* $cell]} {
         dict set scan_flops $inst [clock_of $inst]
     }
 }
+puts "  $idle_spares idle spare flops left out of the chains"
 
 # Follow each of the top's chains from scan_in to scan_out
 set domains {32 core_clk 33 core_clk 34 core_clk 35 apb_clk}
