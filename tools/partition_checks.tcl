@@ -19,6 +19,33 @@ set failures {}
 check_setup -verbose > $::env(CHECK_DIR)/check_setup.txt
 set text [string trim [read [set file [open $::env(CHECK_DIR)/check_setup.txt]]]]
 close $file
+
+# Leave out the clock pins of the spare flops, which are tied low until a fix uses them
+set kept {}
+set header ""
+set section ""
+set spare_pins 0
+foreach line [split $text \n] {
+    if {[regexp {^Warning: There are \d+ unclocked register/latch pins} $line]} {
+        set section unclocked
+        set header $line
+        continue
+    }
+    if {[string match Warning:* $line]} {
+        set section other
+    }
+    if {$section eq "unclocked" && [regexp {^\s+spare_g\d+_flop/CLK$} $line]} {
+        incr spare_pins
+        continue
+    }
+    if {$header ne ""} {
+        lappend kept $header
+        set header ""
+    }
+    lappend kept $line
+}
+set text [join $kept \n]
+puts "check_setup: $spare_pins unclocked spare flop clock pins left out"
 if {$text ne ""} {
     puts $text
     lappend failures "check_setup reports gaps in the constraints"
