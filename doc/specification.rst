@@ -561,6 +561,52 @@ scan_in, scan_out bit  Chain                              Clock
 35                     top chain                          apb_clk
 =====================  =================================  ==========
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a later fix in the metal layers. They stand
+in groups of 13 cells in one row, each named ``spare_gNN_`` and a suffix:
+
+=========================  ======  ============================================
+Cell (RVT)                 Count   Inputs
+=========================  ======  ============================================
+NAND2xp5                   2       high tie
+NOR2xp33                   2       low tie
+INVx2                      2       low tie
+AOI22xp5                   1       high tie
+OAI22xp5                   1       low tie
+BUFx4                      1       low tie
+MAJIxp5                    1       low tie
+SDFHx1                     1       CLK and SE on the low tie, D and SI high
+TIEHIx1, TIELOx1           1 each  drive the group's own inputs
+=========================  ======  ============================================
+
+Every cell is allowed by the kit update, and every output is left open. The
+groups are placed with the taps, after the core has been sized from the
+netlist, so the outline is that of a design without them. Each group is fixed
+on legal sites near its planned centre, and the plan of each level
+(``flow/partition/spare_groups.txt``, ``flow/top/spare_groups.txt``) is read
+by both the floorplan and the check.
+
+The partition has 23 groups on a grid of about 20 um over the lanes and in
+front of the macros' pin edges, so that every standard cell lies within 20 um
+(x plus y) of a group. The top has 23 groups, six along each strip and eleven
+in the spine, so that every cell of a strip or the spine lies within 40 um of
+a group. The spares count in each level's cells and utilization, and the cell
+report gives them on a line of their own.
+
+No repair, clock tree or ECO may size, buffer, move or remove a spare. The
+spares and their tie nets are set dont_touch, except the flops, because a
+dont_touch flop stops the clock tree builder. ``make check-spares`` holds both
+levels to the plan and fails on any changed, moved, wired or banned spare, and
+``make checks-eco`` also holds every spare of the ECO to the frozen layout.
+
+A spare flop stays out of the scan chains until a fix uses it, and the scan
+check leaves out only the spare flops that nothing reads. A fix that uses a
+spare flop splices it into the nearest chain of its clock domain. A fix in the
+metal layers keeps the base layers, which the sign-off's frozen check judges
+with base layers, pins, pin order and outline kept and no exception.
+
 Kit update
 ----------
 
