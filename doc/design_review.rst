@@ -9,7 +9,8 @@ and the fixes stand in :doc:`specification`. No limit was relaxed. A second
 reading of the plan after the first full pass gave DR-15, which a directed run
 showed on the RTL before it was fixed. A third reading, of the plan's closure
 and kit update parts with the figures of the first signed-off layouts and of
-the landed design, gave DR-16 to DR-23.
+the landed design, gave DR-16 to DR-23. The review of release 1.1 gave DR-24
+to DR-28.
 
 The column "Covered by" names the testbench run or the project run that shows
 the fix. Status gives the result so far (passed, failed or planned) with the
@@ -351,3 +352,26 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
        its reason. Nothing is padded or cut.
      - cell counts of the sign-off runs
      - passed: the specification and the README give the measured size.
+   * - DR-25
+     - medium
+     - A metal-only change checked with keep base_layers and except =
+       ["spare_*"]: rewiring a spare changes neither its master nor its
+       place, so the exception matches nothing and the frozen check fails,
+       while a moved or swapped spare would be hidden by it.
+     - The metal-only change keeps base layers, pins, pin order and outline
+       with no exception.
+     - spare_trial_1
+     - passed: the trial rewired group spare_g12 and rerouted 6 nets, and the
+       frozen check found 0 changes in all four items (spare_trial_1).
+   * - DR-26
+     - medium
+     - A fix that adds a register uses a plain spare flop, which joins no
+       chain, so a working flop is untestable while the scan check, which
+       counts only scan flops, still passes.
+     - The spare flop is SDFHx1 with every input tied. The scan check leaves
+       out only spare flops that nothing reads, and a fix that uses one
+       splices it into the nearest chain of its clock domain.
+     - scan check and its failure test
+     - passed: a spare flop whose output is read fails the scan check as on
+       no chain, and both levels pass with their 23 idle spare flops left out
+       (spare_cells_1).

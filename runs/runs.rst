@@ -24,4 +24,7 @@ eco_partition_1            partition  ECO, GDS     +11.2      0          +14.9  
 eco_top_1                  top        ECO, GDS     +116.4     0          +10.2       --           0      116,000 die
 eco_signoff_1              both       ECO, GDS     +11.2      0          +10.2       --           0      116,000 die
 release_1_0                all four   release      +11.2      0          +9.8        0            0      116,000 die
+spare_cells_1 (partition)  partition  GDS          +36.6      0          +11.0       --           0      10,219 core, 54.4%
+spare_cells_1 (top)        top        GDS          +95.3      0          +10.7       --           0      116,000 die
+spare_trial_1              partition  metal-only   +3.8       --         +11.1       --           0      10,219 core, 54.9%
 =========================  =========  ===========  =========  =========  ==========  ===========  =====  ======================
