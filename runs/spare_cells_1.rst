@@ -17,7 +17,12 @@ the netlist before that, and the die stayed at 103.22 x 103.22 um. The macros
 and the clock, reset and supply pins are where they were. The other 57 of 107
 signal pins moved along the south edge, by up to 22.7 um and each within its
 third of the edge, because the pin placer follows the first global placement,
-which the fixed spares shift. The top was placed on the new views.
+which the fixed spares shift. The same flow with an empty group plan placed
+every pin exactly as release 1.0 did, so the spares alone move them. The top's
+745 pins are all where they were, and the top was placed on the new views. To
+keep the partition's pins as well, the groups would have to be placed after
+that first placement, just before the pins, and so later than the floorplan
+stage that the architecture names.
 
 .. code-block:: text
 
