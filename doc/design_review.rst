@@ -370,3 +370,26 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
        and -1.3 to -5.0 ps flat (``top_trunk_1``). After the ECO, -10.0 to
        -13.7 ps and -6.1 to -9.5 ps in the clock report, +1.1 to -3.0 ps and
        -1.2 to -4.8 ps flat.
+   * - DR-25
+     - medium
+     - A metal-only change checked with keep base_layers and except =
+       ["spare_*"]: rewiring a spare changes neither its master nor its
+       place, so the exception matches nothing and the frozen check fails,
+       while a moved or swapped spare would be hidden by it.
+     - The metal-only change keeps base layers, pins, pin order and outline
+       with no exception.
+     - spare_trial_1
+     - passed: the trial rewired group spare_g12 and rerouted 6 nets, and the
+       frozen check found 0 changes in all four items (spare_trial_1).
+   * - DR-26
+     - medium
+     - A fix that adds a register uses a plain spare flop, which joins no
+       chain, so a working flop is untestable while the scan check, which
+       counts only scan flops, still passes.
+     - The spare flop is SDFHx1 with every input tied. The scan check leaves
+       out only spare flops that nothing reads, and a fix that uses one
+       splices it into the nearest chain of its clock domain.
+     - scan check and its failure test
+     - passed: a spare flop whose output is read fails the scan check as on
+       no chain, and both levels pass with their 23 idle spare flops left out
+       (spare_cells_1).
