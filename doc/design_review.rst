@@ -393,3 +393,36 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
      - passed: a spare flop whose output is read fails the scan check as on
        no chain, and both levels pass with their 23 idle spare flops left out
        (spare_cells_1).
+   * - DR-27
+     - medium
+     - Sign-off bounds each reset to its synchronizer by a maximum delay of
+       1,111 ps without clock latency. A cluster that times apb_rst_n through
+       a setup arc against apb_clk accepts 5,000 ps less the path in func and
+       10,000 ps in shift, so the model is optimistic by about 3.9 ns and
+       8.9 ns.
+     - The reset arcs give path delay plus setup without insertion delay.
+       The integration notes require the maximum delay and no hold on each
+       reset path, and the model comparison runs under the constraints that
+       the notes give the cluster.
+     - model comparison in func and shift, reset ports included
+     - passed: under the cluster's constraints the reset arcs hold 168 to
+       249 ps at SS (ECO), without insertion delay, and no port of either
+       design is optimistic in func or shift at SS or FF (smallest margin
+       +0.2 ps). Before, the reset arcs were up to 407.8 ps optimistic
+       (``top_model_2``).
+   * - DR-28
+     - medium
+     - res_valid's latest clock-to-output in the model was 14.8 ps earlier
+       than flat and its earliest 6.2 ps earlier. Raising the arc 13 ps meets
+       a rule on the latest edge but puts the earliest 6 ps after flat, so
+       the cluster's hold check through the model is optimistic. The func
+       model also has no arc for scan_en, which shift times.
+     - Both edges are bounded (latest at least flat's, earliest at most
+       flat's), the model is written from flat timing of both levels on the
+       sign-off parasitics, and a shift-mode model is handed off.
+     - model comparison at SS and FF in both modes
+     - passed: every output's earliest and latest clock-to-output, and every
+       setup and hold, are within +0.2 ps of flat timing on the safe side, in
+       func at SS, TT and FF and in shift at SS and FF, for the frozen design
+       and the ECO. The model as the flat session writes it, before the fit,
+       asked up to 13.7 ps less hold than flat at scan_in (``top_model_2``).
