@@ -100,11 +100,33 @@ proc is_macro {cell} {
     expr {[get_property $cell is_macro] || [get_property $cell is_memory]}
 }
 
-set register_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![is_macro [get_cells -of_objects $pin]]} {
-        lappend register_pins $pin
+# A spare flop that nothing reads has its clock on a tie until a fix uses it,
+# so it is left out. A spare flop whose output is read must be clocked.
+proc is_idle_spare {cell} {
+    if {![string match spare_* [lindex [split [get_full_name $cell] /] end]]} {
+        return 0
     }
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set register_pins {}
+set idle_spares 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[is_macro $cell]} {
+        continue
+    }
+    if {[is_idle_spare $cell]} {
+        incr idle_spares
+        continue
+    }
+    lappend register_pins $pin
 }
 set macro_pins {}
 foreach cell [concat [get_cells -quiet -filter "is_macro == 1" *] [get_cells -quiet -filter "is_memory == 1" *]] {
@@ -114,7 +136,7 @@ foreach cell [concat [get_cells -quiet -filter "is_macro == 1" *] [get_cells -qu
         }
     }
 }
-puts "clock report: [llength $register_pins] register clock pins, [llength $macro_pins] macro clock pins"
+puts "clock report: [llength $register_pins] register clock pins, [llength $macro_pins] macro clock pins, $idle_spares idle spare flops left out"
 
 # Check that a clock arrives at every one
 set unclocked {}

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Clock report against missing and cut parasitics and a layout without its tree
+# Clock report against missing and cut parasitics, a layout without its tree
+# and a spare flop that is read but not clocked
 
 cd "$(dirname "$0")/../.." || exit 1
 work=build/checks/clock/test
@@ -24,6 +25,23 @@ if grep -q clkbuf_ "$work/no_tree.def" || cmp -s "$layout" "$work/no_tree.def"; 
     echo "FAIL: could not remove the clock buffers from $layout"
     exit 1
 fi
+
+# Wire a spare flop's output to a spare inverter, leaving its clock on the tie
+python3 - "$layout" "$work/read_spare.def" <<'PYTHON' || exit 1
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+if "- spare_g00_flop SDFH" not in text:
+    sys.exit("FAIL: no spare flop spare_g00_flop in the layout")
+changed = text.replace(" ( spare_g00_inv_0 A )", "", 1)
+changed = re.sub(r"^NETS (\d+) ;", lambda m: f"NETS {int(m.group(1)) + 1} ;\n- spare_g00_read ( spare_g00_flop QN ) ( spare_g00_inv_0 A ) + USE SIGNAL ;",
+                 changed, count=1, flags=re.M)
+if changed == text:
+    sys.exit("FAIL: could not wire the spare flop")
+open(sys.argv[2], "w").write(changed)
+print("clock test: wired spare_g00_flop/QN to spare_g00_inv_0/A")
+PYTHON
 
 run() {
     case=$1
@@ -72,6 +90,10 @@ expect cut_parasitics "loaded drivers have no parasitics"
 run no_tree CHECK_CLOCK_PARTITION_LAYOUT="$work/no_tree.def"
 result=$?
 expect no_tree "clock pins have no clock arrival"
+
+run read_spare CHECK_CLOCK_PARTITION_LAYOUT="$work/read_spare.def"
+result=$?
+expect read_spare "clock pins have no clock arrival, among them spare_g00_flop/CLK"
 
 [ $status -eq 0 ] && echo "PASS: the clock report fails each bad input"
 exit $status
