@@ -372,6 +372,34 @@ scan outputs, and scan_en against both clocks.
 The 76 ports untimed on both sides are apb_pwdata[31:3] and cmd_data[63:18],
 which drive nothing, and scan_en in func.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a fix in the metal layers after tape-out:
+23 groups of 13 RVT cells in each partition and 23 groups at the top, 2,691
+spare cells in the block. A group holds two NAND2xp5, two NOR2xp33, two
+INVx2, one AOI22xp5, one OAI22xp5, one BUFx4, one MAJIxp5 and one SDFHx1 scan
+flop, whose inputs a TIEHIx1 and a TIELOx1 of the same group hold. Their
+outputs are open, no spare is on a clock net or in a scan chain, and every
+spare is a cell that the kit update allows. The groups stand on a grid of
+about 20 um over the partition's lanes and in front of its macros' pin edges,
+and every 40 um or so along the top's strips and spine, so that every
+partition cell is within 20 um (x plus y) of a group and every strip or spine
+cell within 40 um. The plan of each level is in ``flow/partition`` and
+``flow/top`` (``spare_groups.txt``), and :doc:`specification`, section Spare
+cells, gives the rest.
+
+A fix that uses spares rewires them in the metal layers and keeps every cell's
+master and place. Judge it with the sign-off's frozen check, keeping base
+layers, pins, pin order and outline with no exception: an exception that
+matches no change fails that check, and would hide a moved or swapped spare.
+A fix that uses a spare flop must splice it into the nearest chain of its
+clock domain, so that every working flop stays on a chain. ``make
+spare-trial`` rewires one NAND2, one inverter and the flop of a group in the
+routed ECO partition and reroutes the six touched nets, and the frozen check
+passed it with no cell added, removed, resized or moved (run
+``spare_trial_1``).
+
 What the ECO changed
 --------------------
 
