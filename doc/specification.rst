@@ -398,11 +398,14 @@ count, and LANES moves it most.
 
 The requirements estimated 24,000 cells a partition and 16,000 at the top,
 208,000 in all. LANES is at 4, the largest value that they accept, and the
-design is built at full size, so the planned size is the measured one: 23,167
-cells a partition and about 10,400 at the top, about 196,000 in all. The top's
-own logic is mostly registers on the streams and the spine, which need fewer
-cells than the estimate allowed. Nothing is added to reach the estimate, and
-the outlines set from it at RTL freeze are kept.
+design is built at full size, so the planned size is the measured one. In
+release 1.1 the routed partition has 23,219 cells, 22,920 of its own and 299
+spare cells, and the routed top 10,504, 10,205 of its own and 299 spare cells,
+so the block has 196,256 cells in all, 193,565 of its own (release 1.0 had
+23,167 a partition and 10,366 at the top). The top's own logic is mostly
+registers on the streams and the spine, which need fewer cells than the
+estimate allowed. Nothing is added to reach the estimate, and the outlines
+set from it at RTL freeze are kept.
 
 In its own frame the partition has all ports on its south edge, which faces
 the spine. Index pins lie toward the west end, activation pins in the middle
