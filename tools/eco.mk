@@ -140,9 +140,10 @@ $(ECO_TOP_BUILD)/final.png: $(ECO_TOP_BUILD)/final.def $(ECO_PARTITION_VIEWS)/mp
 # Sign-off's deck runs on a sample of the die's windows; each seed draws
 # another sample.
 DRC_DRAW_THREADS ?= 3
-.PHONY: eco-drc-draws eco-partition-drc-draws
-eco-drc-draws: eco-partition-drc-draws eco-top-drc-seed1 eco-top-drc-seed2
+.PHONY: eco-drc-draws eco-partition-drc-draws eco-top-drc-draws
+eco-drc-draws: eco-partition-drc-draws eco-top-drc-draws
 eco-partition-drc-draws: eco-partition-drc-seed1 eco-partition-drc-seed2
+eco-top-drc-draws: eco-top-drc-seed1 eco-top-drc-seed2
 
 eco-partition-drc-seed%: $(ECO_PARTITION_DB) $(ECO_PARTITION_BUILD)/final.gds FORCE
 	signoff run signoff/mpe_partition_eco.toml --only drc --seed $* --out $(ECO_PARTITION_BUILD)/drc_seed$* -j $(DRC_DRAW_THREADS)
