@@ -79,15 +79,16 @@ include ci.mk
 # the steps of a lane by ','. A lane's steps run in turn, each even after an
 # earlier one fails, and the summary counts every step. No two lanes of a
 # phase build the same file. The top's views wait for its sign-off, whose
-# parasitics they read. Two more draws of the DRC windows at each ECO level
-# run beside the sign-off runs.
+# parasitics they read. Two more draws of the DRC windows of the ECO
+# partition run beside the top's sign-off. Those of the ECO top take about
+# eight core-hours each, so they run apart (make eco-top-drc-draws).
 # SIGNOFF_FLAGS goes to all four runs: "--release" for a release.
 SIGNOFF_PHASES := \
     partition-route,partition-views \
     partition-signoff+top-route,eco-partition,eco-partition-gds \
     top-signoff+eco-partition-views,eco-top,eco-top-gds+eco-partition-drc-seed1,eco-partition-drc-seed2 \
     eco-partition-signoff+top-views,checks+check-eco \
-    eco-top-signoff+eco-top-drc-seed1+eco-top-drc-seed2 \
+    eco-top-signoff \
     eco-top-views \
     checks-eco+handoff,top-picture,eco-top-picture
 SIGNOFF_LOGS := build/signoff_steps
