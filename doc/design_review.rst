@@ -365,11 +365,13 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
        timing give and limit the offset of each partition to 20 ps.
      - clock report and flat timing per partition, SS and FF, frozen and ECO;
        the clock offset test
-     - passed on the frozen design: each partition within -10.5 to -13.9 ps
-       at SS and -6.3 to -9.6 ps at FF in the clock report, +0.4 to -3.6 ps
-       and -1.3 to -5.0 ps flat (``top_trunk_1``). After the ECO, -10.0 to
-       -13.7 ps and -6.1 to -9.5 ps in the clock report, +1.1 to -3.0 ps and
-       -1.2 to -4.8 ps flat.
+     - passed in release 1.1: each partition copy within -3.5 to -5.8 ps at
+       SS and -1.7 to -3.5 ps at FF in the clock report, and +4.1 to +6.6 ps
+       at SS and +1.0 to +2.9 ps at FF flat, with the top's registers at
+       317.5 ps at SS (442.6 ps in release 1.0). After the ECO, -3.2 to -5.4 ps and -1.5 to -3.4 ps
+       in the clock report, and +4.7 to +7.3 ps and +1.3 to +3.3 ps flat, at
+       322.2 ps (``release_1_1``). The first trunk, on release 1.0's partition, gave
+       -10.5 to -13.9 ps at SS in the clock report (``top_trunk_1``).
    * - DR-25
      - medium
      - A metal-only change checked with keep base_layers and except =

@@ -109,7 +109,7 @@ Sign-off feeds each bump at nine points on the M9 straps under its pad
 If the cluster's bump map differs, the drop below no longer holds, and the
 top's static drop has to be run again on the real sites.
 
-Static drop, at TT in the workload of the sign-off bench (release_1_0):
+Static drop, at TT in the workload of the sign-off bench (release_1_1):
 
 ==================  ===============  ===============  ================
 Design              Partition        Top              Budget
@@ -121,9 +121,9 @@ ECO                 0.39% / 0.37%    1.29% / 1.26%    0.5% and 1.5%
 (VDD / VSS.) The two levels add, and the sum stays inside the 2% of the
 supply that the specification allows on each rail.
 
-The power figures are estimates. The block draws 402.4 mW at TT in the
-workload (frozen), of which each partition draws 49.8 mW (50.1 mW after the
-ECO), 41.5 mW of it in its five macros. The macros' power is the one assumed
+The power figures are estimates. The block draws 402.8 mW at TT in the
+workload (frozen, 404.8 mW after the ECO), of which each partition draws
+49.9 mW (50.1 mW after the ECO), 41.5 mW of it in its five macros. The macros' power is the one assumed
 in the specification, since the kit's memory views have no power data, and
 their timing views are typical only. The drop rests on those figures too.
 
@@ -133,32 +133,36 @@ Clocks
 =============  =====================================================================
 Port           Use
 =============  =====================================================================
-core_clk       clock of the engine. Its tree inside the block is balanced to the
-               partitions' registers, and the Liberty model gives its insertion
-               delay as clock tree path arcs
+core_clk       clock of the engine. A trunk inside the block brings it to the
+               partitions with the same buffers and wire to each, and the top's
+               own registers are balanced to the partitions' registers
 apb_clk        clock of the APB slave, asynchronous to core_clk, at any ratio
                of the two frequencies
 =============  =====================================================================
 
-The mean insertion delay from each clock port to the registers, in the clock
-report of release_1_0 (``make checks`` and ``make checks-eco``), is:
+The mean insertion delay from each clock port to the top's registers, from
+sign-off and the clock report of release 1.1 (``make checks`` and ``make
+checks-eco``), is:
 
 =========  ========  ========  ========  ========  ========  ========
 Clock      SS        TT        FF        SS, ECO   TT, ECO   FF, ECO
 =========  ========  ========  ========  ========  ========  ========
-core_clk   442.6 ps  333.0 ps  270.0 ps  449.8 ps  338.3 ps  274.3 ps
-apb_clk    82.6 ps   61.4 ps   49.9 ps   83.7 ps   62.1 ps   50.5 ps
+core_clk   317.5 ps  244.7 ps  203.7 ps  322.2 ps  248.3 ps  206.7 ps
+apb_clk    52.4 ps   36.6 ps   28.3 ps   53.1 ps   37.1 ps   28.5 ps
 =========  ========  ========  ========  ========  ========  ========
 
-The ECO adds about 7 ps at SS, from the kit update's higher wire capacitance
-on a tree that it does not rebuild. The partitions' registers arrive within
-4 ps of the top's own on average (clock report, frozen: -3.9 ps at SS,
--1.8 ps at TT and -0.3 ps at FF; ECO: -3.0 ps, -1.2 ps and +0.2 ps; flat
-timing gives +0.9, +0.4 and +0.5 ps frozen, and +1.9, +1.0 and +1.1 ps after
-the ECO), because the top's tree is balanced to the partitions' mean register
-arrival. Balance the cluster's tree to the block's clock pins with
-the insertion delay of the Liberty model, as the block's own port budgets
-count from that arrival.
+Release 1.0 had 442.6 ps at SS for core_clk (449.8 ps after the ECO). The
+trunk is described in :doc:`microarchitecture`, section Core clock trunk. The
+ECO adds about 5 ps at SS, from the kit update's higher wire capacitance on a
+tree that it does not rebuild. The partitions' registers arrive within 8 ps of
+the top's own in every copy, at every corner, before and after the ECO. Flat
+timing gives each copy +4.1 to +6.6 ps at SS and +1.0 to +2.9 ps at FF
+(frozen), and +4.7 to +7.3 ps and +1.3 to +3.3 ps after the ECO. The clock
+report, which measures each partition from an undriven clock pin, gives -3.5
+to -5.8 ps at SS and -1.7 to -3.5 ps at FF (frozen), and -3.2 to -5.4 ps and
+-1.5 to -3.4 ps after the ECO. The block's port budgets count from this
+arrival. Balance the cluster's tree to the block's clock pins with the models'
+clocks at the pins, as `Timing model`_ describes.
 
 Resets
 ------
@@ -214,7 +218,7 @@ shift   1         both clock ports at the shift period, from the tester
 The periods of both modes are in :doc:`specification`, section Clocks.
 Capture cycles are run in func. The reset ports do not disturb shifting.
 
-The chains traced in the routed netlists (release_1_0, ``make check-scan``)
+The chains traced in the routed netlists (release_1_1, ``make check-scan``)
 are the same in the frozen design and the ECO:
 
 ===================  ==========  ==============  ==========
@@ -226,9 +230,10 @@ top                  33, 34      986             core_clk
 top                  35          58              apb_clk
 ===================  ==========  ==============  ==========
 
-That is 19,746 flops. The scan shift simulation shifts a pattern through all
-36 chains of the routed netlists of both designs. No test patterns have been
-generated.
+That is 19,746 flops. The 207 spare flops (23 in each partition and 23 at the
+top) are on no chain until a fix uses one. The scan shift simulation shifts a
+pattern through all 36 chains of the routed netlists of both designs. No test
+patterns have been generated.
 
 Timing at the ports
 -------------------
@@ -254,29 +259,29 @@ The worst slack of each edge, flat through both levels on the sign-off
 parasitics in func mode under the cluster's constraints (``make
 port-timing``), with the same budgets but counted from the edge at the clock
 pin, as a parent that reads the timing model sees them (ECO, run
-``top_model_2``):
+``release_1_1``):
 
 =============  ====================  =====================  =====================  =====================
 Edge           Input setup, SS       Input hold, FF         Output setup, SS       Output hold, FF
 =============  ====================  =====================  =====================  =====================
-west           +586.6 ps             -207.9 ps              -242.5 ps              +328.1 ps
-east           +604.3 ps             -215.2 ps              -195.7 ps              +312.3 ps
-south, APB     +2429.6 ps            -25.6 ps               +2382.0 ps             +101.7 ps
-south, scan    --                    -223.8 ps              --                     +96.7 ps
+west           +469.1 ps             -174.4 ps              -84.5 ps               +254.8 ps
+east           +507.6 ps             -149.0 ps              -103.3 ps              +244.9 ps
+south, APB     +2414.6 ps            -1.1 ps                +2466.2 ps             +75.4 ps
+south, scan    --                    -170.3 ps              --                     +69.8 ps
 =============  ====================  =====================  =====================  =====================
 
 Counted from the port, the block's inputs are captured and its outputs
-launched one insertion delay late (449.8 ps at SS and 274.3 ps at FF for
+launched one insertion delay late (322.2 ps at SS and 206.7 ps at FF for
 core_clk), which moves setup slack from the outputs to the inputs and turns
 the inputs' zero minimum delay into a hold miss. With the cluster's tree
 balanced to the model's insertion delay, the slack is that of sign-off, which
 passes at every port. Read against the budgets, an input may arrive its budget
-plus its setup slack after the edge at the clock port (1,086.6 ps on the
-west edge at SS), and an output is valid the period less its budget less its
-setup slack after it (853.5 ps on the west edge at SS). The frozen design's
-figures are within 16 ps of these. Release 1.0 read these figures with a
-driving cell on each clock port as well, which clocked every register 11 to
-13 ps later at SS.
+plus its setup slack after the edge at the clock port (969.1 ps on the west
+edge at SS), and an output is valid the period less its budget less its setup
+slack after it (695.5 ps on the west edge at SS). The frozen design's figures
+are within 29 ps of these. Release 1.0's insertion delay of 449.8 ps gave the
+west edge +586.6 ps and -242.5 ps (``top_model_2``); the trunk moved about
+120 ps of that back to the outputs.
 
 Timing model
 ------------
@@ -342,11 +347,14 @@ constraints, at every port, for both edges and in each mode and corner. It
 prints the margin of each port and fails where the model is optimistic by
 more than 1 ps, or where a port, a path or an arc is present on one side
 only. The margin is flat less model slack, so it is positive where the model
-asks more. In run ``top_model_2`` every port group (op\_, cmd\_, res\_,
-apb_p, scan\_ and the resets) had a smallest margin of +0.2 ps in every
-check, which is the fit's guard. The last two columns give the smallest
-margin of the model as the flat session wrote it, before the fit, at core_rst_n
-and at scan_in[28]:
+asks more. In release 1.1 (``release_1_1``) all ten models pass, five a
+design, with a smallest margin of +0.2 ps in every check but one at +0.1 ps
+(scan_out[32] in the frozen shift model at SS), which is the fit's guard
+after rounding. The table below is the first run of the models, on the
+layouts of release 1.0 (``top_model_2``). Every port group (op\_, cmd\_,
+res\_, apb_p, scan\_ and the resets) had a smallest margin of +0.2 ps
+there, and the last two columns give the smallest margin of the model as the
+flat session wrote it, before the fit, at core_rst_n and at scan_in[28]:
 
 ======  =====  ======  ======  ================  ===============  =================
 Design  Mode   Corner  Checks  Smallest margin   Before the fit:  Before the fit:
@@ -414,55 +422,54 @@ cells with every other cell locked, repaired slew, setup and hold on the
 updated extraction, and rerouted the touched nets. Every register kept its
 name.
 
-The changed instances, from ``make check-eco`` (release_1_0):
+The changed instances, from ``make check-eco`` (release_1_1):
 
 ==============  =======  =======  =======  =======  ===========
 Level           Added    Removed  Resized  Moved    Banned left
 ==============  =======  =======  =======  =======  ===========
-mpe_partition   1,232    0        2,435    1,073    0
+mpe_partition   1,179    0        2,497    1,069    0
 mpe_top         11       0        11       11       0
 ==============  =======  =======  =======  =======  ===========
 
-In the partition, 1,039 XOR2 and XNOR2 became gate pairs and 956 banned
-buffers and inverters were swapped to LVT; the ECO then closed setup and hold
-on the updated extraction in three rounds of repair and reroute. At the top,
-11 XOR2 and XNOR2 became gate pairs, with no repair needed. A replaced gate
-counts as one instance resized (the XOR2 becomes the AOI21 under its name)
-and one added. The outline, the pins and their order, and the
-place and orientation of every macro are those of the frozen design.
+In the partition the banned XOR2, XNOR2, buffers and inverters were replaced
+or swapped, and the ECO then closed setup and hold on the updated extraction
+in rounds of repair and reroute. At the top, 11 XOR2 and XNOR2 became gate
+pairs, with no repair needed. A replaced gate counts as one instance resized
+(the XOR2 becomes the AOI21 under its name) and one added. No spare cell was
+resized, moved, removed or wired. The outline, the pins and their order, and
+the place and orientation of every macro are those of the frozen design.
 
 ==============================  ================  ================
-Figure (release_1_0)            Frozen            ECO
+Figure (release_1_1)            Frozen            ECO
 ==============================  ================  ================
-Partition setup SS / hold FF    +37.5 / +10.7 ps  +11.2 / +14.9 ps
-Top setup SS / hold FF          +117.7 / +9.8 ps  +116.4 / +10.2 ps
-Partition cells                 23,167            24,399
-Top cells                       10,366            10,377
-SLVT, partition / all levels    14.5% / 13.7%     10.95% / 10.4%
-Partition power (TT, workload)  49.8 mW           50.1 mW
+Partition setup SS / hold FF    +36.6 / +11.0 ps  +11.5 / +11.0 ps
+Top setup SS / hold FF          +138.8 / +9.7 ps  +133.4 / +9.9 ps
+Partition cells                 23,219            24,398
+Top cells                       10,504            10,515
+SLVT, partition / all levels    16.2% / 15.3%     11.3% / 10.7%
+Partition power (TT, workload)  49.9 mW           50.1 mW
 ==============================  ================  ================
 
 What was run and what was not
 -----------------------------
 
 Run, in one ``make signoff`` from a clean checkout at the release commit
-(release_1_0): the whole sign-off of all four designs, each SIGNOFF PASS with
-``--release``; the project's checks on both designs (four-state reset on the
-RTL and on the routed netlists, scan shift through all 36 chains, flat timing
-of both levels at SS, TT and FF in both modes with the clock offset, the
-top's model against flat timing, port timing, the clock report and the
-targets); the ECO's target check; and the hand-off views.
-
-The top's models, their check against flat timing in both modes, port
-timing and the hand-off were run again for both designs in run
-``top_model_2``, on the databases and sign-off parasitics of release_1_0,
-without a new sign-off run.
+(release_1_1): the whole sign-off of all four designs, each SIGNOFF PASS with
+``--release``; two further DRC draws of the ECO partition; the project's
+checks on both designs (four-state reset on the RTL and on the routed
+netlists, scan shift through all 36 chains, the spare cells, flat timing of
+both levels at SS, TT and FF in both modes with the clock offset of each
+partition, the top's models against flat timing in both modes, port timing,
+the clock report and the targets); the ECO's target check; and the hand-off
+views. The metal-only trial of the spares (``make spare-trial``) and the two
+further DRC draws of the ECO top (``make eco-top-drc-draws``) ran apart, on
+the same ECO databases.
 
 Not run, or run in part:
 
-* DRC covers 240 of the top's 1,200 windows of 10 um, as the sign-off command
-  draws them. LVS traces metal and vias to the cells' pins; the kit has no
-  device-level deck.
+* DRC covers 240 of the top's 1,200 windows of 10 um and 36 of the
+  partition's 121 in each draw, as the sign-off command draws them. LVS
+  traces metal and vias to the cells' pins; the kit has no device-level deck.
 * The memories have typical timing views only, and their power is assumed,
   so every path through them, the power and the drop are estimates.
 * No test patterns and no fault coverage: the scan chains are only shifted.
@@ -472,6 +479,7 @@ Not run, or run in part:
   the flat session wrote, which were not compared with flat timing at other
   slews and loads.
 * The models were read only by the timing tool that writes and checks them.
+* The metal-only trial was judged by the frozen check alone.
 * The bump pattern is the specification's, not checked against the cluster's
   bump map, and the order of the pins along each edge has not been agreed
   with the cluster.
