@@ -7,27 +7,46 @@ into per-group codebooks and activations as FP16. The engine accumulates a
 cycle, on ASAP7 at 900 MHz. It is built as one top level (mpe_top) and eight
 copies of one hardened partition (mpe_partition), with 40 SRAM macros.
 
-**Release 1.0 is commit `4b17ff5`.** One `make signoff
+**Release 1.1 is commit `f5d3b5d`.** One `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of that commit rebuilt every
 level and gave SIGNOFF PASS under the release bars for all four designs: the
-frozen partition, the frozen top, and the kit update ECO of each. The
-project's own checks passed on both designs in the same run, and all 20
-steps of the run passed in 127 minutes (run `release_1_0`). The commits after
-`4b17ff5` change only documents, run records and, in run `top_model_2`, the
-top's timing models, their check and the hand-off, with no layout changed. The ECO is the design to integrate on the updated kit; its
-hand-off views and the integration notes are in `build/handoff/eco` and
+frozen partition, the frozen top, and the kit update ECO of each, with the
+project's own checks passing on both designs (run `release_1_1`). All 22 steps of that run passed in 153 minutes, and
+the commits after `f5d3b5d` change only documents and run records. Release
+1.1 is a new base revision of both levels with the RTL of release 1.0:
+
+- Spare cells at both levels, 23 groups of 13 cells in each partition and 23
+  at the top, fixed in the floorplan and kept from every repair and from the
+  ECO, for a fix in the metal layers after tape-out.
+- A designed core_clk trunk at the top, an H on M6 and M7 with the same
+  buffers and wire to every partition, which cuts the insertion delay at SS
+  from 442.6 ps to 317.5 ps.
+- Timing models of the top written from flat timing and never optimistic,
+  for func and shift, with the constraints that the cluster applies.
+
+The kit update ECO was run again on the new frozen databases. The ECO is the
+design to integrate on the updated kit; its hand-off views and the
+integration notes are in `build/handoff/eco` and
 [doc/integration.rst](doc/integration.rst).
 
-![Routed ECO top](runs/release_1_0.png)
+**Release 1.0 is commit `4b17ff5`** (run `release_1_0`), signed off in the
+same way. It has no spare cells, a top clock tree built by the tree builder
+from the port (442.6 ps at SS) and func-mode models only. To build it, check
+out that commit in a clean clone and run `make signoff` there; it needs
+nothing from later commits.
 
-The routed ECO top (run `release_1_0`): the eight partitions in two rows on
-either side of the spine, the ingress and APB slave in the west strip and the
-drain unit in the east strip.
+![Routed ECO top](runs/release_1_1.png)
+
+The routed ECO top of release 1.1 (run `release_1_1`): the eight partitions in two
+rows on either side of the spine, the ingress and APB slave in the west
+strip and the drain unit in the east strip.
 
 ## Targets and results
 
-All figures are from the run `release_1_0`, one `make signoff` on a clean
-checkout of commit `4b17ff5`, unless the row names another run.
+All figures are from the run `release_1_1`, one `make signoff` on a clean
+checkout of commit `f5d3b5d`, unless the row names another run. Its DEFs are
+byte for byte those of the record run `signoff_1_1`, which wrote the rows of
+`runs/signoff.csv` that the release compares with.
 
 | Target | Limit | Frozen | Kit update ECO |
 |---|---|---|---|
@@ -38,20 +57,23 @@ checkout of commit `4b17ff5`, unless the row names another run.
 | Drain latency | <= 9 cycles | 7 | 7 |
 | Lines and branches covered | >= 90% | 100%, 100% at both levels | the same |
 | Mutants caught, all / control | >= 85% / 70% | top 29 of 30 / 20 of 20; partition 29 of 30 / 18 of 20 | the same |
-| Partition setup / hold | >= 0 at SS / FF | +37.5 ps / +10.7 ps | +11.2 ps / +14.9 ps |
-| Top setup / hold | >= 0 at SS / FF | +117.7 ps / +9.8 ps | +116.4 ps / +10.2 ps |
-| Flat setup / hold between registers | >= 0 | +36.8 ps / +10.7 ps | +10.3 ps / +13.1 ps |
-| Clock offset, partitions less top (flat) | within 20 ps | +0.9 ps at SS, +0.5 ps at FF | +1.9 ps at SS, +1.1 ps at FF |
+| Partition setup / hold | >= 0 at SS / FF | +36.6 ps / +11.0 ps | +11.5 ps / +11.0 ps |
+| Top setup / hold | >= 0 at SS / FF | +138.8 ps / +9.7 ps | +133.4 ps / +9.9 ps |
+| Flat setup / hold between registers | >= 0 | +35.7 ps / +9.7 ps | +10.6 ps / +9.9 ps |
+| core_clk insertion delay at SS, top's registers | <= 360 ps (442.6 ps in release 1.0) | 317.5 ps | 322.2 ps |
+| Clock offset of each partition copy less the top's registers (flat) | within 20 ps at SS and FF | +4.1 to +6.6 ps at SS, +1.0 to +2.9 ps at FF | +4.7 to +7.3 ps at SS, +1.3 to +3.3 ps at FF |
+| Top model against flat, every port, func and shift, SS and FF | never optimistic by more than 1 ps | +0.1 ps smallest margin, 5 of 5 models | +0.2 ps smallest margin, 5 of 5 models |
 | Partition static drop | <= 0.5% | 0.39% VDD, 0.37% VSS | 0.39% VDD, 0.37% VSS |
 | Top static drop | <= 1.5%, and <= 1.40% for the kit update | 1.28% VDD, 1.25% VSS | 1.29% VDD, 1.26% VSS |
-| Power, TT workload (estimate) | -- | 402.4 mW | 404.6 mW |
-| SLVT share, partition / top / all levels | <= 32% | 14.5% / 0.0% / 13.7% | 10.95% / 0.0% / 10.4% |
+| Power, TT workload (estimate) | -- | 402.8 mW | 404.8 mW |
+| SLVT share, partition / top / all levels | <= 32% | 16.2% / 0.0% / 15.3% | 11.3% / 0.0% / 10.7% |
 | Banned instances (kit update) | 0 at every level | -- | 0 and 0 |
-| Partition utilization, routed | 53% | 54.3% | 54.9% |
+| Partition utilization, routed | 53% | 54.4% | 54.9% |
 | Channels and spine | <= 12 um | 11.98 um, 11.88 um | the same |
 | Outline | die 10,655 um2 and 116,000 um2 | 103.22 x 103.22 um and 500 x 232 um | unchanged |
-| Cells, all levels | planned: 23,167 a partition, about 10,400 at the top | 195,702 (8 x 23,167 + 10,366) | 205,569 (8 x 24,399 + 10,377) |
-| Top model against flat, every port, func and shift, SS and FF | never optimistic by more than 1 ps | +0.2 ps smallest margin (`top_model_2`) | +0.2 ps smallest margin (`top_model_2`) |
+| Cells, all levels | planned: the measured size | 196,256 (8 x 23,219 + 10,504) | 205,699 (8 x 24,398 + 10,515) |
+| Own cells and spare cells | spares reported apart | partition 22,920 + 299, top 10,205 + 299 | spares unchanged |
+| Spare cells within reach | partition 20 um, strips and spine 40 um (x plus y) | 17.9 um, 27.9 um | the same |
 
 The drop, the power and every path through the memories rest on the kit's
 typical-only memory views and the assumed macro power, so they are
@@ -68,20 +90,22 @@ kit-update` reads both from the installed kit, and the scripts in `eco/` take
 the frozen databases through the ECO: each banned instance is replaced by
 allowed cells of the same function, the new cells are placed with every other
 cell locked, and the touched nets are rerouted and repaired on the updated
-extraction until setup and hold close at SS and FF. Outlines, pins, pin order
-and macro placement stay as they were, which the sign-off's frozen check and
-`make check-eco` confirm.
+extraction until setup and hold close at SS and FF. The spare cells are held
+out of every repair. Outlines, pins, pin order, macro placement and every
+spare stay as they were, which the sign-off's frozen check, `make check-eco`
+and `make check-spares` in `make checks-eco` confirm.
 
-Changed instances, from `make check-eco` in `release_1_0`:
+Changed instances, from `make check-eco` in `release_1_1`:
 
 | Level | Added | Removed | Resized | Moved | Banned left |
 |---|---|---|---|---|---|
-| mpe_partition | 1,232 | 0 | 2,435 | 1,073 | 0 |
+| mpe_partition | 1,179 | 0 | 2,497 | 1,069 | 0 |
 | mpe_top | 11 | 0 | 11 | 11 | 0 |
 
-In the partition 1,039 XOR2 and XNOR2 became gate pairs and 956 banned
-buffers and inverters were swapped to LVT; the rest are repair. At the top
-11 XOR2 and XNOR2 became gate pairs, and no repair was needed.
+At the top 11 XOR2 and XNOR2 became gate pairs, and no repair was needed. In
+the partition the banned XOR2, XNOR2, buffers and inverters were replaced in
+the same way and the rest is repair (release 1.0's ECO changed 1,232, 0,
+2,435 and 1,073 instances there).
 
 ## RTL freeze
 
@@ -96,12 +120,12 @@ both at the top:
   acknowledge, because the APB reset run failed with core_clk as slow as
   apb_clk (DR-19 and DR-21).
 
-The partition's RTL is unchanged, and the ECO changes no RTL. The outlines at
-freeze are:
+The partition's RTL is unchanged, and neither the ECO nor release 1.1 changes
+any RTL. The outlines at freeze are:
 
 | Level | Die | Core | Utilization |
 |---|---|---|---|
-| mpe_partition | 103.22 x 103.22 um | 101.20 x 100.98 um | 54.3% routed (54.9% after the ECO) |
+| mpe_partition | 103.22 x 103.22 um | 101.20 x 100.98 um | 54.4% routed in release 1.1 (54.9% after the ECO) |
 | mpe_top | 500.00 x 232.00 um | 497.88 x 229.77 um | partitions and strips |
 
 ## What is closed and what is open
@@ -109,30 +133,41 @@ freeze are:
 Closed: the specification, the reference model and its cases, the RTL at
 full size (LANES = 4), the testbench (twelve runs, 100% of lines and
 branches), the constraints of both modes at both levels, both levels of the
-frozen design and of the kit update ECO, routed to GDS and signed off under
-the release bars in one run from a clean checkout (`release_1_0`), with an
-empty pending list. The project's checks passed on both designs in that run:
-four-state reset on the RTL and on the routed netlists, scan shift through
-all 36 chains, flat timing at SS, TT and FF in both modes with the clock
-offset between the levels, the top's timing model against flat timing, port
-timing by edge, the clock report, the targets and the ECO's own targets. The
-hand-off views of both designs and the integration notes are built and
-written.
+frozen design and of the kit update ECO of release 1.1, routed to GDS and
+signed off under the release bars in one run from a clean checkout
+(`release_1_1`), with an empty pending list. The project's checks passed on
+both designs in that run: four-state reset on the RTL and on the routed
+netlists, scan shift through all 36 chains, the spare cells, flat timing at
+SS, TT and FF in both modes with the clock offset of each partition, the
+top's timing models against flat timing in both modes, port timing by edge,
+the clock report, the targets and the ECO's own targets. The hand-off views
+of both designs, with the cluster's constraints, and the integration notes
+are built and written. The metal-only trial of the spares passed the
+sign-off's frozen check with base layers kept and no exception
+(`spare_trial_1`).
 
 Open:
 
 - The drop, the power and every path through the memories rest on the kit's
   typical-only memory views and the assumed macro power, so they are
   estimates.
-- DRC ran on 240 of the top's 1,200 windows of 10 um, as the sign-off command
-  draws them; LVS traces metal and vias to the cells' pins, as the kit has no
-  device-level deck.
-- The top's timing models are written from flat timing and fitted to it at
-  the block's pins, under the cluster's constraints
-  (`constraints/mpe_top_cluster.sdc`). They are exact there and never
-  optimistic (`top_model_2`), but their slopes over input slew and output
-  load have not been compared with flat timing elsewhere, and no tool but
-  the one that writes them has read them.
+- DRC ran on 240 of each top's 1,200 windows of 10 um, as the sign-off command
+  draws them, and on 36 of each partition's 121. Two more draws (seeds 1 and
+  2) passed at the ECO partition; at the ECO top (each about eight core-hours, run apart on the
+  same layout). LVS traces
+  metal and vias to the cells' pins, as the kit has no device-level deck.
+- The clock trunk has double spacing but the default width on M6 and M7: the
+  kit's width table allows no wire between 0.032 and 0.16 um there, and the
+  router takes a wider rule as taper.
+- At the top, 373 cells lie outside the strips and the spine (repeaters in
+  the channels and the south edge's pin logic), up to 132 um from a spare
+  group. The plan places groups only in the strips and the spine, and the
+  spare cell check reports these cells without judging them.
+- The top's timing models are fitted to flat timing at the block's pins under
+  the cluster's constraints (`constraints/mpe_top_cluster.sdc`). They are
+  exact there and never optimistic, but their slopes over input slew and
+  output load have not been compared with flat timing elsewhere, and no tool
+  but the one that writes them has read them.
 - Four mutants survive (top #20, partition #6, #95 and #107). None can change
   a port for any input that the interface allows, as `doc/mutants.rst` shows
   for each. Top #8 and #103 are caught by the specials and apb_reset runs.
@@ -151,25 +186,31 @@ partition unit benches, the sign-off command's testbench, coverage and
 mutant checks at both levels, the partition flow through placement with its
 checks, equivalence and early sign-off, the top placed on the partition's
 placed views with its floorplan check and early sign-off, and the failure
-tests of the project's own checks. `.ci/run` calls it after installing
-what is missing. It passed all 7 steps in 23 minutes on a clean clone of the
-release commit `4b17ff5` (15 cores), with an empty HOME.
+tests of the project's own checks. `.ci/run` calls it after installing what
+is missing. It passed all 7 steps in 40 minutes on a clean clone of commit
+`43e424c` (15 cores, beside a sign-off run), with an empty HOME; the later
+commits up to the release change only the sign-off record, the order of
+make signoff's steps and documents.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and signs
 off four designs, one sign-off run at a time: the frozen partition, the
 frozen top, and the kit update ECO of each (`make kit-update`, then the
-scripts in `eco/`). Beside the sign-off runs it builds the next level, runs
-the project's own checks on both designs (`make checks` and `make
-checks-eco`: four-state reset on the RTL and on the routed netlists, scan
-shift through every chain, flat timing with the clock offset, the top's
-timing model against flat timing, port timing by edge, clock report and
-targets), the ECO's target check (`make check-eco`) and collects the
-hand-off views (`make handoff`: GDS, LEF, netlist, SPEF and SDC of both
-levels, Liberty per corner for the partition and per mode and corner for the
-top with the cluster's constraints beside it, for the frozen design in `build/handoff/frozen` and
-the ECO in `build/handoff/eco`). `make signoff SIGNOFF_FLAGS=--release` is the release run: it compares each
-level's figures with `runs/signoff.csv`, which a run with `--record` writes
-beforehand.
+scripts in `eco/`). Beside the sign-off runs it builds the next level, draws
+the ECO partition's DRC windows twice more, runs the project's own checks on
+both designs (`make checks` and `make checks-eco`: four-state reset on the
+RTL and on the routed netlists, scan shift through every chain, spare cells,
+flat timing with the clock offset of each partition, the top's timing models
+against flat timing, port timing by edge, clock report and targets), the
+ECO's target check (`make check-eco`) and collects the hand-off views (`make
+handoff`: GDS, LEF, netlist, SPEF and SDC of both levels, Liberty per corner
+for the partition and per mode and corner for the top with the cluster's
+constraints beside it, for the frozen design in `build/handoff/frozen` and
+the ECO in `build/handoff/eco`). `make signoff SIGNOFF_FLAGS=--release` is
+the release run: it compares each level's figures with `runs/signoff.csv`,
+which a run with `--record` writes beforehand. Two runs stand apart from it:
+`make eco-top-drc-draws` draws the ECO top's DRC windows twice more (about
+eight core-hours each), and `make spare-trial` rewires spares in a copy of
+the routed ECO partition and runs the sign-off's frozen check on it.
 
 `make check-eco` reads the frozen and ECO DEFs, the ECO netlists and the
 ECO's own record of its changes. It fails on any banned cell (the kit
@@ -178,7 +219,10 @@ a macro that is not placed and oriented exactly as in the frozen layout, on
 an SLVT share over the limit at either level or over all levels, and on a
 count of changed instances (added, removed, resized, moved) that differs
 from the ECO's record. It prints those counts as a table for the run
-records.
+records. `make check-spares` holds each level's spare cells to the group
+plan in `flow/*/spare_groups.txt` (contents, places, ties, open outputs, no
+clock or chain, no banned cell, reach), and in `make checks-eco` also holds
+every spare of the ECO to the frozen layout.
 
 The project needs these tools on the machine:
 
