@@ -187,10 +187,9 @@ mutant checks at both levels, the partition flow through placement with its
 checks, equivalence and early sign-off, the top placed on the partition's
 placed views with its floorplan check and early sign-off, and the failure
 tests of the project's own checks. `.ci/run` calls it after installing what
-is missing. It passed all 7 steps in 40 minutes on a clean clone of commit
-`43e424c` (15 cores, beside a sign-off run), with an empty HOME; the later
-commits up to the release change only the sign-off record, the order of
-make signoff's steps and documents.
+is missing. It passed all 7 steps in 29 minutes on a clean clone of commit
+`5b50af9` (15 cores), with an empty HOME; the later commits change only
+documents and run records.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and signs
 off four designs, one sign-off run at a time: the frozen partition, the
