@@ -63,6 +63,9 @@ $(KIT_UPDATE)/rcx_patterns.rules $(KIT_UPDATE)/setRC.tcl: $(KIT_UPDATE)/banned_c
 # Kit update ECO of the frozen partition and top
 include tools/eco.mk
 
+# Release 1.2: metal revision 1 of the ECO top
+include tools/rev1.mk
+
 # Checks beside sign-off
 include tools/checks.mk
 
