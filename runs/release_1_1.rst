@@ -288,6 +288,23 @@ The ECO's changes
    changes     mpe_partition  added 1179, removed 0, resized 2497, moved 1069  as the ECO's record  PASS
    changes     mpe_top        added 11, removed 0, resized 11, moved 11        as the ECO's record  PASS
 
+Final DEFs
+----------
+
+The md5 sums of the four final DEFs of the release run. A clean-checkout
+``make signoff SIGNOFF_FLAGS=--release`` of ``7a6d1c3`` on another machine of
+the same kind gave the same four sums, with every figure equal to the
+README's, so the rebuild repeats across machines of this kind. The flow of
+metal revision 1 holds the rebuilt ECO top to its sum before any edit.
+
+.. code-block:: text
+
+   level              md5 of final.def
+   mpe_partition      a0faa1b07b5fb224c73b071884d1211a
+   mpe_top            5bfb66f22120fe61bbecfa85affeece9
+   mpe_partition_eco  8148d2dbf6a664db8e5c2e6155bb79c7
+   mpe_top_eco        e53761da16b3ceff60bb37b9922d343a
+
 What was not run
 ----------------
 
