@@ -37,3 +37,53 @@ $(REV1_NETLIST): $(REV1_BUILD)/synth.hash $(REV1_RTL_DIR)/.patched
 	gatesyn tools/top_synth.tcl > $(dir $@)synth.log 2>&1 || (tail -30 $(dir $@)synth.log; exit 1)
 	mv $@.part $@
 	@grep -A1 "Chip area" $(dir $@)synth.log
+
+# Metal-only ECO of the rebuilt 1.1 ECO top: laypnr rewires spares and
+# reroutes the changed nets under the kit update's rules
+REV1_DB := $(REV1_BUILD)/final.odb
+REV1_SCRIPTS := eco/common.tcl eco/rev1.tcl eco/rev1_spares.txt
+REV1_THREADS ?= 6
+
+.PHONY: rev1-eco rev1-gds
+
+$(REV1_BUILD)/eco.hash: $(ECO_TOP_DB) $(KIT_UPDATE_FILES) $(REV1_SCRIPTS) $(TOP_SDC) $(ECO_TOP_PARTITION_LIBS) FORCE
+	$(partition_hash)
+
+rev1-eco: $(REV1_DB)
+
+$(REV1_DB): $(REV1_BUILD)/eco.hash
+	@echo "rev1-eco: rewiring spares of $(ECO_TOP_DB) with laypnr"
+	env ECO_SLOW_LIBS="$(call eco_top_variable,SLOW_LIB_FILES)" \
+	    ECO_FAST_LIBS="$(call eco_top_variable,FAST_LIB_FILES)" \
+	    ECO_START_DB=$(ECO_TOP_DB) \
+	    ECO_SDC=$(TOP_SDC) \
+	    ECO_LAYER_RC=$(KIT_UPDATE)/setRC.tcl \
+	    ECO_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
+	    ECO_MIN_LAYER=$(call eco_top_variable,MIN_ROUTING_LAYER) \
+	    ECO_MAX_LAYER=$(call eco_top_variable,MAX_ROUTING_LAYER) \
+	    REV1_SPARES=eco/rev1_spares.txt \
+	    ECO_OUT=$(REV1_BUILD) \
+	    $(LAYPNR) -threads $(REV1_THREADS) -exit eco/rev1.tcl 2>&1 \
+	    | grep -v '^read \|^\[INFO' | tee $(REV1_BUILD)/eco.log
+	@grep -q '^rev1: wrote ' $(REV1_BUILD)/eco.log || { echo "rev1-eco: the ECO did not finish"; exit 1; }
+
+$(REV1_BUILD)/final.def $(REV1_BUILD)/final.v $(REV1_BUILD)/final.spef: $(REV1_DB)
+
+# GDS of the revision, with the ECO partition's layout merged in
+REV1_FLOW := $(abspath $(REV1_BUILD)/orfs)
+
+rev1-gds: $(REV1_BUILD)/final.gds
+
+$(REV1_BUILD)/final.gds: $(REV1_DB) $(ECO_PARTITION_BUILD)/final.gds
+	mkdir -p $(REV1_FLOW)/results/asap7/mpe_top/base $(REV1_FLOW)/logs/asap7/mpe_top/base
+	cp $(REV1_BUILD)/final.def $(REV1_FLOW)/results/asap7/mpe_top/base/6_final.def
+	$(subst WORK_HOME=$(TOP_BUILD)/orfs,WORK_HOME=$(REV1_FLOW),$(eco_top_flow)) do-gds
+	cp $(REV1_FLOW)/results/asap7/mpe_top/base/6_final.gds $@
+
+# Sign-off of the revision; REV1_SIGNOFF_FLAGS=--record also writes its figures to runs/signoff.csv
+REV1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+REV1_SIGNOFF_THREADS ?= $(SIGNOFF_THREADS)
+.PHONY: rev1-signoff
+
+rev1-signoff: $(REV1_DB) $(REV1_BUILD)/final.gds $(REV1_NETLIST) $(REV1_RTL_DIR)/.patched
+	signoff run signoff/mpe_top_rev1.toml --out $(REV1_BUILD)/signoff -j $(REV1_SIGNOFF_THREADS) $(REV1_SIGNOFF_FLAGS)
