@@ -46,36 +46,39 @@ proc expect_net {inst_name pin net_name} {
 }
 
 # Nets and pins of the change, as read from the ECO top's netlist
-# The core side's copies of the request's write data and CTRL's registers
-# each exist in both polarities, so the two XOR functions need no inverter
-# at their inputs.
+# Only short nets near the sequencer's CTRL registers are tapped, because a
+# tapped net is routed again whole. The long ones (CTRL's format, the index
+# width's inverse and the busy state) would spread new metal over ten more
+# windows, so each comparison takes the polarities found on short nets and
+# builds its XOR from a NOR2 or NAND2 ahead of the AOI22 or OAI22.
 set write_format [existing_net _06418_]
-set write_format_n [existing_net _02891_]
 set write_width [existing_net _06420_]
-set write_width_n [existing_net _02892_]
-set format [existing_net net1413]
 set format_n [existing_net _02967_]
 set width [existing_net net1418]
-set width_n [existing_net _02968_]
-set busy [existing_net net2130]
-expect_net {u_apb.request_data[1]$_DFFE_PP_} QN _02891_
-expect_net {u_apb.request_data[2]$_DFFE_PP_} QN _02892_
+set idle [existing_net _03633_]
 expect_net _10146_ Y _06418_
 expect_net _10148_ Y _06420_
 expect_net {u_sequencer.ctrl_format$_SDFFE_PP0P_} QN _02967_
-expect_net {u_sequencer.ctrl_index_width$_SDFFE_PP0P_} QN _02968_
-expect_net rebuffer1413 A _02967_
+expect_net rebuffer1418 Y net1418
 expect_net rebuffer1418 A _02968_
-expect_net _07361_ A net2130
+expect_net {u_sequencer.ctrl_index_width$_SDFFE_PP0P_} QN _02968_
 expect_net _07361_ Y _03633_
+foreach pin {{u_apb.request_data[1]$_DFFE_PP_ QN} {u_apb.request_data[2]$_DFFE_PP_ QN}} {
+    lassign $pin inst_name pin_name
+    set net [[existing_pin $inst_name $pin_name] getNet]
+    set inverter [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "INVx1_ASAP7_75t_R" ? [[$iterm getInst] getName] : [continue]}}] 0]
+    if {$inverter ni {_10146_ _10148_}} {
+        error "rev1.tcl: $inst_name/$pin_name does not reach its inverter"
+    }
+}
 
 # CTRL's write enable and the core side's error both take the engine's
-# idle state on one net
+# idle state on one net, which nothing else reads
 set write_enable [existing_pin _10330_ B]
 set error_term [existing_pin _10434_ B2]
 expect_net _10330_ B _03633_
 expect_net _10434_ B2 _03633_
-if {[[existing_net _03633_] getITermCount] != 3} {
+if {[$idle getITermCount] != 3} {
     error "rev1.tcl: _03633_ has loads beyond the CTRL write enable and the error"
 }
 
@@ -91,13 +94,17 @@ expect_net _07403_ B _03674_
 
 # Spares of the change, from the group nearest the sequencer's CTRL registers
 set group spare_g00
+set high [existing_net ${group}_hi]
+set low [existing_net ${group}_lo]
 set spares [dict create \
-    format_same ${group}_oai22 \
-    width_differs ${group}_aoi22 \
-    width_same ${group}_inv_0 \
-    format_changes ${group}_nand2_0 \
-    write_allowed ${group}_nand2_1 \
-    id_load_n ${group}_nor2_0 \
+    format_nor ${group}_nor2_0 \
+    format_same ${group}_aoi22 \
+    width_nand ${group}_nand2_0 \
+    width_same ${group}_oai22 \
+    format_changes ${group}_nand2_1 \
+    busy ${group}_inv_0 \
+    write_allowed ${group}_maj \
+    id_load_n ${group}_nor2_1 \
     id_next ${group}_inv_1]
 set listed [list]
 set file [open $::env(REV1_SPARES)]
@@ -114,8 +121,7 @@ if {[lsort $listed] ne [lsort [dict values $spares]]} {
 
 # Free the spares in use from their ties and from dont_touch
 global_route -start_incremental
-foreach net [list [existing_net ${group}_hi] [existing_net ${group}_lo] $write_format $write_format_n $write_width $write_width_n $format $format_n $width $width_n $busy \
-    [existing_net _03633_] $id_hold $id_load] {
+foreach net [list $high $low $write_format $format_n $write_width $width $idle $id_hold $id_load] {
     $net setDoNotTouch 0
 }
 dict for {role name} $spares {
@@ -131,8 +137,8 @@ dict for {role name} $spares {
     }
 }
 
-# Connect a spare's pins; an output pin gets a new net of the given name
-proc connect_spare {name pins output {net_name ""}} {
+# Connect a spare's pins; its output gets a new net of the given name
+proc connect_spare {name pins output net_name} {
     set block [ord::get_db_block]
     set inst [$block findInst $name]
     foreach {pin net} $pins {
@@ -143,22 +149,26 @@ proc connect_spare {name pins output {net_name ""}} {
     return $net
 }
 
-# Format kept: XNOR of the written and the current format, as an OAI22
+# Format kept: the written format differs from CTRL's inverse, an XOR built
+# as AOI22(a, b, NOR2(a, b), 1)
+set format_nor [connect_spare [dict get $spares format_nor] [list A $write_format B $format_n] Y rev1_format_nor]
 set format_same [connect_spare [dict get $spares format_same] \
-    [list A1 $write_format A2 $format B1 $write_format_n B2 $format_n] Y rev1_format_same]
+    [list A1 $write_format A2 $format_n B1 $format_nor B2 $high] Y rev1_format_same]
 
-# Index width changed: XOR of the written and the current width, as an AOI22
-set width_differs [connect_spare [dict get $spares width_differs] \
-    [list A1 $write_width A2 $width B1 $write_width_n B2 $width_n] Y rev1_width_differs]
-set width_same [connect_spare [dict get $spares width_same] [list A $width_differs] Y rev1_width_same]
+# Index width kept: an XNOR built as OAI22(a, b, NAND2(a, b), 0)
+set width_nand [connect_spare [dict get $spares width_nand] [list A $write_width B $width] Y rev1_width_nand]
+set width_same [connect_spare [dict get $spares width_same] \
+    [list A1 $write_width A2 $width B1 $width_nand B2 $low] Y rev1_width_same]
 
 # A write changes format or index width
 set format_changes [connect_spare [dict get $spares format_changes] \
     [list A $format_same B $width_same] Y rev1_format_changes]
 
-# CTRL may be written unless the engine is busy and the write changes either
+# CTRL may be written unless the engine is busy and the write changes either;
+# the MAJI with one input low is a NAND2
+set busy [connect_spare [dict get $spares busy] [list A $idle] Y rev1_busy]
 set write_allowed [connect_spare [dict get $spares write_allowed] \
-    [list A $busy B $format_changes] Y rev1_ctrl_write_allowed]
+    [list A $busy B $format_changes C $low] Y rev1_ctrl_write_allowed]
 rewire $write_enable $write_allowed
 rewire $error_term $write_allowed
 
