@@ -220,7 +220,18 @@ foreach net $changed_nets {
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(ECO_MIN_LAYER) -top_routing_layer $::env(ECO_MAX_LAYER) \
     -output_drc $::env(ECO_OUT)/route_drc.rpt -verbose 0
-check_antennas -report_file $::env(ECO_OUT)/antenna.rpt
+
+# Stop on a routing or antenna violation
+# No diode may be added, so a violation would have to be mended by moving
+# the new wires' layers or by a spare; none has been needed.
+if {[file size $::env(ECO_OUT)/route_drc.rpt] > 0} {
+    error "rev1.tcl: the router left violations in $::env(ECO_OUT)/route_drc.rpt"
+}
+set antenna_violations [check_antennas -report_file $::env(ECO_OUT)/antenna.rpt]
+puts "rev1: $antenna_violations antenna violations, 0 routing violations"
+if {$antenna_violations != 0} {
+    error "rev1.tcl: $antenna_violations antenna violations on the new wires"
+}
 
 # Write the layout, then time it on extracted wires
 write_db $::env(ECO_OUT)/final.odb
