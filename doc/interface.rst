@@ -372,9 +372,10 @@ CTRL                           reset values, so cmd_ready     unaffected
                                enable
 APB transfer in progress       completes normally if its      cut, see below
                                request reached the core side
-                               before or after the reset, and
-                               with PSLVERR and no effect if
-                               it arrived during the reset
+                               before or after the reset,
+                               and with PSLVERR and no
+                               effect if it arrived during
+                               the reset
 =============================  =============================  ====================
 
 After a core reset, the operand stream restarts with the first beat of the
