@@ -276,12 +276,26 @@ reset                                overwrite bit says
 DRAIN of a tile not written since    the beats are zero
 reset
 reserved opcode                      accepted with no effect
-CTRL write while the engine is busy  PSLVERR, no effect
-CTRL write at the edge that accepts  both take effect. The write completes
-a command                            without error, and the command runs under
-                                     the written format and index width. A
-                                     write that clears enable holds only the
-                                     commands after it
+CTRL write while the engine is       PSLVERR, no effect, whatever the value
+busy, metal revision 0               written
+CTRL write while the engine is       PSLVERR, no effect
+busy that would change format or
+index width, metal revision 1
+CTRL write while the engine is       completes without error and takes
+busy that keeps format and index     effect. Clearing enable holds every
+width, metal revision 1              command not yet accepted, while queued
+                                     and running commands, their operand
+                                     beats and drains finish as before.
+                                     Setting enable lets the channel take
+                                     commands again. A write of CTRL's
+                                     current value changes nothing
+CTRL write at the edge that accepts  both take effect wherever the rows above
+a command                            let the write complete. The command is
+                                     accepted and runs under the written
+                                     format and index width. A write that
+                                     clears enable holds only the commands
+                                     after it, since cmd_ready is low from
+                                     the next edge until enable is set again
 ===================================  ==========================================
 
 Commands that you send after the command channel has stopped because of a
@@ -302,14 +316,19 @@ Address   Name      Access  Fields
 0x004     STATUS    RO      bit 0 busy, bit 1 tile 0 written since reset,
                             bit 2 tile 1 written since reset, bit 3 drain
                             in progress
-0x008     ID        RO      0x4D50_0000 + LANES
+0x008     ID        RO      bits 31:16 0x4D50, bits 11:8 metal revision,
+                            bits 7:0 LANES
 other               none    PSLVERR, read data zero, no effect
 ========  ========  ======  ===================================================
 
 The engine is busy while a command is running or queued, a drain is issuing
 or its beats are not yet all transferred, an accepted operand beat is not yet
-consumed, or an ACC's rows are not yet written. A CTRL write while the
-engine is busy fails, as given in section Ordering and conflicts.
+consumed, or an ACC's rows are not yet written. Whether a CTRL write while
+the engine is busy fails depends on the metal revision, as given in section
+Ordering and conflicts. The revision is 0 in releases 1.0 and 1.1 and 1 from
+release 1.2, and :doc:`specification`, section Revision history, gives the
+value of ID in each release. The revision field is read under the same rules
+as the rest of ID, also through resets and cut transfers.
 
 The whole 12-bit address is decoded, so an address with bits 1:0 set is an
 unmapped address. A write to STATUS or ID completes without error and has no
