@@ -51,8 +51,10 @@ received. ACC accumulates steps into a tile, DRAIN sends a tile on the result
 stream and LOAD writes codebook words into one partition. The operand stream
 carries, in order, the index, activation and codebook beats that the commands
 consume. The number format, the index width and an enable are APB registers.
-The encodings, the beat layouts and the outcome of every conflict are given
-in :doc:`interface`.
+From metal revision 1 (release 1.2) you can clear and set the enable while the
+engine is busy, which stops and restarts the command channel without waiting
+for idle. The encodings, the beat layouts and the outcome of every conflict are
+given in :doc:`interface`.
 
 The sequencer holds one ACC behind the running one, so that the next tile's
 operands can follow the last beat of the current tile without a gap. It keeps
@@ -682,11 +684,11 @@ Run                             What it shows
                                 stalling or closed sink. Whether or not the reset
                                 is seen, no beat of the cut drain may follow it,
                                 and the next tile must arrive whole and in order
-+test=apb_reset                 the register map, commands held while enable is
-                                clear, CTRL writes while busy, APB writes cut by an
-                                APB reset, core resets of 1, 2 and 20 cycles during
-                                APB writes and reads, and transfers while the core
-                                is in reset
++test=apb_reset                 the register map and ID, commands held while enable
+                                is clear, CTRL writes while busy under the rule of
+                                the revision, APB writes cut by an APB reset, core
+                                resets of 1, 2 and 20 cycles during APB writes and
+                                ID reads, and transfers while the core is in reset
 +test=apb_only_reset            APB reset alone in mid-traffic, which leaves core
                                 traffic and registers untouched, and an access in the
                                 first cycle after it ends. Then APB resets of one
@@ -701,6 +703,12 @@ Run                             What it shows
                                 periods given by +core_period_ns and +apb_period_ns if
                                 set
 ==============================  ======================================================
+
+The testbench runs at metal revision 0 unless it is given +revision=1, and
+the revision sets the CTRL rule and the ID value that it expects. The sign-off
+of mpe_top_rev1 gives +revision=1 to all twelve runs, and those of mpe_top and
+mpe_top_eco run them at revision 0, so +test=apb_reset covers the CTRL rule
+and the ID reads at both revisions.
 
 The workload run prints three figures, which the sign-off limits of mpe_top
 hold to the throughput and to the latency limits of :doc:`interface`, section
@@ -727,3 +735,71 @@ SLVT and channel targets, and a check of the placed design against the
 floorplan and scan rules of this specification. Which of
 these have run, and with what result, is recorded in :doc:`design_review` and
 in ``runs/``.
+
+Revision history
+----------------
+
+Release 1.0 is the first signed-off design, and release 1.1 a new base
+revision of both levels with the same RTL that adds the spare cells, the core
+clock trunk and timing models that are never optimistic. Release 1.2 is metal
+revision 1 of release 1.1's kit update ECO top. It changes the rule for a CTRL
+write while the engine is busy and gives the revision in ID. STATUS, the
+streams, the partitions, the resets and every other rule are those of release
+1.1.
+
+=======  ========  ===============  ===========================================
+Release  Metal     ID at LANES = 4  CTRL write while the engine is busy
+         revision
+=======  ========  ===============  ===========================================
+1.0      0         0x4D50_0004      fails with PSLVERR and has no effect,
+                                    whatever the value written
+1.1      0         0x4D50_0004      as in release 1.0
+1.2      1         0x4D50_0104      fails with PSLVERR only if it would change
+                                    format or index width, and otherwise
+                                    completes and takes effect
+=======  ========  ===============  ===========================================
+
+The outcome of each case is given in :doc:`interface`, section Ordering and
+conflicts, and how software tells the revisions apart in :doc:`integration`.
+
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+The RTL of release 1.1 stays the base, and ``rtl/`` still builds every level
+of that release. The change is a patch in ``eco/`` that the build applies to a
+copy of ``rtl/`` under ``build/``, and the patched copy is synthesized with
+the top's own script into the reference netlist for equivalence. In the
+layout the change rewires spare cells of the top's west strip and spine in the
+metal layers of release 1.1's kit update ECO top. No cell is added, removed,
+moved or resized, fill included, and the partitions are the ECO partition and
+its views.
+
+The revision is signed off as a level of its own, mpe_top_rev1, under the
+top's limits. Its frozen check starts from the ECO top and keeps ports,
+placement, base layers, pins, pin order and outline, with no exception.
+Because that start is rebuilt, the flow first holds the rebuilt ECO top to
+the md5 sum of release 1.1's final DEF, which the record of run release_1_1
+gives in its section Final DEFs, and stops on any difference. The spare cell
+check holds the spares that the change uses to the change's own list, and
+every other spare to the layout of release 1.1. Each DRC draw of sign-off
+judges a sample of the top's windows, so the record of the revision lists the
+windows that hold new metal and adds draws with other seeds, each in its own
+folder and up to eight, until a passing draw has judged every one of them. A
+window that no draw reaches stays an open item, whose reason starts with
+``tool:``, and the layout flow's own DRC of that window stands in for it.
+
+These make targets build and judge the revision, in this order.
+
+=================  ============================================================
+Target             Step
+=================  ============================================================
+``rev1-rtl``       copy ``rtl/`` under ``build/`` and apply the patch
+``rev1-synth``     synthesize the patched copy into the reference netlist
+``rev1-base``      compare the rebuilt ECO top's final DEF with release 1.1's
+                   md5 sum
+``rev1-eco``       rewire the spare cells of the ECO top in the metal layers
+``rev1-signoff``   sign off mpe_top_rev1
+``checks-rev1``    the project's checks on the revision, as ``make
+                   checks-eco`` runs them on the ECO
+``rev1-views``     collect the revision's hand-off views
+=================  ============================================================
