@@ -17,6 +17,11 @@ rules (the kit update's banned cells and its scaled extraction). Integrate the
 ECO on the updated kit, and the frozen design only where the kit update does
 not apply. Both have the same outline, pins, pin order and macro placement.
 
+Release 1.2 adds metal revision 1 of the ECO top, signed off as mpe_top_rev1.
+It changes the ECO top in the metal layers only and uses the ECO partition as
+it is, so its outline, pins, pin order, placement and base layers are those of
+the ECO top. Integrate it in place of the ECO top on the updated kit.
+
 ``make signoff`` rebuilds both from a clean checkout and signs off each of the
 four, and ``make handoff`` collects their views:
 
@@ -34,6 +39,9 @@ Folder                                   Contents
                                          ``.v``, ``.spef``, ``.sdc``
 ``build/handoff/eco/mpe_top``            the same for the ECO top
 ``build/handoff/eco/mpe_partition``      the same for the ECO partition
+``build/handoff/rev1/mpe_top``           the same for metal revision 1 of the ECO top, which
+                                         ``make rev1-views`` collects. Its partition views
+                                         are the ECO partition's
 =======================================  ========================================================
 
 =========  ==================================================================
@@ -200,6 +208,26 @@ first settled cycle in reset and through 64 idle cycles after release. It
 passes on the RTL and on the routed netlists of both levels, for the frozen
 design and the ECO, and again from random start states (seeds 1 to 3).
 
+Metal revision
+--------------
+
+ID bits 11:8 hold the metal revision, which is 1 from release 1.2 and 0
+before it. Apart from ID, the revisions differ only in a CTRL write while the
+engine is busy (:doc:`interface`, section Ordering and conflicts), so your
+driver must read ID before it relies on such a write.
+
+* At revision 0, stop offering commands and wait until STATUS bit 0 (busy)
+  reads 0 before any CTRL write. A write while busy fails with PSLVERR and has
+  no effect, also when it only clears enable or writes CTRL's current value.
+* At revision 1, you can clear enable while the engine is busy to stop the
+  command channel. The commands already accepted, including one transferred
+  at the edge at which the write takes effect, finish with their operand beats
+  and drains, and cmd_ready stays low from the next edge until you set enable
+  again. A write that would change format or index width still fails while
+  busy, so wait for idle before it as at revision 0.
+
+At either revision a CTRL write that ends with PSLVERR has had no effect.
+
 Scan
 ----
 
@@ -341,9 +369,10 @@ own paths replace them.
 Check against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-top-model`` (and ``make checks-eco`` for the ECO) times each
-model in its wrapper and compares it with flat timing under the same
-constraints, at every port, for both edges and in each mode and corner. It
+``make check-top-model`` (``make checks-eco`` for the ECO and ``make
+checks-rev1`` for metal revision 1) times each model in its wrapper and
+compares it with flat timing under the same constraints, at every port, for
+both edges and in each mode and corner. It
 prints the margin of each port and fails where the model is optimistic by
 more than 1 ps, or where a port, a path or an arc is present on one side
 only. The margin is flat less model slack, so it is positive where the model
@@ -406,7 +435,8 @@ clock domain, so that every working flop stays on a chain. ``make
 spare-trial`` rewires one NAND2, one inverter and the flop of a group in the
 routed ECO partition and reroutes the six touched nets, and the frozen check
 passed it with no cell added, removed, resized or moved (run
-``spare_trial_1``).
+``spare_trial_1``). Metal revision 1 uses spares of the top, as section
+`What metal revision 1 changed`_ describes.
 
 What the ECO changed
 --------------------
@@ -450,6 +480,26 @@ SLVT, partition / all levels    16.2% / 15.3%     11.3% / 10.7%
 Partition power (TT, workload)  49.9 mW           50.1 mW
 ==============================  ================  ================
 
+What metal revision 1 changed
+-----------------------------
+
+Metal revision 1 builds its two changes, the CTRL rule while busy and the
+revision in ID, from spare cells of the top's west strip and spine, which it
+wires in the metal layers of the ECO top. Every cell keeps its master and
+place, fill included. The sign-off's frozen check of mpe_top_rev1 holds the
+ports, placement, base layers, pins, pin order and outline to the ECO top with
+no exception, and the flow first holds the rebuilt ECO top to the md5 sum of
+release 1.1's final DEF (``make rev1-base``). The logic is described in
+:doc:`microarchitecture`, section Metal revision 1.
+
+``make checks-rev1`` reports the change as spare cells used, by master, and
+nets rerouted, and fails unless cells added, removed, resized and moved are
+all zero. It holds the spares that the change uses to the change's own list
+and every other spare to the layout of release 1.1. It also runs the checks
+of ``make checks-eco`` on the revision, so the timing models of the revision
+are written again and compared with flat timing, and the new core_clk paths
+are timed flat at SS and FF in func and shift.
+
 What was run and what was not
 -----------------------------
 
@@ -485,3 +535,8 @@ Not run, or run in part:
   with the cluster.
 * Four mutants survive the testbench (top #20, partition #6, #95 and #107),
   each argued in the document on surviving mutants.
+
+The list above is that of release 1.1. Metal revision 1 is judged by its own
+sign-off (``make rev1-signoff``), its checks (``make checks-rev1``) and its
+DRC draws, and the record of the release 1.2 run gives what they ran, the
+windows that hold new metal and the draw that judged each.
