@@ -291,3 +291,71 @@ The clock report measures the partition from a clock pin without a driver,
 whereas flat timing drives the pin through the arm, so flat timing places the
 partition's registers about 10 ps later. Both checks fail a copy that is more
 than 20 ps from the top's registers.
+
+Metal revision 1
+----------------
+
+Release 1.2 changes two functions of the top, both in ``mpe_sequencer``, and
+the layout builds them from spare cells of the west strip and the spine in
+the metal layers of the ECO top. The RTL change is the patch in ``eco/``,
+which the build applies to a copy of ``rtl/``. Nothing else in the RTL, the
+partitions or the clock and scan structure changes.
+
+CTRL write while busy
+~~~~~~~~~~~~~~~~~~~~~
+
+A CTRL write keeps the format and index width when bits 1 and 2 of the
+request's write data equal ``ctrl_format`` and ``ctrl_index_width``. The
+patch names that condition ``ctrl_keeps_format`` and adds it to two existing
+functions:
+
+======================  =====================================================
+Signal                  Release 1.2
+======================  =====================================================
+``ctrl_write``          a CTRL write that is executed while the engine is
+                        idle, or while it is busy with ``ctrl_keeps_format``
+                        set
+``reg_error``           an unmapped address, or a CTRL write while busy with
+                        ``ctrl_keeps_format`` clear
+======================  =====================================================
+
+In the layout each comparison is an XOR function of a write data bit and a
+CTRL bit, built from an AOI22 or OAI22 and inverters because the kit update
+bans XOR and XNOR cells, and a NOR of the two results gives
+``ctrl_keeps_format``. The CTRL write enable and the core side's error each
+take it as a new term. No other logic needs a change. ``engine_busy``
+already covers the ACC queue, the rows not yet written, the drain and its
+credits and the ingress, and ``cmd_ready``'s next state already reads
+``ctrl_enable_next``. A write that clears enable therefore lowers cmd_ready
+from the next edge, while a command accepted at the write's own edge is
+queued as before. The partitions see ``cfg_format`` and ``cfg_index_width``
+only from the CTRL registers, which still cannot change while the engine is
+busy.
+
+Revision in ID
+~~~~~~~~~~~~~~
+
+ID's value becomes ``32'h4D50_0100 + LANES``. Read data reaches the APB port
+through the core side's answer register (``core_read_data`` in
+``mpe_apb_slave``) and the APB side's response register. The top's synthesis
+keeps every register, so bit 8 of both already exists in release 1.1, the
+core side's loaded with zero, and ``apb_prdata[8]`` already has its timing
+arcs. The revision is a new term in the load of the core side's bit 8, the
+same term that loads the ID's other one bits (an ID read with the core out
+of reset). Bit 8 then behaves exactly like those bits through core resets,
+APB resets and cut transfers. No spare flop, clock pin, scan chain or
+crossing changes.
+
+Layout and timing
+~~~~~~~~~~~~~~~~~
+
+The cells that the change needs are confirmed by reading the synthesized
+netlist of the patched RTL, and they are taken from the spare groups of the
+west strip and the spine within reach of the sequencer's CTRL registers and
+of the answer register. The new core_clk paths run from the request's data
+and from CTRL's format and index width through the busy rule to the CTRL
+write enable, ``cmd_ready``'s next state and the core side's error. They
+pass through xp33 and xp5 spares whose groups stand about 40 um apart. They
+are therefore timed at SS under the kit update's extraction before any
+routing is committed, and closed with spare cells only (a BUFx4 or a pair of
+INVx2 for a long wire), at SS and FF in func and shift.
