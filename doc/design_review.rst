@@ -10,7 +10,13 @@ reading of the plan after the first full pass gave DR-15, which a directed run
 showed on the RTL before it was fixed. A third reading, of the plan's closure
 and kit update parts with the figures of the first signed-off layouts and of
 the landed design, gave DR-16 to DR-23. A fourth reading, of the plan's
-release 1.1 section against the released design, gave DR-24 to DR-28.
+release 1.1 section against the released design, gave DR-24 to DR-28. A fifth
+reading, of the plan's release 1.2 section against the released RTL, scripts
+and run records, gave DR-29 to DR-31. It found no fault in the new CTRL rule
+itself, since the busy condition already covers the ACC queue, the rows not
+yet written, the drain credits and the ingress, and cmd_ready's next state
+already reads the next enable. DR-32 and DR-33 come from risks that this
+reading named without working them through.
 
 The column "Covered by" names the testbench run or the project run that shows
 the fix. Status gives the result so far (passed, failed or planned) with the
@@ -428,3 +434,74 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
        func at SS, TT and FF and in shift at SS and FF, for the frozen design
        and the ECO. The model as the flat session writes it, before the fit,
        asked up to 13.7 ps less hold than flat at scan_in (``top_model_2``).
+   * - DR-29
+     - high
+     - The plan took bit 8 of the core side's answer register and of the APB
+       side's response register to be removed by synthesis, and used two
+       spare flops for them. The top's synthesis keeps every register (chain
+       35 holds all 32 response bits, and apb_prdata[7] and [11] have arcs in
+       the run records), so the spares would duplicate registers by name,
+       leave apb_prdata[8] on the old flop, add two clock leaves to a top with
+       9.9 ps of hold margin and lengthen a chain. A bit 8 with a reset term of
+       its own would also differ from the ID's other one bits after a read cut
+       by a core reset, and return 0x4D50_0004 without PSLVERR.
+     - The revision field is a new term in the load of the existing bit 8 of
+       the core side's answer register, the same term that loads the ID's
+       other one bits. No spare flop, clock pin, chain or crossing changes.
+     - +test=apb_reset at +revision=1 (ID reads, also across core resets) on
+       the RTL and the routed netlist in the sign-off of mpe_top_rev1, and at
+       revision 0 in that of mpe_top_eco. +test=apb_only_reset for reads cut
+       by an APB reset
+     - planned, in the release 1.2 record
+   * - DR-30
+     - high
+     - Each sign-off DRC draw judges 240 of the top's 1,200 windows, weighted
+       by wire density, which the change hardly alters. The new wires lie in
+       a few windows of the west strip and the spine and are the only new
+       mask content of a metal-only change, yet the level passes whether or
+       not a draw reached them.
+     - The record lists the windows that hold new metal, reads from each
+       draw's window clips which of them it judged, and adds draws with other
+       seeds, each in its own output folder, until a passing draw has judged
+       every one, up to eight draws. A window that no draw reaches stays open
+       with a reason that starts with ``tool:``, and the layout flow's own DRC
+       of that window stands in for it.
+     - the DRC draws of mpe_top_rev1 (``make rev1-signoff``), with the
+       coverage of the windows that hold new metal
+     - planned, in the release 1.2 record
+   * - DR-31
+     - medium
+     - The frozen check starts from the ECO top that the build rebuilds, not
+       from a kept database. A changed tool, thread count or script would
+       rebuild different base layers, and keeping base layers would then
+       prove the revision against the rebuild instead of the layers that were
+       integrated.
+     - The record of release 1.1 gives the md5 sum of each final DEF, and the
+       revision's flow stops if the rebuilt ECO top differs from it.
+     - base comparison (``make rev1-base``) and its failure on an altered DEF
+     - planned. The four sums are in the record of release_1_1, section Final
+       DEFs. A release run of ``7a6d1c3``, whose changes after release 1.1 are
+       documents and run records only, gave the same four on another machine
+       of the same kind. The comparison is in the release 1.2 record.
+   * - DR-32
+     - medium
+     - The busy rule puts two XOR functions, a NOR and new terms on the paths
+       from the request's data and CTRL to the CTRL write enable, cmd_ready's
+       next state and the core side's error. It is built from xp33 and xp5
+       spares whose groups stand about 40 um apart, and no new cell may be
+       added to repair it.
+     - The paths are timed at SS under the kit update's extraction before any
+       routing is committed, and closed with spare cells only, at SS and FF in
+       func and shift.
+     - flat timing (``make checks-rev1``) and the sign-off timing of
+       mpe_top_rev1 (``make rev1-signoff``)
+     - planned, in the release 1.2 record
+   * - DR-33
+     - medium
+     - The spare cell check fails any spare whose output is connected, so it
+       fails the revision by design, or would be left out of its checks.
+     - The check holds the spares that the change uses to the change's own
+       list, and every other spare to the layout of release 1.1.
+     - spare cell check (``make checks-rev1``) and its failure test on a used
+       spare that the list does not name
+     - planned, in the release 1.2 record
