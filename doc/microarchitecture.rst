@@ -340,9 +340,9 @@ through the core side's answer register (``core_read_data`` in
 ``mpe_apb_slave``) and the APB side's response register. The top's synthesis
 keeps every register, so bit 8 of both already exists in release 1.1, the
 core side's loaded with zero, and ``apb_prdata[8]`` already has its timing
-arcs. The revision is a new term in the load of the core side's bit 8, the
-same term that loads the ID's other one bits (an ID read with the core out
-of reset). Bit 8 then behaves exactly like those bits through core resets,
+arcs. The revision field is a new term in the load of the core side's bit
+8, the same term that loads the ID's other one bits (an ID read with the core
+out of reset). Bit 8 then behaves exactly like those bits through core resets,
 APB resets and cut transfers. No spare flop, clock pin, scan chain or
 crossing changes.
 

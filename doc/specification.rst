@@ -739,8 +739,8 @@ in ``runs/``.
 Revision history
 ----------------
 
-Release 1.0 is the first signed-off design, and release 1.1 a new base
-revision of both levels with the same RTL that adds the spare cells, the core
+Release 1.0 is the first signed-off design. Release 1.1 is a new base
+revision of both levels on the same RTL, which adds the spare cells, the core
 clock trunk and timing models that are never optimistic. Release 1.2 is metal
 revision 1 of release 1.1's kit update ECO top. It changes the rule for a CTRL
 write while the engine is busy and gives the revision in ID. STATUS, the
