@@ -147,6 +147,20 @@ def read_plan(path):
     return plan
 
 
+def read_used(path):
+    used = set()
+    for number, line in enumerate(read_text(path, "used list").splitlines(), 1):
+        fields = line.split("#")[0].split()
+        if not fields:
+            continue
+        if len(fields) != 1:
+            stop(f"{path}:{number}: unparsed line '{line}'")
+        if fields[0] in used:
+            fail(f"{path}:{number}: {fields[0]} is named twice")
+        used.add(fields[0])
+    return used
+
+
 def box_of(component, masters):
     master, status, x, y, orient = component
     if master not in masters or masters[master]["size"] is None:
@@ -172,7 +186,10 @@ def main():
     parser.add_argument("--banned", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--frozen", help="frozen DEF whose spares the ECO must keep")
+    parser.add_argument("--used", help="list of the spares that a metal-only change rewires")
     args = parser.parse_args()
+    if args.used and not args.frozen:
+        stop("--used needs --frozen, the layout that the change starts from")
 
     masters = read_lefs(args.lef)
     plan = read_plan(args.plan)
@@ -222,44 +239,86 @@ def main():
         if box[3] - box[1] > 0.271 or box[2] - box[0] > width + 0.001:
             fail(f"{group} is no longer one abutted row of cells")
 
+    # Hold the used list to the spares of the layout
+    listed = set()
+    if args.used:
+        listed = read_used(args.used)
+        for name in sorted(listed - set(spares)):
+            fail(f"{name} of {args.used} is not a spare of {args.def_file}")
+        print(f"spares: {args.used} names {len(listed)} used spares")
+
     # Check that inputs sit on their own group's ties and outputs drive nothing
+    # A listed spare may be rewired, but it must be used: an input off its
+    # ties or its output connected. A listed flop may also be clocked and
+    # chained, since a fix that uses one splices it into a chain.
+    used_count = 0
     for name, (master, *_rest) in sorted(spares.items()):
         match = re.match(r"^(spare_g\d+)_(\w+)$", name)
         if not match or master not in masters:
             continue
         group, suffix = match.groups()
+        is_listed = name in listed
+        used = False
+        findings = []
         for pin, direction in sorted(masters[master]["pins"].items()):
             if pin in SUPPLIES:
                 continue
             net = pin_net.get((name, pin))
             others = [] if net is None else [p for p in nets[net]["pins"] if p != (name, pin)]
             foreign = [f"{inst}/{other}" for inst, other in others if not inst.startswith(group + "_")]
+            drivers = [(inst, other) for inst, other in others
+                       if inst in (f"{group}_tiehi", f"{group}_tielo") and other == TIES[inst[len(group) + 1:]]]
             clock = net is not None and (nets[net]["clock"] or any(
                 other == "CLK" and not inst.startswith("spare_") for inst, other in others))
             chain = any(other == "SI" and not inst.startswith("spare_") for inst, other in others) or (
                 suffix == "flop" and pin == "SI" and any(
                     other == "QN" and not inst.startswith("spare_") for inst, other in others))
             where = f"net {net}" + (f" with {', '.join(foreign[:3])}" if foreign else "")
+            tie_output = suffix in TIES and pin == TIES[suffix]
+            if tie_output:
+                wrong_loads = [(inst, other) for inst, other in others if not inst.startswith(group + "_") or inst == name]
+                used = used or bool(wrong_loads)
+            elif direction == "OUTPUT":
+                used = used or bool(others)
+            else:
+                used = used or bool(others and (len(drivers) != 1 or foreign))
+            if is_listed:
+                chain = False
+                clock = clock and suffix != "flop"
             if clock:
-                fail(f"{name}/{pin} is on a clock net ({where})")
+                findings.append((False, f"{name}/{pin} is on a clock net ({where})"))
             elif chain:
-                fail(f"{name}/{pin} is in a scan chain ({where})")
-            elif suffix in TIES and pin == TIES[suffix]:
-                for inst, other in others:
-                    if not inst.startswith(group + "_") or inst == name:
-                        fail(f"{name} ties {inst}/{other}, which is not an input of {group}")
+                findings.append((False, f"{name}/{pin} is in a scan chain ({where})"))
+            elif tie_output:
+                for inst, other in wrong_loads:
+                    findings.append((True, f"{name} ties {inst}/{other}, which is not an input of {group}"))
             elif direction == "OUTPUT":
                 if others:
-                    fail(f"{name}/{pin} is connected ({where})")
+                    findings.append((True, f"{name}/{pin} is connected ({where})"))
             elif net is None:
-                fail(f"{name}/{pin} is not tied")
-            else:
-                drivers = [(inst, other) for inst, other in others
-                           if inst in (f"{group}_tiehi", f"{group}_tielo") and other == TIES[inst[len(group) + 1:]]]
-                if len(drivers) != 1 or foreign:
-                    fail(f"{name}/{pin} is not tied by {group} ({where})")
-                elif (suffix, pin) in LOW_INPUTS and drivers[0][0] != f"{group}_tielo":
-                    fail(f"{name}/{pin} is not on the low tie")
+                findings.append((False, f"{name}/{pin} is not tied" + (" or driven" if is_listed else "")))
+            elif not others and is_listed:
+                findings.append((False, f"{name}/{pin} is alone on {where}"))
+            elif len(drivers) != 1 or foreign:
+                findings.append((True, f"{name}/{pin} is not tied by {group} ({where})"))
+            elif (suffix, pin) in LOW_INPUTS and drivers[0][0] != f"{group}_tielo" and not is_listed:
+                findings.append((False, f"{name}/{pin} is not on the low tie"))
+
+        # Judge the spare as a whole, a listed one rewired
+        if is_listed:
+            used_count += used
+            for rewired, finding in findings:
+                if not rewired:
+                    fail(finding)
+            if not used:
+                fail(f"{name} is in {args.used} but is not used: its inputs are on its ties and its output is open")
+        else:
+            if used and args.used:
+                fail(f"{name} is used, and {args.used} does not name it")
+            for _, finding in findings:
+                fail(finding)
+    if args.used:
+        print(f"spares: {used_count} of {len(listed)} listed spares used")
 
     # Compare each spare's master and place with the frozen layout
     if args.frozen:

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Spare cell check against missing, extra, changed, wired and far spares
+# Spare cell check against missing, extra, changed, wired and far spares, and a
+# metal revision's list of used spares
 
 cd "$(dirname "$0")/../.." || exit 1
 work=build/checks/tests/spares
@@ -139,6 +140,35 @@ write("top_gapped.def", west, top_text)
 eco = shift_component(text, "spare_g14_maj", 54, 0)
 write("eco_moved.def", eco, text)
 write("eco_swapped.def", rename_master(text, "spare_g16_nand2_0", "NAND2xp5_ASAP7_75t_L"), text)
+
+
+def add_net(text, name, pins):
+    match = re.search(r"^NETS \d+ ;\n", text, re.M)
+    net = f"    - {name} " + " ".join(f"( {inst} {pin} )" for inst, pin in pins) + " + USE SIGNAL ;\n"
+    return set_count(text[:match.end()] + net + text[match.end():], "NETS", 1)
+
+
+# A metal revision of the top that takes one input of an AOI22 off its tie
+# and drives a design flop from its output, the same moved by a site, and
+# with a second spare's output wired
+top_flops = re.findall(r"^ *- ((?!spare_)\S+) SDFH\S+", top_text, re.M)
+if len(top_flops) < 3:
+    sys.exit("fewer than three design scan flops in the top")
+rewired = remove_pin(top_text, "spare_g03_aoi22", "A1")
+rewired = add_pin_to_net_with(rewired, rf"\( {re.escape(top_flops[0])} QN \)", "spare_g03_aoi22", "A1")
+rewired = remove_pin(rewired, top_flops[1], "D")
+rewired = add_net(rewired, "spare_test_net", [("spare_g03_aoi22", "Y"), (top_flops[1], "D")])
+write("rev_rewired.def", rewired, top_text)
+write("rev_moved.def", shift_component(rewired, "spare_g03_aoi22", 54, 0), rewired)
+write("rev_output.def", add_pin_to_net_with(rewired, rf"\( {re.escape(top_flops[2])} D \)", "spare_g04_inv_0", "Y"),
+      rewired)
+
+# Used lists: the AOI22, none, names that are not spares, and two names on a line
+open(f"{work}/rev_used.txt", "w").write("# Spares of the test change\n\nspare_g03_aoi22\n")
+open(f"{work}/rev_none.txt", "w").write("# No spare used\n")
+open(f"{work}/rev_not_spare.txt", "w").write(f"spare_g03_aoi22\nspare_g03_nand2_7\n{top_flops[0]}\n")
+open(f"{work}/rev_two.txt", "w").write("spare_g03_aoi22 spare_g03_inv_0\n")
+print("spares test: wrote the used lists")
 PYTHON
 
 lefs="$kit/lef/asap7_tech_1x_201209.lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef"
@@ -186,6 +216,11 @@ expect_failure() {
     fi
 }
 
+# Require a line in the log of a case
+expect_row() {
+    grep -E -q "$2" "$work/$1.log" || { echo "FAIL: $1 has no line matching: $2"; status=1; }
+}
+
 expect_pass good partition "$partition"
 expect_pass top_good top "$top"
 expect_pass eco_same partition "$partition" --frozen "$partition"
@@ -206,8 +241,26 @@ expect_failure top_gapped "\(west strip\) is .* um from the nearest group .*, ov
     --plan "$work/top_gapped_plan.txt"
 expect_failure eco_moved "spare_g14_maj changed from" partition "$work/eco_moved.def" --frozen "$partition"
 expect_failure eco_swapped "spare_g16_nand2_0 changed from" partition "$work/eco_swapped.def" --frozen "$partition"
+
+# The metal revision: the listed spare passes, and each fault of the list fails
+expect_pass rev_good top "$work/rev_rewired.def" --frozen "$top" --used "$work/rev_used.txt"
+expect_row rev_good "^spares: 1 of 1 listed spares used$"
+expect_failure rev_unlisted "spare_g03_aoi22 is used, and .*rev_none.txt does not name it" top "$work/rev_rewired.def" \
+    --frozen "$top" --used "$work/rev_none.txt"
+expect_failure rev_unused "spare_g03_aoi22 is in .*rev_used.txt but is not used" top "$top" \
+    --frozen "$top" --used "$work/rev_used.txt"
+expect_failure rev_output "spare_g04_inv_0 is used, and .*rev_used.txt does not name it" top "$work/rev_output.def" \
+    --frozen "$top" --used "$work/rev_used.txt"
+expect_failure rev_not_spare "spare_g03_nand2_7 of .*rev_not_spare.txt is not a spare" top "$work/rev_rewired.def" \
+    --frozen "$top" --used "$work/rev_not_spare.txt"
+expect_failure rev_moved "spare_g03_aoi22 changed from" top "$work/rev_moved.def" --frozen "$top" --used "$work/rev_used.txt"
+expect_failure rev_two "rev_two.txt:1: unparsed line" top "$work/rev_rewired.def" --frozen "$top" --used "$work/rev_two.txt"
+expect_failure rev_no_frozen "needs --frozen" top "$work/rev_rewired.def" --used "$work/rev_used.txt"
+expect_failure rev_no_list "cannot read the used list" top "$work/rev_rewired.def" --frozen "$top" --used "$work/none.txt"
+expect_failure rev_without_list "spare_g03_aoi22/Y is connected" top "$work/rev_rewired.def" --frozen "$top"
+
 expect_failure no_layout "cannot read the DEF" partition "$work/none.def"
 expect_failure no_banned "cannot read the banned list" partition "$partition" --banned "$work/none.txt"
 
-[ $status -eq 0 ] && echo "PASS: the spare check passes both levels and fails each fault"
+[ $status -eq 0 ] && echo "PASS: the spare check passes both levels and a listed spare, and fails each fault"
 exit $status
