@@ -30,7 +30,7 @@ check_libs = $(foreach vt,L R SL,\
 	$(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 CHECK_MEMORY_LIBS := $(CHECK_LIB_DIR)/fakeram7_64x256.lib $(CHECK_LIB_DIR)/fakeregfile_64x64.lib
 
-.PHONY: checks checks-eco port-timing check-spares check-reset check-reset-netlist check-scan check-scan-partition check-scan-top check-flat-timing check-top-model check-clocks check-targets check-eco check-tests
+.PHONY: checks checks-eco checks-rev1 rev1-base check-rev1 port-timing check-spares check-reset check-reset-netlist check-scan check-scan-partition check-scan-top check-flat-timing check-top-model check-clocks check-targets check-eco check-tests
 
 CHECKS_LIST ?= check-spares check-reset check-reset-netlist check-scan check-flat-timing check-top-model port-timing check-clocks check-targets
 
@@ -43,11 +43,14 @@ checks:
 
 # Spare cells of both levels against their group plans
 # With the frozen layouts given, as checks-eco gives them, each spare's master
-# and place must also be as they were. The banned list comes from make
-# kit-update and is not a prerequisite, so that a missing list fails.
+# and place must also be as they were. With a list of used spares, as
+# checks-rev1 gives the top, the listed spares must be rewired and every other
+# one as in the frozen layout. The banned list comes from make kit-update and
+# is not a prerequisite, so that a missing list fails.
 CHECK_SPARES_BANNED ?= build/kit_update/banned_cells.txt
 CHECK_SPARES_PARTITION_FROZEN ?=
 CHECK_SPARES_TOP_FROZEN ?=
+CHECK_SPARES_TOP_USED ?=
 
 check-spares:
 	@status=0; \
@@ -56,7 +59,8 @@ check-spares:
 	    $(if $(CHECK_SPARES_PARTITION_FROZEN),--frozen $(CHECK_SPARES_PARTITION_FROZEN)) || status=1; \
 	python3 scripts/check_spares.py --level top --def $(CHECK_TOP_DEF) --plan flow/top/spare_groups.txt \
 	    --banned $(CHECK_SPARES_BANNED) --lef $(CHECK_CELL_LEFS) $(CHECK_PARTITION_LEF) \
-	    $(if $(CHECK_SPARES_TOP_FROZEN),--frozen $(CHECK_SPARES_TOP_FROZEN)) || status=1; \
+	    $(if $(CHECK_SPARES_TOP_FROZEN),--frozen $(CHECK_SPARES_TOP_FROZEN)) \
+	    $(if $(CHECK_SPARES_TOP_USED),--used $(CHECK_SPARES_TOP_USED)) || status=1; \
 	test $$status -eq 0 && echo "check-spares: PASS" || { echo "FAIL: check-spares"; exit 1; }
 
 # Four-state reset check, then from random start states
@@ -357,3 +361,46 @@ checks-eco:
 	    CHECK_TOP_MODEL_DIR=$(abspath $(CHECK_ECO_TOP_BUILD)/views) \
 	    CHECK_CLOCK_PARTITION_LAYOUT=$(CHECK_ECO_PARTITION_BUILD)/final.def \
 	    CHECK_CLOCK_TOP_LAYOUT=$(CHECK_ECO_TOP_BUILD)/final.def
+
+# Metal revision 1 of the ECO top, against the ECO top of release 1.1 and
+# with the ECO partition. The inputs are not prerequisites, so that a check
+# never starts a build and fails on a missing file instead.
+CHECK_REV1_BUILD ?= $(if $(REV1_BUILD),$(REV1_BUILD),build/mpe_top_rev1)
+CHECK_REV1_RECORD ?= runs/release_1_1.rst
+CHECK_REV1_BASE ?= $(CHECK_ECO_TOP_BUILD)/final.def
+CHECK_REV1_DEF ?= $(CHECK_REV1_BUILD)/final.def
+CHECK_REV1_NETLIST ?= $(CHECK_REV1_BUILD)/final.v
+CHECK_REV1_BANNED ?= $(CHECK_ECO_BANNED)
+CHECK_REV1_SPARES ?= eco/rev1_spares.txt
+CHECKS_REV1_BUILD ?= build/checks_rev1
+
+# Hold the rebuilt ECO top to the md5 sum in release 1.1's record
+# The sign-off's frozen check proves the revision against this layout, so it
+# must be the one that was integrated and not only a rebuild of it.
+rev1-base:
+	@echo "rev1-base: $(CHECK_REV1_BASE) against $(CHECK_REV1_RECORD)"
+	@python3 scripts/check_base.py --record $(CHECK_REV1_RECORD) --level mpe_top_eco --def $(CHECK_REV1_BASE)
+
+# Banned cells and changed instances of the revision against its base
+check-rev1:
+	@echo "check-rev1: $(CHECK_REV1_DEF) against $(CHECK_REV1_BASE)"
+	@python3 scripts/check_revision.py --level mpe_top --banned $(CHECK_REV1_BANNED) --base $(CHECK_REV1_BASE) \
+	    --def $(CHECK_REV1_DEF) --netlist $(CHECK_REV1_NETLIST)
+
+# The checks beside sign-off on the revision, in build/checks_rev1: the reset
+# check runs on the patched RTL under the revision's build folder, and the
+# top's spares are held to the change's own list.
+checks-rev1:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks \
+	    CHECKS_LIST="rev1-base check-rev1 check-spares check-reset check-reset-netlist check-scan check-flat-timing check-top-model port-timing check-clocks check-targets" \
+	    CHECKS_BUILD=$(CHECKS_REV1_BUILD) \
+	    CHECK_SPARES_PARTITION_FROZEN=$(CHECK_ECO_PARTITION_FROZEN) CHECK_SPARES_TOP_FROZEN=$(CHECK_REV1_BASE) \
+	    CHECK_SPARES_TOP_USED=$(CHECK_REV1_SPARES) \
+	    CHECK_RESET_RTL=$(CHECK_REV1_BUILD)/rtl \
+	    CHECK_PARTITION_DEF=$(CHECK_ECO_PARTITION_BUILD)/final.def CHECK_TOP_DEF=$(CHECK_REV1_DEF) \
+	    CHECK_PARTITION_LEF=$(CHECK_ECO_PARTITION_BUILD)/views/mpe_partition.lef \
+	    CHECK_PARTITION_SPEF_DIR=$(CHECK_ECO_PARTITION_BUILD)/signoff/parasitics \
+	    CHECK_TOP_SPEF_DIR=$(CHECK_REV1_BUILD)/signoff/parasitics \
+	    CHECK_TOP_MODEL_DIR=$(abspath $(CHECK_REV1_BUILD)/views) \
+	    CHECK_CLOCK_PARTITION_LAYOUT=$(CHECK_ECO_PARTITION_BUILD)/final.def \
+	    CHECK_CLOCK_TOP_LAYOUT=$(CHECK_REV1_DEF)
