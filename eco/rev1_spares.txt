@@ -1,0 +1,1 @@
+# Spare cells that metal revision 1 rewires, one instance name a line
