@@ -1,4 +1,5 @@
-# Hand-off views of both levels, for the frozen design and the kit update ECO
+# Hand-off views of both levels, for the frozen design, the kit update ECO and
+# its metal revision 1
 #
 # The top's timing models are written by laypnr from flat timing of both
 # levels' routed netlists on the parasitics that their sign-off extracted,
@@ -114,13 +115,51 @@ $(ECO_TOP_VIEWS)/mpe_top_cluster.sdc: $(TOP_CLUSTER_SDC)
 	mkdir -p $(ECO_TOP_VIEWS)
 	cp $< $@
 
+# Timing models and abstract of metal revision 1, as for the ECO top, from
+# the revision's netlist and its own sign-off parasitics with the ECO
+# partition's, and its database with the ECO partition's views
+REV1_VIEWS := $(abspath $(REV1_BUILD)/views)
+REV1_DB := $(REV1_BUILD)/final.odb
+
+.PHONY: rev1-views
+rev1-views: $(foreach model,$(TOP_MODELS),$(REV1_VIEWS)/mpe_top_$(model).lib) $(REV1_VIEWS)/mpe_top.lef \
+    $(REV1_VIEWS)/mpe_top_cluster.sdc
+
+$(REV1_VIEWS)/mpe_top.lef: $(REV1_DB) $(TOP_VIEW_SDC) $(ECO_PARTITION_VIEWS)/mpe_partition_ss.lib flow/partition/views.tcl \
+    $(REV1_BUILD)/signoff/report.json
+	mkdir -p $(REV1_VIEWS)/abstract
+	env VIEW_LIBS="$(call partition_variable,$(partition_corner_ss)_NLDM_LIB_FILES) $(abspath $(ECO_PARTITION_VIEWS))/mpe_partition_ss.lib" \
+	    VIEW_DB=$(REV1_DB) VIEW_SDC=$(TOP_VIEW_SDC) VIEW_CORNER=ss VIEW_LIB=$(REV1_VIEWS)/abstract/mpe_top_ss.lib \
+	    VIEW_NAME=mpe_top VIEW_SPEF=$(REV1_BUILD)/signoff/parasitics/SS.spef \
+	    PLATFORM_DIR=$(abspath $(KIT_UPDATE)) MPE_MODE=func VIEW_LEF=$@ \
+	    $(LAYPNR) -threads $(ECO_THREADS) -exit flow/partition/views.tcl 2>&1 | grep -v '^read \|^\[INFO' | tee $(REV1_VIEWS)/abstract/mpe_top.log
+
+$(REV1_VIEWS)/model/mpe_partition.v: $(ECO_PARTITION_BUILD)/final.def scripts/def_to_verilog.tcl
+	$(call model_netlist,$<)
+
+$(REV1_VIEWS)/model/mpe_top.v: $(REV1_BUILD)/final.def $(ECO_PARTITION_VIEWS)/mpe_partition.lef scripts/def_to_verilog.tcl
+	$(call model_netlist,$<,$(ECO_PARTITION_VIEWS)/mpe_partition.lef)
+
+$(REV1_VIEWS)/mpe_top_%.lib: $(REV1_VIEWS)/model/mpe_partition.v $(REV1_VIEWS)/model/mpe_top.v $(TOP_MODEL_SCRIPTS) \
+    $(REV1_BUILD)/signoff/report.json
+	$(call top_model,$(REV1_VIEWS),$(ECO_PARTITION_BUILD)/signoff/parasitics,$(REV1_BUILD)/signoff/parasitics,$(ECO_THREADS))
+
+$(REV1_VIEWS)/mpe_top_cluster.sdc: $(TOP_CLUSTER_SDC)
+	mkdir -p $(REV1_VIEWS)
+	cp $< $@
+
 # Collect GDS, LEF, Liberty, netlist, SPEF and SDC of each level, the frozen
-# design in frozen/ and the kit update ECO in eco/. The partition has a
-# Liberty view per corner, and the top a model per mode and corner with the
-# cluster's constraints beside it.
-handoff: partition-views top-views eco-partition-views eco-top-views $(ECO_PARTITION_BUILD)/final.gds $(ECO_TOP_BUILD)/final.gds
+# design in frozen/, the kit update ECO in eco/ and metal revision 1 in rev1/.
+# The partition has a Liberty view per corner, and the top a model per mode
+# and corner with the cluster's constraints beside it. The revision's
+# partition is the ECO partition, copied into rev1/ so that each folder holds
+# a whole design.
+HANDOFF_DESIGNS := frozen eco rev1
+
+handoff: partition-views top-views eco-partition-views eco-top-views rev1-views $(ECO_PARTITION_BUILD)/final.gds \
+    $(ECO_TOP_BUILD)/final.gds $(REV1_BUILD)/final.gds
 	rm -rf $(HANDOFF)
-	mkdir -p $(foreach design,frozen eco,$(foreach level,mpe_partition mpe_top,$(HANDOFF)/$(design)/$(level)))
+	mkdir -p $(foreach design,$(HANDOFF_DESIGNS),$(foreach level,mpe_partition mpe_top,$(HANDOFF)/$(design)/$(level)))
 	cp $(PARTITION_FINAL_GDS) $(HANDOFF)/frozen/mpe_partition/mpe_partition.gds
 	cp $(PARTITION_VIEWS)/mpe_partition.lef $(PARTITION_VIEWS)/mpe_partition_*.lib $(HANDOFF)/frozen/mpe_partition/
 	for kind in v spef sdc; do cp $(PARTITION_VIEWS)/mpe_partition.$$kind $(HANDOFF)/frozen/mpe_partition/; done
@@ -133,12 +172,16 @@ handoff: partition-views top-views eco-partition-views eco-top-views $(ECO_PARTI
 	cp $(ECO_TOP_BUILD)/final.gds $(HANDOFF)/eco/mpe_top/mpe_top.gds
 	cp $(ECO_TOP_VIEWS)/mpe_top.lef $(foreach model,$(TOP_MODELS),$(ECO_TOP_VIEWS)/mpe_top_$(model).lib) $(ECO_TOP_VIEWS)/mpe_top_cluster.sdc $(HANDOFF)/eco/mpe_top/
 	for kind in v spef sdc; do cp $(ECO_TOP_BUILD)/final.$$kind $(HANDOFF)/eco/mpe_top/mpe_top.$$kind; done
-	@for dir in $(foreach design,frozen eco,$(foreach level,mpe_partition mpe_top,$(HANDOFF)/$(design)/$(level))); do \
+	cp -p $(HANDOFF)/eco/mpe_partition/* $(HANDOFF)/rev1/mpe_partition/
+	cp $(REV1_BUILD)/final.gds $(HANDOFF)/rev1/mpe_top/mpe_top.gds
+	cp $(REV1_VIEWS)/mpe_top.lef $(foreach model,$(TOP_MODELS),$(REV1_VIEWS)/mpe_top_$(model).lib) $(REV1_VIEWS)/mpe_top_cluster.sdc $(HANDOFF)/rev1/mpe_top/
+	for kind in v spef sdc; do cp $(REV1_BUILD)/final.$$kind $(HANDOFF)/rev1/mpe_top/mpe_top.$$kind; done
+	@for dir in $(foreach design,$(HANDOFF_DESIGNS),$(foreach level,mpe_partition mpe_top,$(HANDOFF)/$(design)/$(level))); do \
 	    level=$$(basename $$dir); \
 	    for kind in gds lef v spef sdc; do test -s $$dir/$$level.$$kind || { echo "FAIL: handoff has no $$level.$$kind in $$dir"; exit 1; }; done; \
 	    if [ $$level = mpe_top ]; then views="$(TOP_MODELS)"; else views="ss tt ff"; fi; \
 	    for view in $$views; do test -s $$dir/$${level}_$$view.lib || { echo "FAIL: handoff has no $${level}_$$view.lib in $$dir"; exit 1; }; done; \
 	    if [ $$level = mpe_top ]; then test -s $$dir/mpe_top_cluster.sdc || { echo "FAIL: handoff has no mpe_top_cluster.sdc in $$dir"; exit 1; }; fi; \
 	done
-	@echo "handoff: views of the frozen design and of the ECO in $(HANDOFF)"
+	@echo "handoff: views of the frozen design, the ECO and metal revision 1 in $(HANDOFF)"
 	@ls -l $(HANDOFF)/*/*
