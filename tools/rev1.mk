@@ -51,7 +51,10 @@ $(REV1_BUILD)/eco.hash: $(ECO_TOP_DB) $(KIT_UPDATE_FILES) $(REV1_SCRIPTS) $(TOP_
 
 rev1-eco: $(REV1_DB)
 
+# The base is first held to release 1.1's record, and the ECO stops on any
+# difference
 $(REV1_DB): $(REV1_BUILD)/eco.hash
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rev1-base
 	@echo "rev1-eco: rewiring spares of $(ECO_TOP_DB) with laypnr"
 	env ECO_SLOW_LIBS="$(call eco_top_variable,SLOW_LIB_FILES)" \
 	    ECO_FAST_LIBS="$(call eco_top_variable,FAST_LIB_FILES)" \
