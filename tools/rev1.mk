@@ -109,3 +109,21 @@ rev1-drc-windows:
 	    --base-gds $(ECO_TOP_BUILD)/final.gds --revised-gds $(REV1_BUILD)/final.gds \
 	    --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --work $(REV1_BUILD)/drc_windows \
 	    | tee $(REV1_BUILD)/drc_windows.txt
+
+# Pictures of the revision: the whole top with its signal wires, and the
+# west strip's spare group with the nets that the revision rewired picked out
+REV1_PICTURE_AREA ?= 0 0 60 35
+.PHONY: rev1-picture
+rev1-picture: $(REV1_BUILD)/final.png $(REV1_BUILD)/change.png
+
+$(REV1_BUILD)/final.png: $(REV1_BUILD)/final.def $(ECO_PARTITION_VIEWS)/mpe_partition.lef scripts/top_picture.tcl
+	TOP_DEF=$< TOP_LEFS="$(filter-out $(TOP_PARTITION_LEF),$(TOP_LEFS)) $(abspath $(ECO_PARTITION_VIEWS))/mpe_partition.lef" \
+	TOP_PICTURE=$@ TOP_PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit scripts/top_picture.tcl
+	@echo "rev1-picture: wrote $@"
+
+$(REV1_BUILD)/change.png: $(REV1_BUILD)/final.def $(ECO_PARTITION_VIEWS)/mpe_partition.lef scripts/top_picture.tcl
+	TOP_DEF=$< TOP_LEFS="$(filter-out $(TOP_PARTITION_LEF),$(TOP_LEFS)) $(abspath $(ECO_PARTITION_VIEWS))/mpe_partition.lef" \
+	TOP_PICTURE=$@ TOP_PICTURE_WIRES=1 TOP_PICTURE_AREA="$(REV1_PICTURE_AREA)" TOP_PICTURE_NETS="rev1_*" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit scripts/top_picture.tcl
+	@echo "rev1-picture: wrote $@"
