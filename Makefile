@@ -72,28 +72,30 @@ include tools/checks.mk
 # Continuous integration
 include ci.mk
 
-# Every level to GDS and its sign-off: the frozen partition and top, then the
-# kit update ECO of each, with the checks beside sign-off on both designs and
-# the hand-off views.
+# Every level to GDS and its sign-off: the frozen partition and top, the kit
+# update ECO of each, and metal revision 1 of the ECO top, with the checks
+# beside sign-off on each design and the hand-off views.
 #
 # Sign-off runs one at a time, in this order: frozen partition, frozen top,
-# ECO partition, ECO top. Each phase below is one sign-off run or build,
-# with other work beside it in lanes of its own; lanes are parted by '+' and
-# the steps of a lane by ','. A lane's steps run in turn, each even after an
-# earlier one fails, and the summary counts every step. No two lanes of a
-# phase build the same file. The top's views wait for its sign-off, whose
-# parasitics they read. Two more draws of the DRC windows of the ECO
-# partition run beside the top's sign-off. Those of the ECO top take about
-# eight core-hours each, so they run apart (make eco-top-drc-draws).
-# SIGNOFF_FLAGS goes to all four runs: "--release" for a release.
+# ECO partition, ECO top, metal revision 1. Each phase below is one sign-off
+# run or build, with other work beside it in lanes of its own; lanes are
+# parted by '+' and the steps of a lane by ','. A lane's steps run in turn,
+# each even after an earlier one fails, and the summary counts every step. No
+# two lanes of a phase build the same file. The top's views wait for its
+# sign-off, whose parasitics they read. Two more draws of the DRC windows of
+# the ECO partition run beside the top's sign-off. Those of the ECO top and of
+# the revision take about eight core-hours each, so they run apart (make
+# eco-top-drc-draws, make rev1-drc-draws and make rev1-drc-windows).
+# SIGNOFF_FLAGS goes to all five runs: "--release" for a release.
 SIGNOFF_PHASES := \
     partition-route,partition-views \
     partition-signoff+top-route,eco-partition,eco-partition-gds \
     top-signoff+eco-partition-views,eco-top,eco-top-gds+eco-partition-drc-seed1,eco-partition-drc-seed2 \
-    eco-partition-signoff+top-views,checks+check-eco \
-    eco-top-signoff \
-    eco-top-views \
-    checks-eco+handoff,top-picture,eco-top-picture
+    eco-partition-signoff+top-views,checks+check-eco+rev1-rtl,rev1-synth \
+    eco-top-signoff+rev1-eco,rev1-gds \
+    rev1-signoff+eco-top-views \
+    checks-eco+rev1-views+top-picture,eco-top-picture,rev1-picture \
+    checks-rev1+handoff
 SIGNOFF_LOGS := build/signoff_steps
 
 .PHONY: signoff
