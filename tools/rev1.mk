@@ -111,7 +111,7 @@ rev1-drc-windows:
 	    | tee $(REV1_BUILD)/drc_windows.txt
 
 # Pictures of the revision: the whole top with its signal wires, and the
-# west strip's spare group with the nets that the revision rewired picked out
+# south-west corner, where the west strip's spare group and the rewired nets lie
 REV1_PICTURE_AREA ?= 0 0 60 35
 .PHONY: rev1-picture
 rev1-picture: $(REV1_BUILD)/final.png $(REV1_BUILD)/change.png
@@ -124,6 +124,6 @@ $(REV1_BUILD)/final.png: $(REV1_BUILD)/final.def $(ECO_PARTITION_VIEWS)/mpe_part
 
 $(REV1_BUILD)/change.png: $(REV1_BUILD)/final.def $(ECO_PARTITION_VIEWS)/mpe_partition.lef scripts/top_picture.tcl
 	TOP_DEF=$< TOP_LEFS="$(filter-out $(TOP_PARTITION_LEF),$(TOP_LEFS)) $(abspath $(ECO_PARTITION_VIEWS))/mpe_partition.lef" \
-	TOP_PICTURE=$@ TOP_PICTURE_WIRES=1 TOP_PICTURE_AREA="$(REV1_PICTURE_AREA)" TOP_PICTURE_NETS="rev1_*" \
+	TOP_PICTURE=$@ TOP_PICTURE_WIRES=1 TOP_PICTURE_AREA="$(REV1_PICTURE_AREA)" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit scripts/top_picture.tcl
 	@echo "rev1-picture: wrote $@"
