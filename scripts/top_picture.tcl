@@ -21,13 +21,8 @@ if {[info exists ::env(TOP_PICTURE_WIRES)]} {
     }
     set width 2000
 }
-# Close-up of one area, in microns, with the named nets picked out
+# Close-up of one area, in microns
 if {[info exists ::env(TOP_PICTURE_AREA)]} {
     lappend options -area $::env(TOP_PICTURE_AREA)
-}
-if {[info exists ::env(TOP_PICTURE_NETS)]} {
-    foreach pattern $::env(TOP_PICTURE_NETS) {
-        select -type Net -name $pattern -highlight 0
-    }
 }
 save_image -width $width {*}$options $::env(TOP_PICTURE)
