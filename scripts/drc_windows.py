@@ -12,6 +12,7 @@ import sys
 import tempfile
 
 import klayout.db as kdb
+import klayout.rdb as krdb
 
 # GDS layers of the routing layers and cuts, as the kit's layer map gives them
 METAL = {"M1": (19, 0), "M2": (20, 0), "M3": (30, 0), "M4": (40, 0), "M5": (50, 0), "M6": (60, 0), "M7": (70, 0),
@@ -204,53 +205,60 @@ def covers(layout, pieces):
     return True
 
 
-# The flow's own deck on one window of the base and the revised GDS; the
-# revision passes if it adds no marker
-def stand_in(window, grid, base_gds, revised_gds, deck, top_cell, work):
-    edge = window_box(window, grid)
+# The flow's own deck on each open window of the base and the revised GDS;
+# a window passes if the revision adds no marker there
+def stand_in(open_windows, grid, base_gds, revised_gds, deck, top_cell, work):
     halo = 2.0
-    counts = {}
-    markers = {}
+    # the deck writes its report from a folder of its own
+    work = os.path.abspath(work)
+    markers = {window: {} for window in open_windows}
     for name, gds in (("base", base_gds), ("revised", revised_gds)):
         layout = kdb.Layout()
         layout.read(gds)
         source = layout.cell(top_cell)
         if source is None:
             fail(f"{gds} has no cell {top_cell}")
-            return False
+            return []
         unit = layout.dbu
-        box = kdb.Box(*(round(v / unit) for v in (edge[0] - halo, edge[1] - halo, edge[2] + halo, edge[3] + halo)))
-        clipped = kdb.Layout()
-        clipped.dbu = unit
-        target = clipped.create_cell(top_cell)
-        for index in layout.layer_indexes():
-            region = kdb.Region(source.begin_shapes_rec_touching(index, box)) & kdb.Region(box)
-            if region.is_empty():
+        for window in open_windows:
+            edge = window_box(window, grid)
+            box = kdb.Box(*(round(v / unit) for v in (edge[0] - halo, edge[1] - halo, edge[2] + halo, edge[3] + halo)))
+            clipped = kdb.Layout()
+            clipped.dbu = unit
+            target = clipped.create_cell(top_cell)
+            for index in layout.layer_indexes():
+                region = kdb.Region(source.begin_shapes_rec_touching(index, box)) & kdb.Region(box)
+                if region.is_empty():
+                    continue
+                info = layout.get_info(index)
+                target.shapes(clipped.layer(info.layer, info.datatype)).insert(region)
+            stem = os.path.join(work, f"window_{window[0]}_{window[1]}_{name}")
+            clipped.write(stem + ".gds")
+            command = ["klayout", "-b", "-r", deck, "-rd", f"in_gds={stem}.gds", "-rd", f"report_file={stem}.lyrdb"]
+            result = subprocess.run(command, capture_output=True, text=True)
+            if result.returncode != 0 or not os.path.isfile(stem + ".lyrdb"):
+                fail(f"the flow's deck did not run on {stem}.gds: {result.stderr.strip()[-300:]}")
                 continue
-            info = layout.get_info(index)
-            target.shapes(clipped.layer(info.layer, info.datatype)).insert(region)
-        clip = os.path.join(work, f"window_{window[0]}_{window[1]}_{name}.gds")
-        report = os.path.join(work, f"window_{window[0]}_{window[1]}_{name}.lyrdb")
-        clipped.write(clip)
-        command = ["klayout", "-b", "-r", deck, "-rd", f"in_gds={clip}", "-rd", f"report_file={report}"]
-        result = subprocess.run(command, capture_output=True, text=True)
-        if result.returncode != 0 or not os.path.isfile(report):
-            fail(f"the flow's deck did not run on {clip}: {result.stderr.strip()[-300:]}")
-            return False
-        database = kdb.ReportDatabase("")
-        database.load(report)
-        found = set()
-        for item in database.each_item():
-            category = database.category_by_id(item.category_id()).name()
-            values = ";".join(str(value) for value in item.each_value())
-            found.add((category, values))
-        markers[name] = found
-        counts[name] = len(found)
-    added = markers["revised"] - markers["base"]
-    print(f"stand-in {window}: base {counts['base']} markers, revised {counts['revised']}, added {len(added)}")
-    for category, values in sorted(added)[:10]:
-        print(f"    added {category}: {values[:120]}")
-    return not added
+            database = krdb.ReportDatabase("")
+            database.load(stem + ".lyrdb")
+            found = set()
+            for item in database.each_item():
+                category = database.category_by_id(item.category_id()).name()
+                values = ";".join(str(value) for value in item.each_value())
+                found.add((category, values))
+            markers[window][name] = found
+    passed = []
+    for window in open_windows:
+        if set(markers[window]) != {"base", "revised"}:
+            continue
+        added = markers[window]["revised"] - markers[window]["base"]
+        print(f"stand-in {window[0]},{window[1]}: the flow's deck finds {len(markers[window]['base'])} markers in the base, "
+              f"{len(markers[window]['revised'])} in the revision, {len(added)} added")
+        for category, values in sorted(added)[:10]:
+            print(f"    added {category}: {values[:120]}")
+        if not added:
+            passed.append(window)
+    return passed
 
 
 def main():
@@ -309,11 +317,12 @@ def main():
             fail("the stand-in needs --base-gds, --revised-gds and --work")
             return 1
         os.makedirs(args.work, exist_ok=True)
+        passed = stand_in(open_windows, grid, args.base_gds, args.revised_gds, args.deck, args.top_cell, args.work)
         for window in open_windows:
-            if stand_in(window, grid, args.base_gds, args.revised_gds, args.deck, args.top_cell, args.work):
+            if window in passed:
                 print(f"window {window[0]},{window[1]}: open for sign-off; the flow's deck adds no marker")
             else:
-                fail(f"window {window[0]},{window[1]}: the flow's deck finds new markers")
+                fail(f"window {window[0]},{window[1]}: the flow's deck finds new markers or did not run")
     elif open_windows:
         fail(f"{len(open_windows)} windows with new metal were judged by no passing draw: "
              + " ".join(f"{w[0]},{w[1]}" for w in open_windows))
