@@ -51,16 +51,16 @@ ci-top-early:
 # Show that each check of the project's own fails on a bad input
 # The clock report's test needs a routed partition: route the placed one and
 # take the router's own extraction as its parasitics. The tests of the top
-# model, of the netlist reset check, of the partitions' clock offsets and of
-# the base comparison need the routed top, which CI does not build, so they
-# are run with check-tests on a routed build.
+# model, of the netlist reset check, of the partitions' clock offsets, of the
+# base comparison and of the DRC window report need the routed top, which CI
+# does not build, so they are run with check-tests on a routed build.
 ci-check-tests:
-	@echo "ci-check-tests: tests/checks/top_model_test.sh, reset_netlist_test.sh, clock_offset_test.sh and base_test.sh are left out, because they need the routed top"
+	@echo "ci-check-tests: tests/checks/top_model_test.sh, reset_netlist_test.sh, clock_offset_test.sh, base_test.sh and drc_windows_test.sh are left out, because they need the routed top"
 	$(MAKE) partition-route
 	mkdir -p $(CI_BUILD)/partition_spef
 	cp $(PARTITION_BUILD)/final.spef $(CI_BUILD)/partition_spef/SS.spef
 	CLOCK_TEST_LAYOUT=$(PARTITION_FINAL_DEF) CLOCK_TEST_SPEF_DIR=$(CI_BUILD)/partition_spef \
 	$(MAKE) -f tools/checks.mk check-tests CHECKS_BUILD=$(CI_BUILD)/checks \
-	    CHECK_TESTS="$(filter-out %/top_model_test.sh %/reset_netlist_test.sh %/clock_offset_test.sh %/base_test.sh,$(sort $(wildcard tests/checks/*_test.sh)))" \
+	    CHECK_TESTS="$(filter-out %/top_model_test.sh %/reset_netlist_test.sh %/clock_offset_test.sh %/base_test.sh %/drc_windows_test.sh,$(sort $(wildcard tests/checks/*_test.sh)))" \
 	    CHECK_PARTITION_DEF=$(PARTITION_DEF) CHECK_TOP_DEF=$(CI_TOP)/placed.def \
 	    CHECK_PARTITION_LEF=$(CI_VIEWS)/mpe_partition.lef
