@@ -1058,6 +1058,27 @@ def workload(lanes):
     return [scenario]
 
 
+# Registers
+
+def register_lines(lanes):
+    """ID at each metal revision, and the outcome of every CTRL write, idle and busy."""
+    lines = ["lanes %d\n" % lanes,
+             "# id REVISION VALUE\n",
+             "# ctrl REVISION BUSY CURRENT WRITTEN PSLVERR CTRL_AFTER\n"]
+    for revision in model.REVISIONS:
+        lines.append("id %d %08x\n" % (revision, model.Registers(revision, lanes).identity()))
+    for revision in model.REVISIONS:
+        for busy in (0, 1):
+            for current in range(8):
+                for written in list(range(8)) + [0xFFFFFFF8 | value for value in range(8)]:
+                    registers = model.Registers(revision, lanes)
+                    registers.ctrl = current
+                    error = registers.write(model.CTRL_ADDRESS, written, busy)
+                    lines.append("ctrl %d %d %x %08x %d %x\n" % (revision, busy, current, written, error,
+                                                                 registers.ctrl))
+    return lines
+
+
 def write_all_scenarios():
     lanes = model.read_lanes()
     write_scenarios("smoke.txt", lanes, smoke(lanes))
@@ -1071,6 +1092,7 @@ def write_all_scenarios():
     write_scenarios("load_then_acc.txt", lanes, load_then_acc(lanes))
     write_scenarios("unwritten.txt", lanes, unwritten(lanes))
     write_scenarios("workload.txt", lanes, workload(lanes))
+    write_file("registers.txt", register_lines(lanes))
 
 
 def main():

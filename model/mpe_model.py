@@ -196,6 +196,65 @@ def field(value, low, width):
     return (value >> low) & ((1 << width) - 1)
 
 
+# Registers
+
+CTRL_ADDRESS = 0x000
+STATUS_ADDRESS = 0x004
+ID_ADDRESS = 0x008
+ID_BASE = 0x4D500000
+CTRL_FIELDS = 0x7
+CTRL_FORMAT_AND_WIDTH = 0x6
+REVISIONS = (0, 1)
+
+
+class Registers:
+    """Core side of the APB registers at one metal revision."""
+
+    def __init__(self, revision=0, lanes=None):
+        if revision not in REVISIONS:
+            raise ValueError("metal revision %r, expected one of %s" % (revision, REVISIONS))
+        self.revision = revision
+        self.lanes = read_lanes() if lanes is None else lanes
+        self.reset()
+
+    def reset(self):
+        self.ctrl = 0
+
+    def identity(self):
+        return ID_BASE | self.revision << 8 | self.lanes
+
+    def ctrl_write_fails(self, value, busy):
+        # Revision 0 refuses every CTRL write while busy. Revision 1 refuses
+        # only a write that would change format or index width.
+        if not busy:
+            return False
+        if self.revision == 0:
+            return True
+        return (value ^ self.ctrl) & CTRL_FORMAT_AND_WIDTH != 0
+
+    def write(self, address, value, busy):
+        """Return True when the write completes with PSLVERR."""
+        if address == CTRL_ADDRESS:
+            if self.ctrl_write_fails(value, busy):
+                return True
+            self.ctrl = value & CTRL_FIELDS
+            return False
+        return address not in (STATUS_ADDRESS, ID_ADDRESS)
+
+    def read(self, address, status=0):
+        """Return (data, PSLVERR) of a read, given STATUS bits 3:0."""
+        if address == CTRL_ADDRESS:
+            return self.ctrl, False
+        if address == STATUS_ADDRESS:
+            return status & 0xF, False
+        if address == ID_ADDRESS:
+            return self.identity(), False
+        return 0, True
+
+    def enabled(self):
+        return self.ctrl & 1 == 1
+
+
 # Engine
 
 class Engine:

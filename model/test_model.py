@@ -11,6 +11,7 @@ from fractions import Fraction
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
+import gen_cases
 import mpe_model as model
 
 ONE = 0x3C00
@@ -192,16 +193,73 @@ class EngineTest(unittest.TestCase):
             self.engine.run(0, 0, commands, operands[:-1])
 
 
+class RegisterTest(unittest.TestCase):
+
+    def registers(self, revision, ctrl, lanes=4):
+        registers = model.Registers(revision, lanes)
+        registers.ctrl = ctrl
+        return registers
+
+    def test_identity_of_each_revision(self):
+        self.assertEqual(model.Registers(0, 4).identity(), 0x4D500004)
+        self.assertEqual(model.Registers(1, 4).identity(), 0x4D500104)
+        self.assertEqual(model.Registers(1, 2).identity(), 0x4D500102)
+        with self.assertRaises(ValueError):
+            model.Registers(2, 4)
+
+    def test_idle_writes_take_effect_at_both_revisions(self):
+        for revision in model.REVISIONS:
+            registers = self.registers(revision, 0x1)
+            self.assertFalse(registers.write(model.CTRL_ADDRESS, 0xFFFFFFFE, busy=False))
+            self.assertEqual(registers.ctrl, 0x6)
+
+    def test_busy_writes_fail_at_revision_0(self):
+        for value in (0x3, 0x2, 0x1, 0x7):
+            registers = self.registers(0, 0x3)
+            self.assertTrue(registers.write(model.CTRL_ADDRESS, value, busy=True))
+            self.assertEqual(registers.ctrl, 0x3)
+
+    def test_busy_writes_that_keep_format_and_width_at_revision_1(self):
+        registers = self.registers(1, 0x3)
+        self.assertFalse(registers.write(model.CTRL_ADDRESS, 0x2, busy=True))
+        self.assertFalse(registers.enabled())
+        self.assertFalse(registers.write(model.CTRL_ADDRESS, 0xFFFFFFFB, busy=True))
+        self.assertEqual(registers.ctrl, 0x3)
+        self.assertFalse(registers.write(model.CTRL_ADDRESS, 0x3, busy=True))
+
+    def test_busy_writes_that_change_format_or_width_fail_at_revision_1(self):
+        for value in (0x1, 0x7, 0x0, 0x6, 0x5):
+            registers = self.registers(1, 0x3)
+            self.assertTrue(registers.write(model.CTRL_ADDRESS, value, busy=True), hex(value))
+            self.assertEqual(registers.ctrl, 0x3)
+
+    def test_other_addresses(self):
+        registers = self.registers(1, 0x5)
+        self.assertFalse(registers.write(model.ID_ADDRESS, 0, busy=True))
+        self.assertFalse(registers.write(model.STATUS_ADDRESS, 0xF, busy=False))
+        self.assertTrue(registers.write(0x00C, 0, busy=False))
+        self.assertEqual(registers.read(0x001), (0, True))
+        self.assertEqual(registers.read(model.ID_ADDRESS), (0x4D500104, False))
+        self.assertEqual(registers.read(model.CTRL_ADDRESS), (0x5, False))
+        registers.reset()
+        self.assertEqual(registers.read(model.CTRL_ADDRESS), (0, False))
+
+
 class ScenarioFileTest(unittest.TestCase):
 
     def test_committed_scenarios_match_the_model(self):
         paths = [path for path in sorted(glob.glob(os.path.join(HERE, "..", "tests", "cases", "*.txt")))
-                 if not os.path.basename(path).startswith("lane_")]
+                 if not os.path.basename(path).startswith("lane_") and os.path.basename(path) != "registers.txt"]
         self.assertTrue(paths, "no scenario files in tests/cases")
         for path in paths:
             scenarios, mismatches = model.check_scenario_file(path)
             print("  %s: %d scenarios, %d mismatched" % (os.path.basename(path), scenarios, mismatches))
             self.assertEqual(mismatches, 0, path)
+
+    def test_committed_register_table_matches_the_model(self):
+        with open(os.path.join(HERE, "..", "tests", "cases", "registers.txt")) as table:
+            committed = table.read()
+        self.assertEqual(committed, gen_cases.HEADER + "".join(gen_cases.register_lines(model.read_lanes())))
 
     def test_committed_lane_cases_match_the_model(self):
         for name in ("lane_fp16.txt", "lane_int8.txt"):
