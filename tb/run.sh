@@ -9,19 +9,34 @@ fi
 set -u
 cd "$(dirname "$0")/.."
 
+# DESIGN=designs/mpe_top_rev1.json runs the bench on metal revision 1, with
+# the sign-off configuration of the same name for its macro models, or the
+# one that CONFIG names
+design=${DESIGN:-designs/mpe_top.json}
+config=${CONFIG:-signoff/$(basename "$design" .json).toml}
 out=${OUT:-build/tb}
 jobs=${JOBS:-2}
-period=$(python3 -c 'import json; print(json.load(open("designs/mpe_top.json"))["clocks"][0]["period_ns"])')
+for file in "$design" "$config"; do
+    if [ ! -f "$file" ]; then
+        echo "missing $file"
+        exit 1
+    fi
+done
+export design config
+period=$(python3 -c 'import json, os; print(json.load(open(os.environ["design"]))["clocks"][0]["period_ns"])')
 mkdir -p "$out/logs"
 
 # collect design, macro model and bench sources
-mapfile -t sources < <(python3 - <<'EOF'
-import glob, json, tomllib
-design = json.load(open("designs/mpe_top.json"))
-config = tomllib.load(open("signoff/mpe_top.toml", "rb"))
+if ! python3 - > "$out/sources.txt" <<'EOF'
+import glob, json, os, sys, tomllib
+design = json.load(open(os.environ["design"]))
+config = tomllib.load(open(os.environ["config"], "rb"))
 files = []
 for pattern in design["files"]:
-    files += sorted(glob.glob(pattern))
+    found = sorted(glob.glob(pattern))
+    if not found:
+        sys.exit("no file matches " + pattern)
+    files += found
 for macro in config.get("macro", []):
     files += macro.get("model", [])
 # the clock gate cell is a kit cell, which the RTL instantiates
@@ -31,15 +46,27 @@ for directory in design["inc"] + design["bench"]["inc"]:
     print("-I" + directory)
 print("\n".join(files))
 EOF
-)
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("designs/mpe_top.json"))["bench"]["plusargs"]))')
+then
+    echo "cannot collect the sources of $design"
+    exit 1
+fi
+mapfile -t sources < "$out/sources.txt"
+mapfile -t runs < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ["design"]))["bench"]["plusargs"]))')
 
-# select runs by a pattern on the command line
+# select runs by a pattern on the command line, or give one run's plusargs
+# (for example "+test=ctrl_busy +revision=1")
 if [ $# -gt 0 ]; then
-    mapfile -t runs < <(printf '%s\n' "${runs[@]}" | grep -E -- "$1")
+    case "$1" in
+        +*) runs=("$1") ;;
+        *) mapfile -t runs < <(printf '%s\n' "${runs[@]}" | grep -E -- "$1") ;;
+    esac
+fi
+if [ ${#runs[@]} -eq 0 ] || [ -z "${runs[0]}" ]; then
+    echo "no run selected from $design"
+    exit 1
 fi
 
-echo "building the testbench into $out/obj"
+echo "building the testbench for $design into $out/obj"
 if [ -n "${NO_BUILD:-}" ] && [ -x "$out/obj/Vmpe_tb" ]; then
     echo "reusing the last build"
 elif ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
