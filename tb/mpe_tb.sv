@@ -22,7 +22,7 @@ module mpe_tb;
   localparam logic [11:0] CTRL_ADDRESS = 12'h000;
   localparam logic [11:0] STATUS_ADDRESS = 12'h004;
   localparam logic [11:0] ID_ADDRESS = 12'h008;
-  localparam logic [31:0] ID_VALUE = 32'h4D50_0000 + LANES;
+  localparam logic [31:0] ID_BASE = 32'h4D50_0000;
 
   localparam int OPCODE_ACC = 0;
   localparam int OPCODE_DRAIN = 1;
@@ -102,6 +102,8 @@ module mpe_tb;
   // Run state
 
   string test_name = "smoke_and_formats";
+  int revision = 0;
+  logic [31:0] id_value = ID_BASE + LANES;
   string case_folder = "tests/cases";
   int unsigned seed = 1;
   int error_count = 0;
@@ -772,6 +774,26 @@ module mpe_tb;
     if (!error && (data & mask) !== (expected & mask))
       fail($sformatf("read of %h: %h, expected %h (mask %h)", address, data, expected, mask));
   endtask
+
+  // Register rules of each metal revision
+
+  function automatic logic [31:0] identity(int metal_revision);
+    return ID_BASE | (32'(metal_revision) << 8) | 32'(LANES);
+  endfunction
+
+  // Revision 0 refuses every CTRL write while busy, revision 1 only one that
+  // would change format or index width
+  function automatic bit ctrl_write_fails_at(int metal_revision, bit busy, logic [31:0] current, logic [31:0] value);
+    if (!busy)
+      return 1'b0;
+    if (metal_revision == 0)
+      return 1'b1;
+    return value[2:1] != current[2:1];
+  endfunction
+
+  function automatic bit ctrl_write_fails(bit busy, logic [31:0] current, logic [31:0] value);
+    return ctrl_write_fails_at(revision, busy, current, value);
+  endfunction
 
   // Write CTRL, retrying while the APB side still sees the core in reset
   task automatic configure(bit int8, bit two_bit, bit enable = 1'b1);
@@ -1497,7 +1519,7 @@ module mpe_tb;
     model_reset();
     core_reset_release();
     apb_read(ID_ADDRESS, data, error);
-    if (!error && data !== ID_VALUE)
+    if (!error && data !== id_value)
       fail($sformatf("ID read in the first cycle after a core reset: %h", data));
     settled_ctrl(data);
     if (data !== 32'h0)
@@ -1707,7 +1729,7 @@ module mpe_tb;
     current = 32'h3;
 
     note("ID, unmapped addresses and read-only registers");
-    expect_read(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF);
+    expect_read(ID_ADDRESS, id_value, 32'hFFFF_FFFF);
     for (int a = 0; a < unmapped_count; a++) begin
       address = unmapped_addresses[a];
       apb_read(address, data, error);
@@ -1723,7 +1745,7 @@ module mpe_tb;
     apb_write(STATUS_ADDRESS, 32'hFFFF_FFFF, error);
     if (error)
       fail("write of STATUS: PSLVERR");
-    expect_read(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF);
+    expect_read(ID_ADDRESS, id_value, 32'hFFFF_FFFF);
     expect_read(STATUS_ADDRESS, 32'h0, 32'hF);
     expect_read(CTRL_ADDRESS, current, 32'hFFFF_FFFF);
     apb_write(CTRL_ADDRESS, 32'hFFFF_FFF3, error);
@@ -1750,8 +1772,8 @@ module mpe_tb;
     if (!error)
       fail("CTRL write while an ACC waits for operands: no PSLVERR");
     apb_write(CTRL_ADDRESS, current, error);
-    if (!error)
-      fail("CTRL write of the same value while busy: no PSLVERR");
+    if (error !== ctrl_write_fails(1'b1, current, current))
+      fail($sformatf("CTRL write of the same value while busy at revision %0d: PSLVERR %b", revision, error));
     expect_read(CTRL_ADDRESS, current, 32'hFFFF_FFFF);
     op_hold = 1'b0;
     wait_idle();
@@ -1833,13 +1855,13 @@ module mpe_tb;
 
         // Leave a nonzero answer in the core side, so that a read answered
         // during the reset shows whether its data was cleared
-        expect_read(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF);
+        expect_read(ID_ADDRESS, id_value, 32'hFFFF_FFFF);
         fork
           begin
             apb_access(1'b0, ID_ADDRESS, '0, data, error, completed);
             if (!completed)
               fail("ID read across a core reset did not complete");
-            else if (!error && data !== ID_VALUE)
+            else if (!error && data !== id_value)
               fail($sformatf("ID read across a %0d-cycle core reset: %h", pulse_widths[w], data));
           end
           pulse_core_reset(pulse_delay(k), pulse_widths[w]);
@@ -1994,7 +2016,7 @@ module mpe_tb;
     bit expected_error;
 
     expected_error = address == ACK_UNMAPPED_ADDRESS;
-    expected = address == ID_ADDRESS ? ID_VALUE : address == CTRL_ADDRESS ? expected_ctrl : 32'h0;
+    expected = address == ID_ADDRESS ? id_value : address == CTRL_ADDRESS ? expected_ctrl : 32'h0;
     if (data !== expected || error !== expected_error)
       ack_mismatch(scenario, position, fall,
                    $sformatf("%s read of %h returned %h with PSLVERR %b, expected %h with PSLVERR %b",
@@ -2229,11 +2251,16 @@ module mpe_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    void'($value$plusargs("revision=%d", revision));
+    if (revision != 0 && revision != 1)
+      fail($sformatf("metal revision %0d, expected 0 or 1", revision));
+    id_value = identity(revision);
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0)
       random_state = 1;
     model = new(LANES, random_state ^ 32'h5bd1_e995);
-    note($sformatf("core_clk %0.4f ns, apb_clk %0.1f ns, LANES %0d, seed %0d", core_period, apb_period, LANES, seed));
+    note($sformatf("core_clk %0.4f ns, apb_clk %0.1f ns, LANES %0d, seed %0d, metal revision %0d",
+                   core_period, apb_period, LANES, seed, revision));
 
     fork
       begin
