@@ -33,6 +33,7 @@ module mpe_tb;
   localparam int MODE_OFFER = 2;
 
   localparam int APB_WAIT_LIMIT = 400;
+  localparam int OPEN_LIMIT = 32'h7FFF_FFFF;
   localparam int ERROR_LIMIT = 25;
 
   // Clocks and resets
@@ -180,6 +181,8 @@ module mpe_tb;
   longint       drain_accept_edge [$];
   bit           drain_measured [$];
   longint       op_accept_edge [$];
+  longint       cmd_accept_edge [$];
+  int           command_end_beat [$];
 
   int cmd_sent = 0;
   int op_sent = 0;
@@ -205,6 +208,7 @@ module mpe_tb;
   int op_gap_percent = 0;
   int res_stall_percent = 0;
   bit op_hold = 1'b0;
+  int op_hold_from = OPEN_LIMIT;
   bit cmd_hold = 1'b0;
   bit expect_cmd_closed = 1'b0;
 
@@ -233,6 +237,8 @@ module mpe_tb;
     drain_accept_edge.delete();
     drain_measured.delete();
     op_accept_edge.delete();
+    cmd_accept_edge.delete();
+    command_end_beat.delete();
     cmd_sent = 0;
     op_sent = 0;
     res_seen = 0;
@@ -257,6 +263,12 @@ module mpe_tb;
   endfunction
 
   function automatic void append_command(logic [63:0] command);
+    cmd_list.push_back(command);
+    account_command(command);
+  endfunction
+
+  // Book the beats, cmd_done and drain order of a command already in the list
+  function automatic void account_command(logic [63:0] command);
     int beats = command_beats(command);
     int tile = int'(command[2]);
     if (command[1:0] == OPCODE_ACC) begin
@@ -268,7 +280,7 @@ module mpe_tb;
     if (command[1:0] == OPCODE_DRAIN)
       drain_needs_acc.push_back(last_acc_of_tile[tile]);
     beat_cursor += beats;
-    cmd_list.push_back(command);
+    command_end_beat.push_back(beat_cursor);
   endfunction
 
   function automatic void append_result(logic [255:0] data, bit last);
@@ -383,6 +395,8 @@ module mpe_tb;
       fail("operand beat accepted with none offered");
       return;
     end
+    if (cmd_sent == 0 || (cmd_sent <= command_end_beat.size() && op_sent >= command_end_beat[cmd_sent - 1]))
+      fail($sformatf("operand beat %0d taken before its command, with %0d commands accepted", op_sent, cmd_sent));
     op_accept_edge.push_back(edge_count);
     op_sent++;
   endfunction
@@ -407,6 +421,7 @@ module mpe_tb;
       drain_measured.push_back(res_seen == drain * TILE_BEATS && res_ready);
       drains_accepted++;
     end
+    cmd_accept_edge.push_back(edge_count);
     cmd_sent++;
   endfunction
 
@@ -474,6 +489,10 @@ module mpe_tb;
         $isunknown({op_ready, cmd_ready, res_valid, cmd_done}))
       fail("unknown control output");
 
+    // check cmd_ready low while enable is clear
+    if (drive_mode == MODE_RUN && core_reset_edges == 0 && expect_cmd_closed && cmd_ready === 1'b1)
+      fail("cmd_ready high while CTRL enable is clear");
+
     // check the handshake rules outside reset
     // A short reset takes effect after core_rst_n has risen again and may drop
     // a held beat, so these rules are skipped up to the close edge of each fall.
@@ -535,7 +554,8 @@ module mpe_tb;
     end else if (drive_mode == MODE_RUN) begin
       if (op_pending && !op_fire) begin
         op_valid <= 1'b1;
-      end else if (op_sent < op_list.size() && !op_hold && random_range(0, 99) >= op_gap_percent) begin
+      end else if (op_sent < op_list.size() && !op_hold && op_sent < op_hold_from &&
+                   random_range(0, 99) >= op_gap_percent) begin
         op_valid <= 1'b1;
         op_data <= op_list[op_sent];
         op_pending = 1'b1;
@@ -1039,14 +1059,25 @@ module mpe_tb;
       generate_load(p, first, count);
   endfunction
 
+  function automatic logic [63:0] acc_command(int tile, bit overwrite, int steps, int book);
+    return {46'b0, 6'(book), 8'(steps - 1), overwrite, 1'(tile), 2'(OPCODE_ACC)};
+  endfunction
+
   function automatic void generate_acc(int tile, bit overwrite, int steps, int book);
+    logic [63:0] command = acc_command(tile, overwrite, steps, book);
+    append_command(command);
+    generate_acc_operands(command);
+  endfunction
+
+  // Operand beats and cmd_done of an ACC, under the index width in force
+  function automatic void generate_acc_operands(logic [63:0] command);
     logic [255:0] beats [$];
     string problem;
     if (!config_int8)
       fail("generated ACC needs INT8 format");
-    append_command({46'b0, 6'(book), 8'(steps - 1), overwrite, 1'(tile), 2'(OPCODE_ACC)});
-    done_list.push_back(tile);
-    problem = model.acc(tile, overwrite, steps, book, config_two_bit, beats);
+    done_list.push_back(int'(command[2]));
+    problem = model.acc(int'(command[2]), command[3], int'(command[11:4]) + 1, int'(command[17:12]),
+                        config_two_bit, beats);
     if (problem != "")
       fail(problem);
     foreach (beats[i])
@@ -2189,6 +2220,696 @@ module mpe_tb;
     ack_sweep(15.0, 10.0, 3);
   endtask
 
+  // CTRL writes while busy, at the bench's metal revision
+
+  localparam int EDGE_BEFORE = 0;
+  localparam int EDGE_AT = 1;
+  localparam int EDGE_AFTER = 2;
+  localparam int EDGE_OFFSET_LIMIT = 60;
+  int id_cut_count = 12;
+
+  // Edges from the aligned edge to the one at which a CTRL write takes effect
+  longint ctrl_write_edge = -1;
+
+  string edge_names [3] = '{"accepted before the write", "accepted at the write's edge", "held by the write"};
+
+  // Check every row of the model's register table against the bench's own rules
+  task automatic check_register_table();
+    string path = {case_folder, "/registers.txt"};
+    string line;
+    string keyword;
+    int file;
+    int fields;
+    int value;
+    int table_revision;
+    int busy;
+    int error;
+    logic [31:0] current;
+    logic [31:0] written;
+    logic [31:0] after;
+    logic [31:0] expected_after;
+    int rows = 0;
+    int rows_here = 0;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      keyword = "";
+      fields = $sscanf(line, "%s", keyword);
+      if (fields < 1 || keyword == "" || keyword[0] == "#")
+        continue;
+      if (keyword == "lanes") begin
+        fields = $sscanf(line, "lanes %d", value);
+        if (fields != 1 || value != LANES)
+          fail($sformatf("%s: written for %0d lanes, the design has %0d", path, value, LANES));
+      end else if (keyword == "id") begin
+        fields = $sscanf(line, "id %d %h", table_revision, after);
+        if (fields != 2)
+          fail($sformatf("%s: bad id record: %s", path, line));
+        else if (identity(table_revision) !== after)
+          fail($sformatf("ID at revision %0d: the model gives %h, the bench %h", table_revision, after,
+                         identity(table_revision)));
+        rows++;
+        if (table_revision == revision)
+          rows_here++;
+      end else if (keyword == "ctrl") begin
+        fields = $sscanf(line, "ctrl %d %d %h %h %d %h", table_revision, busy, current, written, error, after);
+        if (fields != 6) begin
+          fail($sformatf("%s: bad ctrl record: %s", path, line));
+          continue;
+        end
+        expected_after = ctrl_write_fails_at(table_revision, busy[0], current, written) ? current : written & 32'h7;
+        if (error[0] !== ctrl_write_fails_at(table_revision, busy[0], current, written) || after !== expected_after)
+          fail($sformatf("CTRL write %h over %h, busy %0d, revision %0d: the model gives PSLVERR %0d and CTRL %h, the bench %b and %h",
+                         written, current, busy, table_revision, error, after,
+                         ctrl_write_fails_at(table_revision, busy[0], current, written), expected_after));
+        rows++;
+        if (table_revision == revision)
+          rows_here++;
+      end else begin
+        fail($sformatf("%s: unknown record %s", path, keyword));
+      end
+    end
+    $fclose(file);
+    if (rows_here == 0)
+      fail($sformatf("%s: no row for revision %0d", path, revision));
+    note($sformatf("register table: %0d rows agree with the bench, %0d at revision %0d", rows, rows_here, revision));
+  endtask
+
+  // True once the first commands of the session have taken their beats, raised their cmd_done and sent their tiles
+  function automatic bit work_done(int commands);
+    int accs = 0;
+    int drains = 0;
+    int beats = commands == 0 ? 0 : command_end_beat[commands - 1];
+    for (int c = 0; c < commands; c++) begin
+      if (cmd_list[c][1:0] == OPCODE_ACC)
+        accs++;
+      if (cmd_list[c][1:0] == OPCODE_DRAIN)
+        drains++;
+    end
+    return op_sent >= beats && done_seen >= accs && res_seen >= drains * TILE_BEATS;
+  endfunction
+
+  task automatic wait_accepted_work(string state, int limit = 20000);
+    int waited = 0;
+    int accepted = cmd_sent;
+    while (!work_done(accepted) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!work_done(accepted))
+      fail($sformatf("%s: accepted commands do not finish while enable is clear: %s", state, session_progress()));
+  endtask
+
+  // Write CTRL while the engine is busy and check PSLVERR against the revision's rule
+  task automatic busy_ctrl_write(string state, logic [31:0] current, logic [31:0] value, output bit taken);
+    bit error;
+    bit expected = ctrl_write_fails(1'b1, current, value);
+
+    // a command may be held from the edge at which the write takes effect
+    if (value[0] && !expected)
+      expect_cmd_closed = 1'b0;
+    apb_write(CTRL_ADDRESS, value, error);
+    if (error !== expected)
+      fail($sformatf("%s: CTRL write %h over %h while busy, revision %0d: PSLVERR %b, expected %b",
+                     state, value, current, revision, error, expected));
+    taken = !error;
+    if (taken && !value[0])
+      expect_cmd_closed = 1'b1;
+  endtask
+
+  // Try writes that change format or index width or keep CTRL as it is, then one that only clears enable.
+  // Each kind of write is issued from one call in a loop, because the
+  // simulator inlines every task call and the bench must stay quick to build.
+  task automatic try_busy_writes(string state, logic [31:0] current, bit every_kind, output bit cleared);
+    string kinds [6] = '{"format change", "index width change", "format change clearing enable",
+                         "current value", "current value with unused bits set", "enable cleared"};
+    logic [31:0] values [6];
+    int order [$];
+    bit taken;
+
+    values = '{current ^ 32'h2, current ^ 32'h4, current ^ 32'h3, current, current | 32'hFFFF_FFF8, current & ~32'h1};
+    order = every_kind ? '{0, 1, 2, 3, 4, 5} : '{0, 5};
+    foreach (order[w])
+      busy_ctrl_write({state, ", ", kinds[order[w]]}, current, values[order[w]], taken);
+    cleared = taken;
+    expect_read(CTRL_ADDRESS, cleared ? current & ~32'h1 : current, 32'hFFFF_FFFF);
+  endtask
+
+  // Let accepted work finish while enable is clear, then set enable and finish the rest
+  task automatic release_after_clear(string state, bit cleared, logic [31:0] current);
+    int accepted = cmd_sent;
+
+    if (cleared) begin
+      if (cmd_sent == cmd_list.size())
+        fail($sformatf("%s: every command was accepted before enable cleared, none is held", state));
+      wait_accepted_work(state);
+      wait_edges(30);
+      if (cmd_sent != accepted)
+        fail($sformatf("%s: %0d commands accepted while enable is clear", state, cmd_sent - accepted));
+      expect_read(STATUS_ADDRESS, 32'h0, 32'h9);
+      note($sformatf("%s: %0d commands held, accepted work finished", state, cmd_list.size() - cmd_sent));
+      configure(current[1], current[2]);
+    end
+    wait_idle();
+  endtask
+
+  task automatic ctrl_busy_stream(logic [31:0] current);
+    int first = cmd_list.size();
+    bit cleared;
+    bit taken;
+    int held;
+    int accepted;
+
+    // Stall the sink half the time, so that the drains keep the engine busy
+    // until the second write has taken effect.
+    note("enable cleared while ACCs and DRAINs stream in, then set again while busy");
+    res_stall_percent = 50;
+    generate_acc(0, 1'b1, 4, 0);
+    generate_acc(1, 1'b1, 4, 1);
+    generate_drain(0);
+    generate_acc(0, 1'b0, 4, 1);
+    generate_drain(1);
+    generate_acc(1, 1'b0, 4, 0);
+    generate_drain(0);
+    generate_drain(1);
+    wait_commands(first + 3);
+    for (int w = 0; w < 2; w++) begin
+      accepted = cmd_sent;
+      busy_ctrl_write(w == 0 ? "stream, enable cleared" : "stream, enable set", current & ~32'(w == 1 && cleared),
+                      w == 0 ? current & ~32'h1 : current, taken);
+      if (w == 0) begin
+        cleared = taken;
+        held = cmd_sent;
+        if (cleared && held == cmd_list.size())
+          fail("stream: every command was accepted before enable cleared, none is held");
+        wait_edges(60);
+        if (cleared && cmd_sent != held)
+          fail($sformatf("stream: %0d commands accepted while enable is clear", cmd_sent - held));
+        expect_read(STATUS_ADDRESS, 32'h1, 32'h1);
+        expect_read(CTRL_ADDRESS, cleared ? current & ~32'h1 : current, 32'hFFFF_FFFF);
+        if (cleared)
+          note($sformatf("stream: %0d of %0d commands accepted before enable cleared, the rest held",
+                         held - first, cmd_list.size() - first));
+      end
+    end
+    if (work_done(accepted))
+      fail("stream: the engine had finished every accepted command when enable was set again");
+    expect_read(CTRL_ADDRESS, current, 32'hFFFF_FFFF);
+    res_stall_percent = 0;
+    wait_idle();
+  endtask
+
+  localparam int STATE_ACC_QUEUED = 0;
+  localparam int STATE_ACC_RUNNING = 1;
+  localparam int STATE_DRAIN_ISSUING = 2;
+  localparam int STATE_DRAIN_WAITING = 3;
+  localparam int STATE_BEAT_HELD = 4;
+
+  int busy_state_count = 5;
+  string busy_state_names [5] = '{"ACC queued behind an ACC that waits for its operands",
+                                  "ACC accepted with its operand beats not all delivered",
+                                  "drain issuing its reads into a stalling sink",
+                                  "drain beats waiting on res_ready low",
+                                  "activation beat offered and held while its tile drains into a closed sink"};
+  logic [31:0] busy_state_status [5] = '{32'h1, 32'h1, 32'h9, 32'h9, 32'h9};
+
+  // Bring the engine into one busy state and hold it there
+  task automatic enter_busy_state(int state, output int first, output int acc);
+    first = res_list.size();
+    acc = acc_first_beat.size();
+    case (state)
+      STATE_ACC_QUEUED: begin
+        op_hold = 1'b1;
+        generate_acc(0, 1'b1, 2, 0);
+        generate_acc(1, 1'b1, 2, 1);
+        generate_drain(0);
+        wait_commands(cmd_list.size() - 1);
+      end
+      STATE_ACC_RUNNING: begin
+        generate_acc(0, 1'b0, 2, 1);
+        generate_drain(0);
+        wait_operands(op_sent + 3);
+        op_hold = 1'b1;
+      end
+      STATE_DRAIN_ISSUING: begin
+        generate_acc(1, 1'b1, 2, 0);
+        first = res_list.size();
+        generate_drain(1);
+        generate_drain(1);
+        wait_commands(cmd_list.size() - 1);
+        res_stall_percent = 50;
+      end
+      STATE_DRAIN_WAITING: begin
+        generate_drain(1);
+        wait_results(first + TILE_BEATS - 4);
+        res_stall_percent = 100;
+        cmd_hold = 1'b1;
+        generate_acc(0, 1'b0, 1, 0);
+        generate_drain(0);
+      end
+      default: begin
+        generate_acc(0, 1'b1, 2, 1);
+        first = res_list.size();
+        generate_drain(0);
+        acc = acc_first_beat.size();
+        generate_acc(0, 1'b0, 2, 0);
+        generate_drain(1);
+        wait_results(first + 2);
+        res_stall_percent = 100;
+        wait_commands(cmd_list.size() - 1);
+      end
+    endcase
+    if (state != STATE_DRAIN_ISSUING)
+      wait_edges(24);
+  endtask
+
+  // Check that the state held through the writes
+  function automatic void check_busy_state(int state, int first, int acc);
+    string name = busy_state_names[state];
+    case (state)
+      STATE_DRAIN_ISSUING:
+        if (res_seen - first > TILE_BEATS - 8)
+          fail($sformatf("%s: %0d beats transferred when the writes ended, so the drain no longer issued",
+                         name, res_seen - first));
+      STATE_DRAIN_WAITING:
+        if (res_seen >= first + TILE_BEATS)
+          fail($sformatf("%s: the tile's last beat left with res_ready low", name));
+      STATE_BEAT_HELD:
+        if (op_valid !== 1'b1 || op_ready === 1'b1 || op_sent > acc_first_beat[acc] + 1)
+          fail($sformatf("%s: op_valid %b, op_ready %b, %0d beats of the ACC taken, expected its index beat at most",
+                         name, op_valid, op_ready, op_sent - acc_first_beat[acc]));
+      default:
+        if (op_sent >= acc_last_beat[acc] + 1)
+          fail($sformatf("%s: every operand beat of the ACC was taken", name));
+    endcase
+  endfunction
+
+  task automatic ctrl_busy_states(logic [31:0] current);
+    bit cleared;
+    int first;
+    int acc;
+
+    for (int state = 0; state < busy_state_count; state++) begin
+      note(busy_state_names[state]);
+      enter_busy_state(state, first, acc);
+      check_busy_state(state, first, acc);
+      expect_read(STATUS_ADDRESS, busy_state_status[state], busy_state_status[state]);
+      try_busy_writes(busy_state_names[state], current, state != STATE_DRAIN_ISSUING, cleared);
+      check_busy_state(state, first, acc);
+      op_hold = 1'b0;
+      cmd_hold = 1'b0;
+      if (state == STATE_DRAIN_WAITING)
+        wait_edges(30);
+      res_stall_percent = 0;
+      release_after_clear(busy_state_names[state], cleared, current);
+    end
+  endtask
+
+  // Line a core_clk rising edge up a fixed time behind an apb_clk rising edge
+  // by stretching one low phase, so that every write of a sweep crosses at the
+  // same core_clk edge
+  task automatic align_core_clock(real after);
+    realtime target;
+    realtime fall;
+    real period = core_period;
+
+    @(posedge apb_clk);
+    target = $realtime + apb_period + after;
+    @(posedge core_clk);
+    fall = $realtime + period / 2.0;
+    #(period * 0.25);
+    core_period = 2.0 * (target - fall);
+    @(negedge core_clk);
+    #(period * 0.1);
+    core_period = period;
+    @(posedge core_clk);
+    #(period * 0.45);
+  endtask
+
+  // Write CTRL from an aligned edge and offer the held command or beat a
+  // number of edges after it. A write delayed by nine core_clk cycles, two
+  // apb_clk cycles at the specification's clocks, keeps the same phase and
+  // takes effect nine edges later.
+  task automatic aligned_write_and_offer(logic [31:0] value, int offset, output bit error, output longint reference,
+                                         input int delay_pairs = 0);
+    align_core_clock(0.3);
+    reference = edge_count;
+    fork
+      begin
+        if (delay_pairs > 0) begin
+          repeat (9 * delay_pairs) @(posedge core_clk);
+          #(core_period * 0.45);
+        end
+        apb_write(CTRL_ADDRESS, value, error);
+      end
+      begin
+        repeat (offset) @(posedge core_clk);
+        #(core_period * 0.45);
+        cmd_hold = 1'b0;
+        op_hold_from = OPEN_LIMIT;
+      end
+    join
+  endtask
+
+  // Idle engine: a write that changes index width and clears enable, and an ACC offered near its edge
+  task automatic edge_case_idle(int offset, output int outcome, output longint accepted_offset);
+    logic [63:0] command;
+    longint reference;
+    bit error;
+    int commands_before;
+    int tile = offset % 2;
+
+    configure(1'b1, 1'b0);
+    commands_before = cmd_sent;
+    command = acc_command(tile, 1'b1, 2, 0);
+    cmd_hold = 1'b1;
+    cmd_list.push_back(command);
+    aligned_write_and_offer(32'h6, offset, error, reference);
+    accepted_offset = cmd_sent > commands_before ? cmd_accept_edge[commands_before] - reference : -1;
+    if (error && cmd_sent == commands_before)
+      fail($sformatf("edge offset %0d: CTRL write refused with PSLVERR while no command was accepted", offset));
+    outcome = error ? EDGE_BEFORE : cmd_sent > commands_before ? EDGE_AT : EDGE_AFTER;
+    if (!error)
+      expect_cmd_closed = 1'b1;
+    expect_read(CTRL_ADDRESS, error ? 32'h3 : 32'h6, 32'hFFFF_FFFF);
+
+    // The ACC runs under the index width in force at its acceptance
+    config_two_bit = !error;
+    account_command(command);
+    generate_acc_operands(command);
+    if (outcome == EDGE_AT)
+      wait_accepted_work("edge case");
+    if (outcome != EDGE_BEFORE) begin
+      wait_edges(20);
+      configure(1'b1, 1'b1);
+    end
+    generate_drain(tile);
+    wait_idle();
+  endtask
+
+  // Busy engine: a write that only clears enable, and an ACC offered near its edge
+  task automatic edge_case_busy(int offset, longint write_offset, output int outcome);
+    longint reference;
+    longint accepted_offset;
+    bit error;
+    bit expected;
+    int commands_before;
+
+    op_hold = 1'b1;
+    generate_acc(0, 1'b1, 1, 0);
+    wait_commands(cmd_list.size());
+    commands_before = cmd_sent;
+    cmd_hold = 1'b1;
+    generate_acc(1, 1'b1, 1, 1);
+    generate_drain(0);
+    generate_drain(1);
+    aligned_write_and_offer(32'h2, offset, error, reference);
+    expected = ctrl_write_fails(1'b1, 32'h3, 32'h2);
+    if (error !== expected)
+      fail($sformatf("edge offset %0d: enable cleared while busy, revision %0d: PSLVERR %b, expected %b",
+                     offset, revision, error, expected));
+    accepted_offset = cmd_sent > commands_before ? cmd_accept_edge[commands_before] - reference : -1;
+    if (error) begin
+      outcome = EDGE_BEFORE;
+    end else begin
+      expect_cmd_closed = 1'b1;
+      if (cmd_sent == commands_before)
+        outcome = EDGE_AFTER;
+      else
+        outcome = accepted_offset == write_offset ? EDGE_AT : EDGE_BEFORE;
+      if (cmd_sent > commands_before && accepted_offset > write_offset)
+        fail($sformatf("edge offset %0d: ACC accepted %0d edges after the write that cleared enable took effect",
+                       offset, accepted_offset - write_offset));
+    end
+    op_hold = 1'b0;
+    if (error)
+      wait_complete();
+    else
+      wait_accepted_work("edge case, busy");
+    configure(1'b1, 1'b0);
+    wait_idle();
+  endtask
+
+  task automatic ctrl_edge_sweeps();
+    int outcome;
+    int last_outcome = EDGE_BEFORE;
+    int at_count = 0;
+    int after_count = 0;
+    int at_offset = -1;
+    longint accepted_offset;
+    int busy_counts [3] = '{0, 0, 0};
+
+    note("CTRL write at the edge that accepts a command, idle engine: index width changed and enable cleared");
+    for (int offset = 0; offset < EDGE_OFFSET_LIMIT && after_count < 2; offset++) begin
+      edge_case_idle(offset, outcome, accepted_offset);
+      if (outcome < last_outcome)
+        fail($sformatf("edge offset %0d: ACC %s after an offset at which it was %s",
+                       offset, edge_names[outcome], edge_names[last_outcome]));
+      if (outcome == EDGE_AT) begin
+        at_count++;
+        at_offset = offset;
+        ctrl_write_edge = accepted_offset;
+        note($sformatf("edge offset %0d: ACC accepted at the write's edge, %0d edges after the aligned edge, and run with two-bit indices",
+                       offset, accepted_offset));
+      end
+      if (outcome == EDGE_AFTER)
+        after_count++;
+      last_outcome = outcome;
+    end
+    if (at_count != 1 || after_count == 0) begin
+      fail($sformatf("edge sweep: %0d offsets accepted the ACC at the write's edge and %0d held it, expected one and some",
+                     at_count, after_count));
+      return;
+    end
+
+    note($sformatf("CTRL write at the edge that accepts a command, busy engine: enable cleared at edge %0d",
+                   ctrl_write_edge));
+    configure(1'b1, 1'b0);
+    for (int offset = at_offset - 3; offset <= at_offset + 3; offset++) begin
+      edge_case_busy(offset, ctrl_write_edge, outcome);
+      busy_counts[outcome]++;
+    end
+    note($sformatf("busy edge sweep: %0d %s, %0d %s, %0d %s", busy_counts[0], edge_names[0],
+                   busy_counts[1], edge_names[1], busy_counts[2], edge_names[2]));
+    if (revision == 0 && busy_counts[EDGE_BEFORE] != 7)
+      fail("busy edge sweep: a write while busy took effect at revision 0");
+    if (revision != 0 && (busy_counts[EDGE_AT] == 0 || busy_counts[EDGE_AFTER] == 0))
+      fail("busy edge sweep: no offset accepted the ACC at the write's edge, or none held it");
+  endtask
+
+  // CTRL writes at the end of a command's operand beats. The last beat is
+  // released at a swept edge, so that the write meets the engine busy only
+  // with that beat not yet consumed (LOAD), or with the ACC's rows not yet
+  // written, and later idle.
+
+  localparam int TAIL_LOAD = 0;
+  localparam int TAIL_ACC = 1;
+
+  string tail_names [2] = '{"LOAD word accepted and not yet written", "ACC rows not yet written"};
+  int tail_steps = 26;
+  int tail_pairs = 3;
+
+  // Hold a command's last beat and release it near the edge of a CTRL write.
+  // The distances are counted in edges to the write's edge, from the last
+  // beat's acceptance and from cmd_done.
+  task automatic tail_case(int kind, int offset, logic [31:0] value, output bit error,
+                           output int distance, output int done_distance);
+    longint reference;
+    longint write_edge;
+    int last;
+    int acc = acc_first_beat.size();
+
+    configure(1'b1, 1'b0);
+    if (kind == TAIL_LOAD)
+      generate_load(offset % PARTITIONS, 0, 1);
+    else
+      generate_acc(offset % 2, 1'b1, 1, 0);
+    last = op_list.size() - 1;
+    op_hold_from = last;
+    wait_commands(cmd_list.size());
+    wait_operands(last);
+    aligned_write_and_offer(value, offset, error, reference, tail_pairs);
+    expect_cmd_closed = !error && !value[0];
+    wait_complete();
+    write_edge = reference + ctrl_write_edge + 9 * tail_pairs;
+    distance = int'(write_edge - op_accept_edge[last]);
+    done_distance = kind == TAIL_ACC ? int'(write_edge - acc_done_edge[acc]) : 0;
+    expect_read(CTRL_ADDRESS, error ? 32'h3 : value, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic ctrl_tail_sweep(int kind);
+    string name = tail_names[kind];
+    bit format_error;
+    bit enable_error;
+    int distance;
+    int enable_distance;
+    int done_distance;
+    int enable_done_distance;
+    int last_busy = -1000;
+    int first_idle = 1000;
+    int busy_done_distance = 0;
+    int enable_taken = 0;
+    int busy_cases = 0;
+    int offset;
+    string outcomes = "";
+    int first_distance = 0;
+
+    note($sformatf("%s: format change and enable cleared, last beat released across the write's edge", name));
+    if (ctrl_write_edge < 0) begin
+      fail($sformatf("%s: no edge for the CTRL write, the idle edge sweep found none", name));
+      return;
+    end
+    if (9.0 * core_period - 2.0 * apb_period > 0.002 || 2.0 * apb_period - 9.0 * core_period > 0.002) begin
+      fail($sformatf("%s: the sweep needs nine core_clk cycles to last two apb_clk cycles", name));
+      return;
+    end
+    for (int step = 0; step < tail_steps; step++) begin
+      offset = int'(ctrl_write_edge) + 9 * tail_pairs + 2 - step;
+      tail_case(kind, offset, 32'h1, format_error, distance, done_distance);
+      tail_case(kind, offset, 32'h2, enable_error, enable_distance, enable_done_distance);
+      outcomes = {outcomes, format_error ? "E" : ".", enable_error ? "E" : ".", " "};
+      if (step == 0)
+        first_distance = distance;
+      if (enable_distance != distance)
+        fail($sformatf("%s: the last beat was taken %0d and %0d edges before two writes from the same offset",
+                       name, distance, enable_distance));
+
+      // A format change fails while busy at both revisions
+      if (distance <= 1 && !format_error)
+        fail($sformatf("%s: format change %0d edges after the last beat completed without PSLVERR", name, distance));
+      if (kind == TAIL_ACC && format_error !== (done_distance < 0))
+        fail($sformatf("%s: format change %0d edges after the edge that samples cmd_done: PSLVERR %b, expected it only before",
+                       name, done_distance, format_error));
+      if (format_error && distance > first_idle)
+        fail($sformatf("%s: format change refused %0d edges after the last beat, but taken at %0d",
+                       name, distance, first_idle));
+      if (format_error) begin
+        last_busy = distance;
+        busy_done_distance = done_distance;
+        busy_cases++;
+      end else if (distance < first_idle) begin
+        first_idle = distance;
+      end
+
+      // Clearing enable fails where a format change does at revision 0, and never at revision 1
+      if (enable_error !== (revision == 0 ? format_error : 1'b0))
+        fail($sformatf("%s: enable cleared %0d edges after the last beat, revision %0d: PSLVERR %b, a format change %b",
+                       name, distance, revision, enable_error, format_error));
+      if (format_error && !enable_error)
+        enable_taken++;
+    end
+
+    note($sformatf("%s: PSLVERR (E) of the format change and of clearing enable, %0d to %0d edges after the last beat: %s",
+                   name, first_distance, distance, outcomes));
+    note($sformatf("%s: format change refused up to %0d edges after the last beat%s, taken from %0d; enable cleared at %0d of %0d busy edges",
+                   name, last_busy, kind == TAIL_ACC ? $sformatf(" (%0d before the edge that samples cmd_done)", -busy_done_distance) : "",
+                   first_idle, enable_taken, busy_cases));
+    if (last_busy < 1 || first_idle == 1000)
+      fail($sformatf("%s: the sweep did not reach both the busy engine after the last beat and the idle engine", name));
+  endtask
+
+  function automatic void check_id_read(string cut, logic [31:0] data, bit error, bit completed);
+    if (!completed) begin
+      fail($sformatf("ID read cut by %s did not complete", cut));
+      return;
+    end
+    if (error ? data !== 32'h0 : data !== id_value)
+      fail($sformatf("ID read cut by %s: %h with PSLVERR %b, expected %h, or zero with PSLVERR",
+                     cut, data, error, id_value));
+    if (data[8] !== (revision == 1 ? data[20] : 1'b0))
+      fail($sformatf("ID read cut by %s: bit 8 is %b and bit 20 is %b at revision %0d", cut, data[8], data[20], revision));
+  endfunction
+
+  task automatic ctrl_busy_id_reads();
+    logic [31:0] data;
+    logic [31:0] ctrl;
+    bit error;
+    bit completed;
+    int answered = 0;
+
+    note($sformatf("ID read at revision %0d", revision));
+    expect_read(ID_ADDRESS, id_value, 32'hFFFF_FFFF);
+
+    note("ID reads cut by two-cycle core resets");
+    for (int k = 0; k < id_cut_count; k++) begin
+      fork
+        apb_access(1'b0, ID_ADDRESS, '0, data, error, completed);
+        pulse_core_reset(pulse_delay(k), 2);
+      join
+      check_id_read("a core reset", data, error, completed);
+      if (completed && !error)
+        answered++;
+      start_session();
+      model_reset();
+      settled_ctrl(ctrl);
+    end
+    note($sformatf("ID reads across core resets: %0d answered, %0d with PSLVERR", answered, id_cut_count - answered));
+
+    note("ID reads cut by APB resets, each followed at once by another");
+    for (int k = 0; k < id_cut_count; k++) begin
+      fork
+        apb_access(1'b0, ID_ADDRESS, '0, data, error, completed, APB_DROP_AFTER_RESET);
+        begin
+          #(0.2 + 1.7 * k);
+          apb_rst_n = 1'b0;
+          repeat (2) @(posedge apb_clk);
+          #(apb_period * 0.3);
+          apb_rst_n = 1'b1;
+        end
+      join
+      if (completed)
+        check_id_read("an APB reset", data, error, completed);
+      apb_read(ID_ADDRESS, data, error);
+      if (error || data !== id_value)
+        fail($sformatf("ID read after an APB reset: %h with PSLVERR %b", data, error));
+    end
+  endtask
+
+  task automatic test_ctrl_busy();
+    logic [31:0] current = 32'h3;
+
+    note($sformatf("CTRL writes while busy at metal revision %0d", revision));
+    check_register_table();
+    configure(1'b1, 1'b0);
+    generate_books(0, 2);
+    wait_idle();
+
+    ctrl_busy_stream(current);
+    ctrl_busy_states(current);
+    ctrl_edge_sweeps();
+    for (int kind = TAIL_LOAD; kind <= TAIL_ACC; kind++)
+      ctrl_tail_sweep(kind);
+    ctrl_busy_id_reads();
+
+    note("traffic after the core resets");
+    configure(1'b1, 1'b1);
+    generate_books(0, 1);
+    generate_acc(1, 1'b0, 3, 0);
+    generate_drain(1);
+    wait_idle();
+  endtask
+
+  // Run the CTRL tests from a process of their own. The simulator inlines
+  // every task into the process that calls it, and one process for all tests
+  // would make a single function that takes many minutes to compile.
+  bit ctrl_busy_requested = 1'b0;
+  bit ctrl_busy_finished = 1'b0;
+
+  initial begin : ctrl_busy_process
+    wait (ctrl_busy_requested);
+    test_ctrl_busy();
+    ctrl_busy_finished = 1'b1;
+  end
+
+  task automatic run_ctrl_busy();
+    ctrl_busy_requested = 1'b1;
+    wait (ctrl_busy_finished);
+  endtask
+
   // Scenario files of each test, each run from a core reset
   function automatic void test_files(string name, ref string files [$]);
     case (name)
@@ -2228,7 +2949,13 @@ module mpe_tb;
       "unwritten": test_unwritten();
       "core_reset": test_core_reset();
       "core_reset_short": test_core_reset_short();
-      "apb_reset": test_apb_reset();
+      // The sign-off command takes at most twelve runs, so the CTRL cases
+      // also run inside apb_reset. +test=ctrl_busy runs them alone.
+      "apb_reset": begin
+        test_apb_reset();
+        run_ctrl_busy();
+      end
+      "ctrl_busy": run_ctrl_busy();
       "apb_only_reset": begin
         test_apb_only_reset();
         test_apb_reset_ack();
