@@ -645,7 +645,8 @@ reads. The self-checking top-level testbench is written from this
 specification by someone other than the author of the RTL. It checks each
 result against the model, derives the drain format from LANES, and also checks
 each partition where it stands. Each run is selected by a plusarg, and the
-backpressure run is made with two seeds, which gives twelve runs:
+backpressure run is made with two seeds, which gives twelve runs, the most
+that the sign-off command takes:
 
 ==============================  ======================================================
 Run                             What it shows
@@ -684,9 +685,10 @@ Run                             What it shows
                                 and the next tile must arrive whole and in order
 +test=apb_reset                 the register map, commands held while enable is
                                 clear, CTRL writes while busy, APB writes cut by an
-                                APB reset, core resets of 1, 2 and 20 cycles during
-                                APB writes and reads, and transfers while the core
-                                is in reset
+                                APB reset, core resets of 1, 2, 20, 40 and 100
+                                cycles during APB writes and reads, and transfers
+                                while the core is in reset. Then the cases of
+                                +test=ctrl_busy
 +test=apb_only_reset            APB reset alone in mid-traffic, which leaves core
                                 traffic and registers untouched, and an access in the
                                 first cycle after it ends. Then APB resets of one
@@ -700,6 +702,10 @@ Run                             What it shows
                                 only. +test=apb_reset_ack runs this part alone, at the
                                 periods given by +core_period_ns and +apb_period_ns if
                                 set
++test=ctrl_busy                 the CTRL writes while busy and the ID reads of
+                                section Metal revisions below, alone. It is not one
+                                of the twelve, because +test=apb_reset ends with the
+                                same cases
 ==============================  ======================================================
 
 The workload run prints three figures, which the sign-off limits of mpe_top
@@ -727,3 +733,134 @@ SLVT and channel targets, and a check of the placed design against the
 floorplan and scan rules of this specification. Which of
 these have run, and with what result, is recorded in :doc:`design_review` and
 in ``runs/``.
+
+Metal revisions
+~~~~~~~~~~~~~~~
+
+Release 1.2 is metal revision 1 of the top. Its RTL is the base RTL with the
+patch in ``eco/``, which ``make rev1-rtl`` applies to a copy under
+``build/mpe_top_rev1/rtl``. The testbench takes the revision as
+``+revision=N``, 0 by default, and holds every run to the rules of that
+revision. Two rules differ (LANES = 4):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Rule
+     - Revision 0
+     - Revision 1
+   * - ID
+     - 0x4D50_0004
+     - 0x4D50_0104
+   * - CTRL write while busy that keeps format and index width
+     - PSLVERR, no effect
+     - completes and takes effect
+   * - CTRL write while busy that changes format or index width
+     - PSLVERR, no effect
+     - PSLVERR, no effect
+
+The design description ``designs/mpe_top_rev1.json`` gives every run with
+``+revision=1`` on the patched copy. You run the bench at both revisions with:
+
+.. code-block:: text
+
+   tb/run.sh
+   tb/run.sh "+test=ctrl_busy"
+   make rev1-rtl
+   DESIGN=designs/mpe_top_rev1.json tb/run.sh
+   DESIGN=designs/mpe_top_rev1.json tb/run.sh "+test=ctrl_busy +revision=1"
+
+The CTRL cases run at the end of +test=apb_reset, and alone in
++test=ctrl_busy. Each write is checked against the rule of the bench's
+revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Case
+     - Revision 0
+     - Revision 1
+   * - Enable cleared while four ACCs and four DRAINs stream in, with the sink
+       stalled half the time, then set again before the accepted commands
+       have finished
+     - both writes fail, and the stream goes on
+     - no command is taken while enable is clear. The accepted ACCs, their
+       operands and DRAINs finish, and the held commands run after the second
+       write
+   * - Writes in five busy states: an ACC queued behind one that waits for its
+       operands, an ACC with its beats not all delivered, a drain issuing into
+       a stalling sink, drain beats waiting on res_ready low, and an
+       activation beat held behind a drain into a closed sink. The writes
+       change format, index width, or format and enable, then write the
+       current value, the current value with bits 31:3 set, and clear enable
+     - every write fails and CTRL keeps its value
+     - the first three writes fail and the others complete. After enable is
+       cleared, the accepted work finishes, no command is taken for 30
+       cycles, STATUS shows idle, and the held commands run once enable is
+       set
+   * - The last beat of a LOAD or of an ACC released at 26 edges, from 4
+       before the edge at which a write takes effect to 21 after it, each with
+       a format change and with enable cleared
+     - both writes fail together, while the engine is busy
+     - the format change fails as at revision 0, and clearing enable never
+       fails
+   * - A write at the edge that accepts a command on an idle engine, which
+       changes index width and clears enable, with an ACC offered at swept
+       edges
+     - at exactly one offset both take effect, and the ACC runs with two-bit
+       indices
+     - as at revision 0
+   * - The same on a busy engine, with enable cleared, at seven offsets around
+       that edge
+     - every write fails
+     - the ACC is taken before the write, at its edge, or after enable is set
+       again, never between
+   * - An ID read, and 12 ID reads cut by a two-cycle core reset and 12 by an
+       APB reset, each followed by another read
+     - 0x4D50_0004, or zero with PSLVERR across a core reset. Bit 8 is 0
+     - 0x4D50_0104, or zero with PSLVERR across a core reset. Bit 8 equals
+       bit 20
+
+In the sweep across the last beat, the format change must fail at every edge
+up to the one after the last beat is taken, and for the ACC at every edge
+before the one that samples its cmd_done. It must complete once the engine is
+idle. The RTL of both revisions refuses it up to 17 edges after the last word
+of a one-word LOAD, and up to 12 edges after the last beat of a one-step ACC,
+which is the edge before cmd_done. The sweep relies on nine core_clk cycles
+lasting two apb_clk cycles, and fails at other clocks.
+
+The reset runs read ID at the revision's value too. +test=core_reset reads it
+in the first cycle after a core reset, +test=apb_reset across core resets of
+1 to 100 cycles falling at 16 points of the transfer, and +test=apb_only_reset
+right after a one-cycle APB reset at every edge of a first transfer that reads
+ID.
+
+A bench run at the other revision fails: +test=apb_reset with +revision=1 on
+``rtl/``, and with +revision=0 on the patched copy, each fail at the first ID
+read and at every CTRL write while busy that keeps format and index width.
+
+These runs were made with the bench of commit e09cbd8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Command
+     - Result
+   * - ``tb/run.sh`` and ``tb/run.sh "+test=ctrl_busy"``
+     - 13 of 13 pass at revision 0
+   * - ``DESIGN=designs/mpe_top_rev1.json tb/run.sh``, and with
+       ``"+test=ctrl_busy +revision=1"``
+     - 13 of 13 pass at revision 1
+   * - ``signoff run signoff/mpe_top.toml --only bench``
+     - PASS, 12 runs in 6.4 s of simulation, 64.0 MACs per cycle, operand
+       latency 13, drain latency 7
+   * - ``signoff run signoff/mpe_top.toml --only coverage``
+     - 485 of 485 lines and 248 of 248 branches (100%)
+   * - ``signoff run signoff/mpe_top_rev1.toml --only bench,coverage``
+     - PASS, 12 runs in 7.0 s of simulation with the same figures, 485 of 485
+       lines and 248 of 248 branches (100%)
+   * - ``python3 scripts/rev1_hand_mutants.py --jobs 6``
+     - 16 of 16 hand mutants caught, listed in :doc:`mutants`
