@@ -209,3 +209,84 @@ index low. Index high always follows because:
 * A core reset can cut the sequence or clear the index width, but from then
   on the top sends only idle, and the partition is reset two edges later,
   which clears the index registers before any read command arrives.
+
+Metal revision 1
+----------------
+
+With the bench of commit e09cbd8, the sign-off mutant check catches 29 of 30
+mutants over all modules and 20 of 20 in control logic, both on ``rtl/``
+(``signoff run signoff/mpe_top.toml --only mutants``) and on the patched copy
+of metal revision 1 (``signoff run signoff/mpe_top_rev1.toml --only
+mutants``). The survivor is top #20 in both, argued above.
+
+The draw holds no mutant in the terms that the revision changes:
+ctrl_keeps_format, ctrl_write, the busy term of reg_error and ID_VALUE, at
+lines 56, 178, 179 and 182 of the patched ``mpe_sequencer.v``. These terms
+get hand mutants instead. ``scripts/rev1_hand_mutants.py`` makes each one as a
+single text change in its own copy of the patched RTL under
+``build/rev1_hand_mutants``, builds the bench on that copy and runs
++test=ctrl_busy +revision=1. The unchanged copy must pass and every mutant must
+fail, or the script exits 1. It did exit 1 on a trial mutant that swaps the
+two terms of ctrl_keeps_format, which changes nothing.
+
+``python3 scripts/rev1_hand_mutants.py --jobs 6`` at commit e430b2f caught
+all 16 in 18 minutes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Mutant
+     - Change
+     - First error of +test=ctrl_busy +revision=1
+   * - keeps_no_format
+     - ctrl_keeps_format ignores format
+     - a format change while an ACC is queued completes without PSLVERR
+   * - keeps_no_width
+     - ctrl_keeps_format ignores index width
+     - an index width change while an ACC is queued completes without
+       PSLVERR
+   * - keeps_format_inverted
+     - format term of ctrl_keeps_format inverted
+     - clearing enable in the stream of ACCs and DRAINs gives PSLVERR
+   * - keeps_width_inverted
+     - index width term of ctrl_keeps_format inverted
+     - as keeps_format_inverted
+   * - keeps_enable_bit
+     - format term compares write data bit 0 with the format
+     - as keeps_format_inverted
+   * - keeps_stuck_0
+     - ctrl_keeps_format stuck at 0
+     - as keeps_format_inverted
+   * - keeps_stuck_1
+     - ctrl_keeps_format stuck at 1
+     - as keeps_no_format
+   * - write_busy_only
+     - ctrl_write loses its ctrl_keeps_format term
+     - clearing enable in the stream completes, but CTRL still reads 3
+   * - write_ignores_busy
+     - ctrl_write loses its busy term
+     - the refused format change takes effect, so the next write of the
+       current value gives PSLVERR
+   * - write_and
+     - ctrl_write needs an idle engine and the same format and index width
+     - the first CTRL write, on the idle engine, leaves CTRL at 0
+   * - error_busy_only
+     - busy term of reg_error loses ctrl_keeps_format
+     - as keeps_format_inverted
+   * - error_not_busy
+     - busy term of reg_error loses engine_busy
+     - an index width change on the idle engine gives PSLVERR but takes
+       effect
+   * - error_keeps_inverted
+     - busy term of reg_error takes ctrl_keeps_format uninverted
+     - as keeps_format_inverted
+   * - error_no_busy_term
+     - reg_error loses its busy term
+     - as keeps_no_format
+   * - id_revision_0
+     - revision field of ID_VALUE 0
+     - ID reads 0x4D50_0004
+   * - id_revision_2
+     - revision field of ID_VALUE 2
+     - ID reads 0x4D50_0204

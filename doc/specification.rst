@@ -862,5 +862,12 @@ These runs were made with the bench of commit e09cbd8:
    * - ``signoff run signoff/mpe_top_rev1.toml --only bench,coverage``
      - PASS, 12 runs in 7.0 s of simulation with the same figures, 485 of 485
        lines and 248 of 248 branches (100%)
+   * - ``signoff run signoff/mpe_top.toml --only mutants``
+     - PASS, 29 of 30 mutants caught over all modules and 20 of 20 in
+       control logic
+   * - ``signoff run signoff/mpe_top_rev1.toml --only mutants``
+     - PASS, 29 of 30 and 20 of 20. No mutant is drawn in the revision's
+       terms
    * - ``python3 scripts/rev1_hand_mutants.py --jobs 6``
-     - 16 of 16 hand mutants caught, listed in :doc:`mutants`
+     - 16 of 16 hand mutants of the revision's terms caught, listed in
+       :doc:`mutants`
