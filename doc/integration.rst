@@ -484,9 +484,14 @@ What metal revision 1 changed
 -----------------------------
 
 Metal revision 1 builds its two changes, the CTRL rule while busy and the
-revision in ID, from spare cells of the top's west strip and spine, which it
-wires in the metal layers of the ECO top. Every cell keeps its master and
-place, fill included. The sign-off's frozen check of mpe_top_rev1 holds the
+revision in ID, from nine spare cells of one group in the top's west strip
+(spare_g00, 23 um in x plus y from CTRL's format register), which it wires
+in the metal layers of the ECO top: two NAND2xp5, two NOR2xp33, two INVx2, an
+AOI22xp5, an OAI22xp5 and a MAJIxp5. Seven build the busy rule and two the
+new term in the load of bit 8 of the core side's answer register. Eighteen
+nets are routed again, nine of them new; every other net keeps its wires.
+Every cell keeps its master and place, fill included (``make rev1-eco`` in
+``rev1_signoff_1``). The sign-off's frozen check of mpe_top_rev1 holds the
 ports, placement, base layers, pins, pin order and outline to the ECO top with
 no exception, and the flow first holds the rebuilt ECO top to the md5 sum of
 release 1.1's final DEF (``make rev1-base``). The logic is described in
