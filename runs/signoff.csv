@@ -61,3 +61,19 @@ mpe_top_eco,setup_slack_ns,0.133429
 mpe_top_eco,synth_cells,6751
 mpe_top_eco,timed_endpoints,13802
 mpe_top_eco,wire_length_um,202527
+mpe_top_rev1,bench_drain_latency_cycles,7
+mpe_top_rev1,bench_macs_per_cycle,64
+mpe_top_rev1,bench_operand_latency_cycles,13
+mpe_top_rev1,cell_area_um2,1839.31
+mpe_top_rev1,core_area_um2,114398
+mpe_top_rev1,die_area_um2,116000
+mpe_top_rev1,excepted_endpoints,288
+mpe_top_rev1,exceptions,10
+mpe_top_rev1,hold_slack_ns,0.009895
+mpe_top_rev1,max_delays_ns,1.111
+mpe_top_rev1,period_ns,1.111
+mpe_top_rev1,power_mw,404.779
+mpe_top_rev1,setup_slack_ns,0.133429
+mpe_top_rev1,synth_cells,6752
+mpe_top_rev1,timed_endpoints,13802
+mpe_top_rev1,wire_length_um,202776
