@@ -23,8 +23,10 @@ CUT = {"VIA12": (21, 0), "VIA23": (25, 0), "VIA34": (35, 0), "VIA45": (45, 0), "
 # Layers that every cell row draws, which place a clip on the die
 ROW_LAYERS = {(1, 0), (2, 0)}
 
-# Nominal window edge of the sign-off's DRC sample, in um
+# Nominal window edge of the sign-off's DRC sample, in um, and the windows
+# that one draw judges at the top
 WINDOW_UM = 10.0
+WINDOW_SAMPLE = 240
 
 failures = []
 
@@ -142,12 +144,17 @@ def probe(piece):
 
 
 # Place each clip of a draw on the window it overlaps most, and read its layers
-def read_draw(folder, grid, wanted):
+# A sample is a draw stopped once its clips were written: its clips are
+# placed, but it judges nothing
+def read_draw(folder, grid, wanted, sample=False):
     report = os.path.join(folder, "report.json")
-    if not os.path.isfile(report):
+    if sample:
+        data = {"checks": {"drc": {"status": "stopped"}}}
+    elif not os.path.isfile(report):
         fail(f"{folder} has no report.json")
         return None
-    data = json.load(open(report))
+    else:
+        data = json.load(open(report))
     drc = data.get("checks", {}).get("drc")
     if not drc:
         fail(f"{report} has no drc check")
@@ -266,6 +273,8 @@ def main():
     parser.add_argument("--base", required=True, help="DEF of the base layout")
     parser.add_argument("--revised", required=True, help="DEF of the revised layout")
     parser.add_argument("--draw", action="append", default=[], help="sign-off folder of one DRC draw")
+    parser.add_argument("--sample", action="append", default=[],
+                        help="folder of a draw stopped once its clips were written, which judges no window")
     parser.add_argument("--base-gds")
     parser.add_argument("--revised-gds")
     parser.add_argument("--deck", help="the flow's own DRC deck, for windows that no draw judged")
@@ -273,7 +282,7 @@ def main():
     parser.add_argument("--work", help="folder for the stand-in's clips and reports")
     args = parser.parse_args()
 
-    for path in [args.base, args.revised] + args.draw:
+    for path in [args.base, args.revised] + args.draw + args.sample:
         if not os.path.exists(path):
             fail(f"{path} is missing")
     if failures:
@@ -291,9 +300,12 @@ def main():
               f"{len(entry['pieces'])} new pieces on {len(entry['nets'])} nets")
 
     judged = {window: [] for window in windows}
-    for folder in args.draw:
-        draw = read_draw(folder, grid, set(windows))
+    for folder, sample in [(folder, False) for folder in args.draw] + [(folder, True) for folder in args.sample]:
+        draw = read_draw(folder, grid, set(windows), sample)
         if draw is None:
+            continue
+        if sample and draw["clips"] < WINDOW_SAMPLE:
+            fail(f"{folder}/drc holds {draw['clips']} clips, fewer than the {WINDOW_SAMPLE} of a whole draw")
             continue
         hits = []
         for window, (clip, layout) in sorted(draw["placed"].items()):
@@ -305,7 +317,7 @@ def main():
                 print(f"draw {folder}: {os.path.basename(clip)} lies on window {window[0]},{window[1]} "
                       "but lacks some of its new metal")
         listed = " ".join(f"{w[0]},{w[1]}" for w in hits) or "none"
-        print(f"draw {folder}: drc {draw['status']}, {draw['clips']} clips, new-metal windows judged: {listed}")
+        print(f"draw {folder}: drc {draw['status']}, {draw['clips']} clips, new-metal windows in its clips: {listed}")
 
     open_windows = [window for window in sorted(windows) if not judged[window]]
     for window in sorted(windows):

@@ -1,6 +1,6 @@
 #!/bin/sh
-# DRC window report against equal layouts, missing draws and a revision that
-# breaks a rule in one window
+# DRC window report against equal layouts, missing draws, a sample without
+# clips and a revision that breaks a rule in one window
 
 cd "$(dirname "$0")/../.." || exit 1
 work=build/checks/tests/drc_windows
@@ -45,6 +45,8 @@ pattern=".*absent is missing"
 expect_fail missing_draw --base "$base" --revised "$revised" --draw "$work/absent"
 pattern=".*has no report.json"
 expect_fail draw_without_report --base "$base" --revised "$revised" --draw "$work/empty_draw"
+pattern=".*holds no window clips"
+expect_fail sample_without_clips --base "$base" --revised "$revised" --sample "$work/empty_draw"
 pattern="1 windows with new metal were judged by no passing draw\|[0-9]* windows with new metal were judged by no passing draw"
 expect_fail no_draw --base "$base" --revised "$revised"
 
@@ -90,5 +92,5 @@ else
     grep "^stand-in" "$work/stand_in.log"
 fi
 
-[ $status -eq 0 ] && echo "PASS: the DRC window report fails equal layouts, missing or unfinished draws, and a broken rule in the stand-in"
+[ $status -eq 0 ] && echo "PASS: the DRC window report fails equal layouts, missing or unfinished draws, a sample without clips, and a broken rule in the stand-in"
 exit $status
