@@ -94,8 +94,12 @@ rev1-signoff: $(REV1_DB) $(REV1_BUILD)/final.gds $(REV1_NETLIST) $(REV1_RTL_DIR)
 # Further draws of the revision's DRC windows, one folder a draw, and the
 # windows that hold new metal with the draws that judged each
 # A window that no passing draw judged is checked by the flow's own deck on
-# clips of the base and the revision, which must find no new marker.
-REV1_DRC_SEEDS ?= 1 2 3 4 5 6 7
+# clips of the base and the revision, which must find no new marker. A
+# sample is a draw of another seed stopped once its window clips were
+# written, because none of them held a window that was still open; the
+# report reads its clips and counts it as judging nothing.
+REV1_DRC_SEEDS ?= 1 2
+REV1_DRC_SAMPLES ?= 3 4 5 6 7
 .PHONY: rev1-drc-draws rev1-drc-windows
 
 rev1-drc-draws: $(foreach seed,$(REV1_DRC_SEEDS),rev1-drc-seed$(seed))
@@ -106,6 +110,7 @@ rev1-drc-seed%: $(REV1_DB) $(REV1_BUILD)/final.gds FORCE
 rev1-drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py --base $(ECO_TOP_BUILD)/final.def --revised $(REV1_BUILD)/final.def \
 	    --draw $(REV1_BUILD)/signoff $(foreach seed,$(REV1_DRC_SEEDS),--draw $(REV1_BUILD)/drc_seed$(seed)) \
+	    $(foreach seed,$(REV1_DRC_SAMPLES),--sample $(REV1_BUILD)/drc_seed$(seed)) \
 	    --base-gds $(ECO_TOP_BUILD)/final.gds --revised-gds $(REV1_BUILD)/final.gds \
 	    --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --work $(REV1_BUILD)/drc_windows \
 	    | tee $(REV1_BUILD)/drc_windows.txt
