@@ -448,11 +448,18 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
      - The revision field is a new term in the load of the existing bit 8 of
        the core side's answer register, the same term that loads the ID's
        other one bits. No spare flop, clock pin, chain or crossing changes.
-     - +test=apb_reset at +revision=1 (ID reads, also across core resets) on
-       the RTL and the routed netlist in the sign-off of mpe_top_rev1, and at
-       revision 0 in that of mpe_top_eco. +test=apb_only_reset for reads cut
+     - +test=apb_reset at +revision=1 (ID reads, also across core resets,
+       and 12 two-cycle cuts that hold bit 8 to bit 20) on the RTL and the
+       routed netlist in the sign-off of mpe_top_rev1, and at revision 0 in
+       those of mpe_top and mpe_top_eco. +test=apb_only_reset for reads cut
        by an APB reset
-     - planned, in the release 1.2 record
+     - passed: bench 16 of 16 and gatesim 24 of 24 in the sign-off of
+       mpe_top_rev1 (``rev1_signoff_1``), with 9 spares and no spare flop
+       used (``make checks-rev1``: 36 of 36 chains, 19,746 flops, as in
+       release 1.1). At revision 0, the bench on rtl/ passed 16 of 16
+       (``signoff --only bench`` of mpe_top), and the bench and gatesim on the
+       ECO top's netlists passed 16 of 16 and 24 of 24 (``signoff --only
+       bench,gatesim`` of mpe_top_eco)
    * - DR-30
      - high
      - Each sign-off DRC draw judges 240 of the top's 1,200 windows, weighted
@@ -466,9 +473,15 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
        every one, up to eight draws. A window that no draw reaches stays open
        with a reason that starts with ``tool:``, and the layout flow's own DRC
        of that window stands in for it.
-     - the DRC draws of mpe_top_rev1 (``make rev1-signoff``), with the
-       coverage of the windows that hold new metal
-     - planned, in the release 1.2 record
+     - the DRC draws of mpe_top_rev1 (``make rev1-signoff``, ``make
+       rev1-drc-draws``) and the window report (``make rev1-drc-windows``)
+     - open: the new metal lies in 8 windows. The sign-off's draw and seeds 1
+       and 2 passed and judged 5 of them. The clips of seeds 3 to 7 held no
+       window that was still open, so those draws were stopped once their
+       clips were written. Windows 1,1, 1,2 and 2,2 of the west strip were
+       in no draw of the eight; they stand in the pending list with a reason
+       that starts with ``tool:``, and the flow's own deck on clips of the
+       base and the revision adds no marker there (``rev1_signoff_1``)
    * - DR-31
      - medium
      - The frozen check starts from the ECO top that the build rebuilds, not
@@ -479,10 +492,14 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
      - The record of release 1.1 gives the md5 sum of each final DEF, and the
        revision's flow stops if the rebuilt ECO top differs from it.
      - base comparison (``make rev1-base``) and its failure on an altered DEF
-     - planned. The four sums are in the record of release_1_1, section Final
+       (``tests/checks/base_test.sh``)
+     - passed. The four sums are in the record of release_1_1, section Final
        DEFs. A release run of ``7a6d1c3``, whose changes after release 1.1 are
        documents and run records only, gave the same four on another machine
-       of the same kind. The comparison is in the release 1.2 record.
+       of the same kind, and the rebuild of ``rev1_signoff_1`` on a third
+       gave them again. The revision's ECO held its base to the sum, and the
+       test failed the comparison on a cell moved by one site and on three
+       damaged records.
    * - DR-32
      - medium
      - The busy rule puts two XOR functions, a NOR and new terms on the paths
@@ -495,7 +512,11 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
        func and shift.
      - flat timing (``make checks-rev1``) and the sign-off timing of
        mpe_top_rev1 (``make rev1-signoff``)
-     - planned, in the release 1.2 record
+     - passed: before routing, the new core_clk paths kept +183.3 ps of setup
+       at SS and +94.0 ps of hold at FF, and +243.8 ps and +88.3 ps routed;
+       no spare was spent on repair. Sign-off slack 36 of 36, the top at
+       +133.4 ps setup and +9.9 ps hold as before; flat timing at SS, TT and
+       FF in both modes passed (``rev1_signoff_1``)
    * - DR-33
      - medium
      - The spare cell check fails any spare whose output is connected, so it
@@ -503,5 +524,9 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
      - The check holds the spares that the change uses to the change's own
        list, and every other spare to the layout of release 1.1.
      - spare cell check (``make checks-rev1``) and its failure test on a used
-       spare that the list does not name
-     - planned, in the release 1.2 record
+       spare that the list does not name (``tests/checks/spares_test.sh``)
+     - passed: 9 of 9 listed spares used, the other 290 as in release 1.1
+       (``rev1_signoff_1``). The test failed used spares that the list does
+       not name (an empty list, and a second spare's output wired), a listed
+       spare left unused, a name that is no spare, a moved spare and a
+       rewired spare with no list

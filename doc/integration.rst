@@ -543,5 +543,7 @@ Not run, or run in part:
 
 The list above is that of release 1.1. Metal revision 1 is judged by its own
 sign-off (``make rev1-signoff``), its checks (``make checks-rev1``) and its
-DRC draws, and the record of the release 1.2 run gives what they ran, the
-windows that hold new metal and the draw that judged each.
+DRC draws. The record of release 1.2, from the run ``rev1_signoff_1``,
+gives what they ran, the windows that hold new metal and the draw that judged
+each: three of the eight were judged by no sign-off draw, and the flow's own
+DRC of those windows stands in for them.

@@ -31,4 +31,5 @@ spare_cells_1 (top)        top        GDS          +95.3      0          +10.7  
 spare_trial_1              partition  metal-only   +3.8       --         +11.1       --           0      10,219 core, 54.9%
 signoff_1_1                all four   record       +11.5      0          +9.7        0            0      116,000 die
 release_1_1                all four   release      +11.5      0          +9.7        0            0      116,000 die
+rev1_signoff_1             top        metal-only   +133.4     0          +9.9        --           0      116,000 die
 =========================  =========  ===========  =========  =========  ==========  ===========  =====  ======================

@@ -7,6 +7,39 @@ into per-group codebooks and activations as FP16. The engine accumulates a
 cycle, on ASAP7 at 900 MHz. It is built as one top level (mpe_top) and eight
 copies of one hardened partition (mpe_partition), with 40 SRAM macros.
 
+**Release 1.2, metal revision 1 of the ECO top, is signed off but not yet
+released.** It changes the rule for a CTRL write while the engine is busy:
+the write fails with PSLVERR only if it would change format or index width,
+and otherwise completes and takes effect, so software can clear enable to
+hold new commands while queued work finishes. ID gains the metal revision in
+bits 11:8 and reads 0x4D50_0104 at LANES = 4 (0x4D50_0004 in releases 1.0 and
+1.1). The change is made in the metal layers only, on release 1.1's kit
+update ECO top, from nine spare cells of one group in the west strip; no cell
+is added, removed, moved or resized, and the partitions are release 1.1's ECO
+partition. rtl/ stays release 1.1's: the change is the patch
+`eco/rev1_rtl.patch`, applied to a copy under `build/`. In the run
+`rev1_signoff_1` (record in [runs/release_1_2.rst](runs/release_1_2.rst)):
+
+- `make rev1-base` held the rebuilt ECO top to release 1.1's md5 sum, and
+  the rebuild gave all four of release 1.1's sums on a third machine.
+- The sign-off of the revision as its own level, mpe_top_rev1, gave SIGNOFF
+  PASS with 30 checks and `--record` at commit `abddfb7`: the frozen check
+  against the ECO top with ports, placement, base layers, pins, pin order and
+  outline kept and no exception; equivalence with the patched RTL's netlist;
+  the bench at revision 1 on the RTL and the netlists; setup +133.4 ps and
+  hold +9.9 ps, as in the ECO top.
+- `make checks-rev1` passed all 14 checks: 9 spares used (2 NAND2xp5, 2
+  NOR2xp33, 2 INVx2, an AOI22xp5, an OAI22xp5, a MAJIxp5) and 18 nets
+  rerouted, 0 cells added, removed, resized or moved, no banned cell, scan
+  shift through all 36 chains, flat timing at SS, TT and FF in both modes,
+  and the top's models, written again, never optimistic against flat timing.
+- The new metal lies in 8 DRC windows; 5 of them were judged by passing
+  sign-off draws and 3 by none of eight draws, for which the flow's own deck
+  stands in (see Open).
+
+It is not released: one `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout, which now signs off five designs, has not run.
+
 **Release 1.1 is commit `f5d3b5d`.** One `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of that commit rebuilt every
 level and gave SIGNOFF PASS under the release bars for all four designs: the
@@ -144,7 +177,11 @@ the clock report, the targets and the ECO's own targets. The hand-off views
 of both designs, with the cluster's constraints, and the integration notes
 are built and written. The metal-only trial of the spares passed the
 sign-off's frozen check with base layers kept and no exception
-(`spare_trial_1`).
+(`spare_trial_1`). Metal revision 1 of the ECO top (release 1.2) is signed
+off as mpe_top_rev1 with `--record` and passes `make checks-rev1`
+(`rev1_signoff_1`); the bench and model run at both revisions, with 100% of
+lines and branches at each, and the 16 hand mutants of the new terms are
+caught.
 
 Open:
 
@@ -153,9 +190,21 @@ Open:
   estimates.
 - DRC ran on 240 of each top's 1,200 windows of 10 um, as the sign-off command
   draws them, and on 36 of each partition's 121. Two more draws (seeds 1 and
-  2) passed at the ECO partition; at the ECO top (each about eight core-hours, run apart on the
-  same layout). LVS traces
-  metal and vias to the cells' pins, as the kit has no device-level deck.
+  2) passed at the ECO partition and at the ECO top, where each took about
+  eight core-hours and ran apart from `make signoff` on the same layout. LVS
+  traces metal and vias to the cells' pins, as the kit has no device-level
+  deck.
+- Metal revision 1: windows 1,1, 1,2 and 2,2 of the die's DRC grid (x 10 to
+  30 um, y 9.7 to 29.0 um, in the west strip) hold new metal, and none of eight
+  sign-off draws (its own and seeds 1 to 7) reaches them, since the command
+  draws windows by wire density. They stand in `signoff/pending` with a
+  reason that starts with `tool:`. The flow's own DRC deck on clips of each
+  window with a 2 um halo, in the base and in the revision, stands in: the
+  revision adds no marker (`make rev1-drc-windows`, which
+  `tests/checks/drc_windows_test.sh` showed failing on an M2 sliver under the
+  minimum width).
+- Release 1.2 has not had its release run: one `make signoff
+  SIGNOFF_FLAGS=--release` from a clean checkout, with the five designs.
 - The clock trunk has double spacing but the default width on M6 and M7: the
   kit's width table allows no wire between 0.032 and 0.16 um there, and the
   router takes a wider rule as taper.
@@ -192,9 +241,12 @@ is missing. It passed all 7 steps in 29 minutes on a clean clone of commit
 documents and run records.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and signs
-off four designs, one sign-off run at a time: the frozen partition, the
-frozen top, and the kit update ECO of each (`make kit-update`, then the
-scripts in `eco/`). Beside the sign-off runs it builds the next level, draws
+off five designs, one sign-off run at a time: the frozen partition, the
+frozen top, the kit update ECO of each (`make kit-update`, then the scripts
+in `eco/`), and metal revision 1 of the ECO top (`make rev1-rtl rev1-synth`
+for the patched RTL and its reference netlist, `make rev1-eco` with its base
+comparison, `make rev1-gds`, `make rev1-signoff`, then `make rev1-views` and
+`make checks-rev1`). Beside the sign-off runs it builds the next level, draws
 the ECO partition's DRC windows twice more, runs the project's own checks on
 both designs (`make checks` and `make checks-eco`: four-state reset on the
 RTL and on the routed netlists, scan shift through every chain, spare cells,
@@ -203,12 +255,14 @@ against flat timing, port timing by edge, clock report and targets), the
 ECO's target check (`make check-eco`) and collects the hand-off views (`make
 handoff`: GDS, LEF, netlist, SPEF and SDC of both levels, Liberty per corner
 for the partition and per mode and corner for the top with the cluster's
-constraints beside it, for the frozen design in `build/handoff/frozen` and
-the ECO in `build/handoff/eco`). `make signoff SIGNOFF_FLAGS=--release` is
+constraints beside it, for the frozen design in `build/handoff/frozen`, the
+ECO in `build/handoff/eco` and metal revision 1 in `build/handoff/rev1`). `make signoff SIGNOFF_FLAGS=--release` is
 the release run: it compares each level's figures with `runs/signoff.csv`,
-which a run with `--record` writes beforehand. Two runs stand apart from it:
+which a run with `--record` writes beforehand. Runs that stand apart from it:
 `make eco-top-drc-draws` draws the ECO top's DRC windows twice more (about
-eight core-hours each), and `make spare-trial` rewires spares in a copy of
+eight core-hours each), `make rev1-drc-draws` does the same for the revision
+and `make rev1-drc-windows` reports which draw judged each window with new
+metal, and `make spare-trial` rewires spares in a copy of
 the routed ECO partition and runs the sign-off's frozen check on it.
 
 `make check-eco` reads the frozen and ECO DEFs, the ECO netlists and the
