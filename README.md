@@ -44,8 +44,10 @@ checkout, which now signs off five designs, has not run.
 SIGNOFF_FLAGS=--release` from a clean checkout of that commit rebuilt every
 level and gave SIGNOFF PASS under the release bars for all four designs: the
 frozen partition, the frozen top, and the kit update ECO of each, with the
-project's own checks passing on both designs (run `release_1_1`). All 22 steps of that run passed in 153 minutes, and
-the commits after `f5d3b5d` change only documents and run records. Release
+project's own checks passing on both designs (run `release_1_1`). All 22
+steps of that run passed in 153 minutes. To build release 1.1, check out
+`f5d3b5d` in a clean clone and run `make signoff` there; the current commit
+rebuilds its four levels byte for byte as well (`rev1_signoff_1`). Release
 1.1 is a new base revision of both levels with the RTL of release 1.0:
 
 - Spare cells at both levels, 23 groups of 13 cells in each partition and 23
