@@ -238,9 +238,9 @@ mutant checks at both levels, the partition flow through placement with its
 checks, equivalence and early sign-off, the top placed on the partition's
 placed views with its floorplan check and early sign-off, and the failure
 tests of the project's own checks. `.ci/run` calls it after installing what
-is missing. It passed all 7 steps in 29 minutes on a clean clone of commit
-`5b50af9` (15 cores), with an empty HOME; the later commits change only
-documents and run records.
+is missing. It passed all 7 steps in 32 minutes on a clean clone of commit
+`f8b4533` (15 cores), with an empty HOME; the later commits change only
+documents.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and signs
 off five designs, one sign-off run at a time: the frozen partition, the
