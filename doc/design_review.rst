@@ -497,7 +497,8 @@ drain latency of 7 cycles (figures in ``runs/signoff.csv``).
        DEFs. A release run of ``7a6d1c3``, whose changes after release 1.1 are
        documents and run records only, gave the same four on another machine
        of the same kind, and the rebuild of ``rev1_signoff_1`` on a third
-       gave them again. The revision's ECO held its base to the sum, and the
+       gave them again, as did the release run ``release_1_2`` from a clean
+       checkout. The revision's ECO held its base to the sum, and the
        test failed the comparison on a cell moved by one site and on three
        damaged records.
    * - DR-32

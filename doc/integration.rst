@@ -22,8 +22,9 @@ It changes the ECO top in the metal layers only and uses the ECO partition as
 it is, so its outline, pins, pin order, placement and base layers are those of
 the ECO top. Integrate it in place of the ECO top on the updated kit.
 
-``make signoff`` rebuilds both from a clean checkout and signs off each of the
-four, and ``make handoff`` collects their views:
+``make signoff`` rebuilds all three from a clean checkout and signs off each
+of the five designs (frozen partition and top, ECO partition and top, metal
+revision 1), and ``make handoff`` collects their views:
 
 =======================================  ========================================================
 Folder                                   Contents
@@ -543,7 +544,8 @@ Not run, or run in part:
 
 The list above is that of release 1.1. Metal revision 1 is judged by its own
 sign-off (``make rev1-signoff``), its checks (``make checks-rev1``) and its
-DRC draws. The record of release 1.2, from the run ``rev1_signoff_1``,
-gives what they ran, the windows that hold new metal and the draw that judged
+DRC draws. The record of release 1.2, from the runs ``rev1_signoff_1`` and
+``release_1_2`` (the release run, SIGNOFF PASS at all five designs), gives
+what they ran, the windows that hold new metal and the draw that judged
 each: three of the eight were judged by no sign-off draw, and the flow's own
 DRC of those windows stands in for them.

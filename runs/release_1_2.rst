@@ -23,6 +23,12 @@ with further seeds. Between the two commits the revision's ECO script did
 not change; its make steps gained the base comparison ahead of the ECO and
 the pictures, and the testbench gained the cases of +test=ctrl_busy.
 
+The release run ``release_1_2``, one ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of commit ``d04cfb0``, then rebuilt all five designs
+with the same DEFs and gave SIGNOFF PASS at each under the release bars, with
+the project's checks passing (section Release run). Release 1.2 is commit
+``d04cfb0``.
+
 .. image:: release_1_2.png
    :width: 500
 
@@ -254,8 +260,8 @@ Four-state reset, patched RTL            pass, seeds 1 to 3
 Four-state reset, routed netlists        pass, seeds 1 to 3
 Scan shift                               36 of 36 chains, 19,746 flops; 23 idle spare
                                          flops of each level left out
-Flat timing, between registers           func SS +10.6 / +28.5 ps, TT +265.1 / +15.3,
-(setup / hold)                           FF +340.5 / +9.9; shift SS +521.5 / +28.5,
+Flat timing, every path with the         func SS +10.6 / +28.5 ps, TT +265.1 / +15.3,
+ports (setup / hold)                     FF +340.5 / +9.9; shift SS +521.5 / +28.5,
                                          TT +716.9 / +15.3, FF +822.5 / +9.9
 Partition copies less top's registers    +4.7 to +7.3 ps at SS, +1.3 to +3.3 ps at FF
 (flat)
@@ -340,17 +346,91 @@ the two clips and does not judge the window on its own.
 revision as built and failing it with a sliver of M2 under the minimum width
 added in a window (1 marker added).
 
+Release run
+-----------
+
+The release run ``release_1_2`` was one ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit ``d04cfb0``, made
+beside the project's folder so that the lock check ran too, with ``build/`` a
+link to an empty folder and the pending list as committed. It rebuilt every
+level from the RTL, built the revision from ``eco/``, and signed off the five
+designs under the release bars, each compared with its rows of
+``runs/signoff.csv`` (record check passed at all five). All 30 steps passed
+in 166 minutes (14:47 to 17:33 on the run's clock, 9,941 s), among them
+``make checks``, ``make check-eco``, ``make checks-eco``, ``make
+checks-rev1`` (14 of 14) and ``make handoff``, which collected
+``build/handoff/frozen``, ``eco`` and ``rev1``.
+
+.. code-block:: text
+
+   SIGNOFF PASS mpe_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mpe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mpe_partition_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mpe_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS mpe_top_rev1: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff steps: 30 passed, 0 failed of 30
+
+The five final DEFs equal, by ``md5sum``, those of release 1.1's record
+(section Final DEFs) and the revision of ``rev1_signoff_1``:
+
+.. code-block:: text
+
+   a0faa1b07b5fb224c73b071884d1211a  mpe_partition/final.def
+   5bfb66f22120fe61bbecfa85affeece9  mpe_top/final.def
+   8148d2dbf6a664db8e5c2e6155bb79c7  mpe_partition_eco/final.def
+   e53761da16b3ceff60bb37b9922d343a  mpe_top_eco/final.def
+   c7852f382b4ecc0cacd8356f31b2d360  mpe_top_rev1/final.def
+
+So the DRC draws, window report and stand-ins of ``rev1_signoff_1`` hold for
+the release's layout of the revision, and the revision's picture
+(``change.png``) came out byte for byte as the one above. Excerpts of the
+revision's report in the release run:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 102 s
+   PASS  frozen       6 of 6 items passed, 160 s
+   PASS  rtl          6 of 6 items passed, 343 s
+   PASS  equiv        6 of 6 items passed, 345 s
+   PASS  bench        16 of 16 items passed, 419 s
+   PASS  coverage     3 of 3 items passed, 497 s
+   PASS  gatesim      24 of 24 items passed, 577 s
+   PASS  lvs          7 of 7 items passed, 798 s
+   PASS  ir           2 of 2 items passed, 799 s
+   PASS  mutants      2 of 2 items passed, 1108 s
+   PASS  drc          3 of 3 items passed, 1995 s
+           note: the deck ran on 240 of the die's 1200 windows; --seed draws others
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... synth_cells=6752 ... power_mw=404.78 period_ns=1.111 setup_slack_ns=0.13343 hold_slack_ns=0.009895 ...
+
+Its figures are those of ``rev1_signoff_1``: setup +133.4 ps at SS, hold
++9.9 ps at FF, drop 1.288% and 1.260%, power 404.8 mW, 6,752 cells in the
+patched RTL's netlist, 100% of lines and branches, mutants 29 of 30 and
+control 20 of 20. The four base designs gave release 1.1's figures again
+(setup and hold of the partition +36.6 / +11.0 ps, of the top +138.8 / +9.7
+ps, of the ECO partition +11.5 / +11.0 ps and of the ECO top +133.4 / +9.9
+ps). ``make checks-rev1`` in the release run gave, as before: 9 spares and 18
+nets (9 changed, 9 new), 0 cells added, removed, resized or moved, 0 banned;
+36 of 36 chains with 19,746 flops; flat timing over every path, the ports'
+included, at SS +10.6 / +28.5 ps, TT +265.1 / +15.3 ps and FF +340.5 / +9.9
+ps in func, and SS +521.5 ps setup in shift; partition copies +4.7 to +7.3 ps from the top's registers
+at SS; the top's models at least +0.2 ps over flat timing in all five.
+
+.. image:: release_1_2_top.png
+   :width: 500
+
+The routed revision, drawn by ``make rev1-picture`` (``final.png``) in the
+release run: the eight ECO partitions, the spine, and the west and east
+strips; the new wires lie in the south-west corner, too few to see at this
+scale.
+
 What was not run
 ----------------
 
-- The release run: one ``make signoff SIGNOFF_FLAGS=--release`` from a
-  clean checkout, which now builds and signs off five designs. This run
-  signed off the revision with ``--record`` in the project's folder, and the
-  ECO partition's sign-off ran there too; the frozen partition, the frozen
-  top and the ECO top were rebuilt byte for byte but not signed off again on
-  this machine.
-- ``make handoff`` did not run, so the ``rev1`` folder of the hand-off was
-  not collected; ``make rev1-views`` wrote the revision's views.
+- In ``rev1_signoff_1`` the frozen partition, the frozen top and the ECO
+  top were rebuilt byte for byte but not signed off again, and ``make
+  handoff`` did not run; the release run above did both.
 - Three windows with new metal were judged by no sign-off draw; the flow's
   own deck stands in for them, as above.
 - The bench with the new cases ran at revision 0 on the ECO top's netlists

@@ -32,4 +32,5 @@ spare_trial_1              partition  metal-only   +3.8       --         +11.1  
 signoff_1_1                all four   record       +11.5      0          +9.7        0            0      116,000 die
 release_1_1                all four   release      +11.5      0          +9.7        0            0      116,000 die
 rev1_signoff_1             top        metal-only   +133.4     0          +9.9        --           0      116,000 die
+release_1_2                all five   release      +11.5      0          +9.7        0            0      116,000 die
 =========================  =========  ===========  =========  =========  ==========  ===========  =====  ======================

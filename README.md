@@ -7,9 +7,8 @@ into per-group codebooks and activations as FP16. The engine accumulates a
 cycle, on ASAP7 at 900 MHz. It is built as one top level (mpe_top) and eight
 copies of one hardened partition (mpe_partition), with 40 SRAM macros.
 
-**Release 1.2, metal revision 1 of the ECO top, is signed off but not yet
-released.** It changes the rule for a CTRL write while the engine is busy:
-the write fails with PSLVERR only if it would change format or index width,
+**Release 1.2 is commit `d04cfb0`: metal revision 1 of the ECO top.** It
+changes the rule for a CTRL write while the engine is busy: the write fails with PSLVERR only if it would change format or index width,
 and otherwise completes and takes effect, so software can clear enable to
 hold new commands while queued work finishes. ID gains the metal revision in
 bits 11:8 and reads 0x4D50_0104 at LANES = 4 (0x4D50_0004 in releases 1.0 and
@@ -17,8 +16,25 @@ bits 11:8 and reads 0x4D50_0104 at LANES = 4 (0x4D50_0004 in releases 1.0 and
 update ECO top, from nine spare cells of one group in the west strip; no cell
 is added, removed, moved or resized, and the partitions are release 1.1's ECO
 partition. rtl/ stays release 1.1's: the change is the patch
-`eco/rev1_rtl.patch`, applied to a copy under `build/`. In the run
-`rev1_signoff_1` (record in [runs/release_1_2.rst](runs/release_1_2.rst)):
+`eco/rev1_rtl.patch`, applied to a copy under `build/`. One `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of `d04cfb0` (run
+`release_1_2`, record in [runs/release_1_2.rst](runs/release_1_2.rst))
+rebuilt every level and gave SIGNOFF PASS under the release bars at all five
+designs, each compared with its rows of `runs/signoff.csv`, with the
+project's checks passing on each design. All 30 steps passed in 166
+minutes, and `make handoff` collected the frozen, ECO and revision views:
+
+| Design | Verdict | Setup SS / hold FF | Drop VDD / VSS | Power, TT workload |
+|---|---|---|---|---|
+| mpe_partition (frozen) | PASS, 29 checks | +36.6 / +11.0 ps | 0.39% / 0.37% | 49.9 mW |
+| mpe_top (frozen) | PASS, 30 checks | +138.8 / +9.7 ps | 1.28% / 1.25% | 402.8 mW |
+| mpe_partition_eco | PASS, 30 checks | +11.5 / +11.0 ps | 0.39% / 0.37% | 50.1 mW |
+| mpe_top_eco | PASS, 31 checks | +133.4 / +9.9 ps | 1.29% / 1.26% | 404.8 mW |
+| mpe_top_rev1 | PASS, 31 checks | +133.4 / +9.9 ps | 1.29% / 1.26% | 404.8 mW |
+
+The five final DEFs equal, byte for byte, those of release 1.1's record and
+of the revision's record run `rev1_signoff_1`, so the figures of that run
+below hold for the release:
 
 - `make rev1-base` held the rebuilt ECO top to release 1.1's md5 sum, and
   the rebuild gave all four of release 1.1's sums on a third machine.
@@ -37,8 +53,14 @@ partition. rtl/ stays release 1.1's: the change is the patch
   sign-off draws and 3 by none of eight draws, for which the flow's own deck
   stands in (see Open).
 
-It is not released: one `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout, which now signs off five designs, has not run.
+To build release 1.2, check out `d04cfb0` in a clean clone and run `make
+signoff` there.
+
+![Changed area of metal revision 1](runs/release_1_2.png)
+
+The south-west corner of metal revision 1 (60 x 35 um, `make rev1-picture`):
+the spare group spare_g00 of the west strip and the new wires from it to the
+sequencer's CTRL registers and the APB slave's answer register.
 
 **Release 1.1 is commit `f5d3b5d`.** One `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of that commit rebuilt every
@@ -47,7 +69,8 @@ frozen partition, the frozen top, and the kit update ECO of each, with the
 project's own checks passing on both designs (run `release_1_1`). All 22
 steps of that run passed in 153 minutes. To build release 1.1, check out
 `f5d3b5d` in a clean clone and run `make signoff` there; the current commit
-rebuilds its four levels byte for byte as well (`rev1_signoff_1`). Release
+rebuilds its four levels byte for byte as well (`rev1_signoff_1` and
+`release_1_2`). Release
 1.1 is a new base revision of both levels with the RTL of release 1.0:
 
 - Spare cells at both levels, 23 groups of 13 cells in each partition and 23
@@ -81,7 +104,9 @@ strip and the drain unit in the east strip.
 All figures are from the run `release_1_1`, one `make signoff` on a clean
 checkout of commit `f5d3b5d`, unless the row names another run. Its DEFs are
 byte for byte those of the record run `signoff_1_1`, which wrote the rows of
-`runs/signoff.csv` that the release compares with.
+`runs/signoff.csv` that the release compares with. The release run
+`release_1_2` of commit `d04cfb0` rebuilt the same four DEFs byte for byte
+and gave these figures again.
 
 | Target | Limit | Frozen | Kit update ECO |
 |---|---|---|---|
@@ -179,11 +204,16 @@ the clock report, the targets and the ECO's own targets. The hand-off views
 of both designs, with the cluster's constraints, and the integration notes
 are built and written. The metal-only trial of the spares passed the
 sign-off's frozen check with base layers kept and no exception
-(`spare_trial_1`). Metal revision 1 of the ECO top (release 1.2) is signed
-off as mpe_top_rev1 with `--record` and passes `make checks-rev1`
+(`spare_trial_1`). Metal revision 1 of the ECO top was signed off as
+mpe_top_rev1 with `--record` and passed `make checks-rev1`
 (`rev1_signoff_1`); the bench and model run at both revisions, with 100% of
 lines and branches at each, and the 16 hand mutants of the new terms are
-caught.
+caught. Release 1.2, all five designs, was then signed off under the release
+bars in one run from a clean checkout (`release_1_2`), with the project's
+checks passing on every design and the hand-off collected. The sign-off
+command read no row of the pending list in that run: its only rows are the
+project's own three DRC window rows below, under a name that no sign-off
+configuration has.
 
 Open:
 
@@ -204,9 +234,10 @@ Open:
   window with a 2 um halo, in the base and in the revision, stands in: the
   revision adds no marker (`make rev1-drc-windows`, which
   `tests/checks/drc_windows_test.sh` showed failing on an M2 sliver under the
-  minimum width).
-- Release 1.2 has not had its release run: one `make signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout, with the five designs.
+  minimum width). The rows were tried again for release 1.2: the sign-off
+  command is the same version (1.6d) and still draws 240 of the 1,200
+  windows by wire density, and the eight draws that the plan allows were
+  already made, so no further draw was run.
 - The clock trunk has double spacing but the default width on M6 and M7: the
   kit's width table allows no wire between 0.032 and 0.16 um there, and the
   router takes a wider rule as taper.
