@@ -269,8 +269,8 @@ mutant checks at both levels, the partition flow through placement with its
 checks, equivalence and early sign-off, the top placed on the partition's
 placed views with its floorplan check and early sign-off, and the failure
 tests of the project's own checks. `.ci/run` calls it after installing what
-is missing. It passed all 7 steps in 32 minutes on a clean clone of commit
-`f8b4533` (15 cores), with an empty HOME; the later commits change only
+is missing. It passed all 7 steps in 26 minutes on a clean clone of commit
+`aaffe63` (15 cores), with an empty HOME; the later commits change only
 documents.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and signs
