@@ -31,14 +31,12 @@ set memories [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
 set_timing_derate -cell_delay -early 0.90 $memories
 set_timing_derate -cell_delay -late 1.10 $memories
 
-# Hold scan_en in each sign-off mode
+# Hold scan_en low in functional sign-off
 # Functional capture runs with the scan multiplexers and clock-gate test
-# enables off, and shift runs with both on.
+# enables off. In shift scan_en stays free and takes the port budgets below,
+# because it changes between the shift and the capture cycles.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
-}
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # Drivers and loads at the boundary

@@ -28,10 +28,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 if {$mode eq "func"} {
     # Scan is off in functional operation.
     set_case_analysis 0 [get_ports scan_en]
-} else {
-    # Every chain shifts while scan_en is high.
-    set_case_analysis 1 [get_ports scan_en]
 }
+# In shift scan_en stays free and is timed as a port below, because it
+# changes between the shift and the capture cycles.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -111,8 +110,18 @@ if {$mode eq "shift"} {
     set_output_delay {*}$apb_reference -max 2500 $apb_outputs
     set_output_delay {*}$apb_reference -min 0 $apb_outputs
 
-    set_input_delay {*}$core_reference -max 2500 [get_ports scan_en]
-    set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
+    # scan_en reaches scan flops and clock gates of both domains, so it is
+    # timed against both clocks.
+    set scan_enable [get_ports scan_en]
+    set_input_delay {*}$core_reference -max 2500 $scan_enable
+    set_input_delay {*}$core_reference -min 0 $scan_enable
+    set_input_delay {*}$apb_reference -max 2500 -add_delay $scan_enable
+    set_input_delay {*}$apb_reference -min 0 -add_delay $scan_enable
+    # Each register takes scan_en against its own clock. The delay against
+    # the other clock starts no path of that register, and the crossing bound
+    # below would hold such a path to one core period.
+    set_false_path -from [get_clocks apb_clk] -through $scan_enable -to [get_clocks core_clk]
+    set_false_path -from [get_clocks core_clk] -through $scan_enable -to [get_clocks apb_clk]
 }
 
 # Reset inputs

@@ -3,11 +3,13 @@
 # Read the libraries of both corners, the frozen database and the updated layer RC
 proc read_design {} {
     define_corners ss ff
-    foreach lib $::env(ECO_SLOW_LIBS) {
-        read_liberty -corner ss $lib
-    }
-    foreach lib $::env(ECO_FAST_LIBS) {
-        read_liberty -corner ff $lib
+    foreach {corner libs} [list ss $::env(ECO_SLOW_LIBS) ff $::env(ECO_FAST_LIBS)] {
+        foreach lib $libs {
+            read_liberty -corner $corner $lib
+            if {[string match mpe_partition_*.lib [file tail $lib]]} {
+                puts "eco: $corner partition view $lib"
+            }
+        }
     }
     read_db $::env(ECO_START_DB)
     set ::clock_tree_built 1

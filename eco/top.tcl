@@ -4,9 +4,10 @@ source [file join [file dirname [info script]] common.tcl]
 file mkdir $::env(ECO_OUT)
 
 # Read the frozen top under the updated layer RC
-# The partitions' timing comes from the ECO partition's views, read with the
-# libraries; their abstract, whose pins and outline are unchanged, stays the
-# frozen database's.
+# The partitions' timing comes from the clock tree views made from the ECO
+# partition's views, read with the libraries, and the session names them.
+# Their abstract, whose pins and outline are unchanged, stays the frozen
+# database's.
 read_design
 set banned [banned_cells]
 set_dont_use [concat $::env(ECO_DONT_USE) $banned]

@@ -5,9 +5,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Leave scan_en free so that hold repair also covers the scan chains, which
-# functional mode would otherwise leave untimed.
-unset_case_analysis [get_ports scan_en]
+# Free scan_en and give it its hold budget, so that hold repair also covers
+# the scan paths, which functional mode would otherwise leave untimed
+read_sdc [file join [file dirname [info script]] scan_enable.tcl]
 estimate_parasitics -placement
 
 # Bring the top's registers to the partitions' register arrival
