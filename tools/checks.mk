@@ -362,11 +362,11 @@ checks-eco:
 	    CHECK_CLOCK_PARTITION_LAYOUT=$(CHECK_ECO_PARTITION_BUILD)/final.def \
 	    CHECK_CLOCK_TOP_LAYOUT=$(CHECK_ECO_TOP_BUILD)/final.def
 
-# Metal revision 1 of the ECO top, against the ECO top of release 1.1 and
-# with the ECO partition. The inputs are not prerequisites, so that a check
+# Metal revision 1 of the ECO top, against the ECO top of the sign-off
+# record and with the ECO partition. The inputs are not prerequisites, so that a check
 # never starts a build and fails on a missing file instead.
 CHECK_REV1_BUILD ?= $(if $(REV1_BUILD),$(REV1_BUILD),build/mpe_top_rev1)
-CHECK_REV1_RECORD ?= runs/release_1_1.rst
+CHECK_REV1_RECORD ?= runs/signoff_1_3.rst
 CHECK_REV1_BASE ?= $(CHECK_ECO_TOP_BUILD)/final.def
 CHECK_REV1_DEF ?= $(CHECK_REV1_BUILD)/final.def
 CHECK_REV1_NETLIST ?= $(CHECK_REV1_BUILD)/final.v
@@ -374,7 +374,7 @@ CHECK_REV1_BANNED ?= $(CHECK_ECO_BANNED)
 CHECK_REV1_SPARES ?= eco/rev1_spares.txt
 CHECKS_REV1_BUILD ?= build/checks_rev1
 
-# Hold the rebuilt ECO top to the md5 sum in release 1.1's record
+# Hold the rebuilt ECO top to the md5 sum in the sign-off record
 # The sign-off's frozen check proves the revision against this layout, so it
 # must be the one that was integrated and not only a rebuild of it.
 rev1-base:

@@ -44,7 +44,7 @@ eco-partition-views: $(foreach corner,ss tt ff,$(ECO_PARTITION_VIEWS)/mpe_partit
 $(ECO_PARTITION_VIEWS)/mpe_partition_%.lib: $(ECO_PARTITION_DB) $(PARTITION_SDC) flow/partition/views.tcl
 	mkdir -p $(ECO_PARTITION_VIEWS)
 	env VIEW_LIBS="$(call partition_variable,$(partition_corner_$*)_NLDM_LIB_FILES) $(call partition_variable,MEMORY_LIBS)" \
-	    VIEW_DB=$(ECO_PARTITION_DB) VIEW_SDC=$(PARTITION_SDC) VIEW_CORNER=$* VIEW_LIB=$@ \
+	    VIEW_DB=$(ECO_PARTITION_DB) VIEW_SDC=$(PARTITION_SDC) VIEW_CORNER=$* VIEW_LIB=$@ VIEW_LATENCY=$(basename $@).latency \
 	    PLATFORM_DIR=$(KIT_UPDATE) \
 	    $(if $(filter ss,$*),VIEW_LEF=$(ECO_PARTITION_VIEWS)/mpe_partition.lef) \
 	    $(LAYPNR) -threads $(ECO_THREADS) -exit flow/partition/views.tcl 2>&1 | grep -v '^read \|^\[INFO' | tee $(basename $@).log
@@ -68,29 +68,49 @@ $(ECO_PARTITION_BUILD)/final.gds: $(ECO_PARTITION_DB)
 	cp $(ECO_PARTITION_FLOW)/results/asap7/mpe_partition/base/6_final.gds $@
 
 # Top ECO on the frozen top, with the ECO partition's views
+# The top flow reads the partition through its clock tree views (tools/top.mk),
+# so the ECO top gets such views of its own, made from the ECO partition's.
 ECO_TOP_BUILD ?= build/mpe_top_eco
 ECO_TOP_START ?= $(TOP_RESULTS)/6_final.odb
 ECO_TOP_DB := $(ECO_TOP_BUILD)/final.odb
 ECO_TOP_SCRIPTS := eco/common.tcl eco/top.tcl
-ECO_TOP_PARTITION_LIBS := $(foreach corner,ss ff,$(ECO_PARTITION_VIEWS)/mpe_partition_$(corner).lib)
+ECO_TOP_SDC := $(TOP_SDC) flow/top/scan_enable.tcl
+ECO_TOP_CTS_VIEWS := $(abspath $(ECO_TOP_BUILD)/cts_views)
+ECO_TOP_PARTITION_LIBS := $(foreach corner,ss ff,$(ECO_TOP_CTS_VIEWS)/mpe_partition_$(corner).lib)
 eco_top_flow = $(subst PARTITION_GDS=$(TOP_PARTITION_GDS),PARTITION_GDS=$(abspath $(ECO_PARTITION_BUILD)/final.gds),\
     $(subst PARTITION_VIEWS=$(TOP_PARTITION_VIEWS),PARTITION_VIEWS=$(abspath $(ECO_PARTITION_VIEWS)),\
-    $(subst NUM_CORES=$(TOP_THREADS),NUM_CORES=$(ECO_THREADS),$(TOP_ORFS))))
+    $(subst PARTITION_CTS_VIEWS=$(TOP_CTS_VIEWS),PARTITION_CTS_VIEWS=$(ECO_TOP_CTS_VIEWS),\
+    $(subst NUM_CORES=$(TOP_THREADS),NUM_CORES=$(ECO_THREADS),$(TOP_ORFS)))))
 eco_top_variable = $(shell $(eco_top_flow) print-$(1) | sed -n 's/^$(1): //p')
+
+$(ECO_TOP_CTS_VIEWS)/mpe_partition_%.lib: $(ECO_PARTITION_VIEWS)/mpe_partition_%.lib scripts/partition_cts_view.py
+	@mkdir -p $(dir $@)
+	python3 scripts/partition_cts_view.py $< $(basename $<).latency $@
+
+# The partition libraries that the ECO top's and the revision's sessions
+# read, as the flow's settings give them; the step stops unless they are
+# the ECO partition's clock tree views
+eco_top_partition_libs = $(filter %/mpe_partition_ss.lib %/mpe_partition_ff.lib,\
+    $(call eco_top_variable,SLOW_LIB_FILES) $(call eco_top_variable,FAST_LIB_FILES))
+define eco_top_check_libs
+	@test "$(eco_top_partition_libs)" = "$(ECO_TOP_PARTITION_LIBS)" || \
+	    { echo "$@: the session would read the partition as $(eco_top_partition_libs), not $(ECO_TOP_PARTITION_LIBS)"; exit 1; }
+endef
 
 .PHONY: eco-top eco-top-gds
 
-$(ECO_TOP_BUILD)/eco.hash: $(ECO_TOP_START) $(KIT_UPDATE_FILES) $(ECO_TOP_SCRIPTS) $(TOP_SDC) $(ECO_TOP_PARTITION_LIBS) FORCE
+$(ECO_TOP_BUILD)/eco.hash: $(ECO_TOP_START) $(KIT_UPDATE_FILES) $(ECO_TOP_SCRIPTS) $(ECO_TOP_SDC) $(ECO_TOP_PARTITION_LIBS) FORCE
 	$(partition_hash)
 
 eco-top: $(ECO_TOP_DB)
 
 $(ECO_TOP_DB): $(ECO_TOP_BUILD)/eco.hash
+	$(eco_top_check_libs)
 	@echo "eco-top: replacing banned cells, repairing and rerouting $(ECO_TOP_START) with laypnr"
 	env ECO_SLOW_LIBS="$(call eco_top_variable,SLOW_LIB_FILES)" \
 	    ECO_FAST_LIBS="$(call eco_top_variable,FAST_LIB_FILES)" \
 	    ECO_START_DB=$(ECO_TOP_START) \
-	    ECO_SDC=$(TOP_SDC) \
+	    ECO_SDC="$(ECO_TOP_SDC)" \
 	    ECO_LAYER_RC=$(KIT_UPDATE)/setRC.tcl \
 	    ECO_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
 	    ECO_BANNED=$(KIT_UPDATE)/banned_cells.txt \

@@ -46,20 +46,21 @@ REV1_THREADS ?= 6
 
 .PHONY: rev1-eco rev1-gds
 
-$(REV1_BUILD)/eco.hash: $(ECO_TOP_DB) $(KIT_UPDATE_FILES) $(REV1_SCRIPTS) $(TOP_SDC) $(ECO_TOP_PARTITION_LIBS) FORCE
+$(REV1_BUILD)/eco.hash: $(ECO_TOP_DB) $(KIT_UPDATE_FILES) $(REV1_SCRIPTS) $(ECO_TOP_SDC) $(ECO_TOP_PARTITION_LIBS) FORCE
 	$(partition_hash)
 
 rev1-eco: $(REV1_DB)
 
-# The base is first held to release 1.1's record, and the ECO stops on any
+# The base is first held to the sign-off record, and the ECO stops on any
 # difference
 $(REV1_DB): $(REV1_BUILD)/eco.hash
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rev1-base
+	$(eco_top_check_libs)
 	@echo "rev1-eco: rewiring spares of $(ECO_TOP_DB) with laypnr"
 	env ECO_SLOW_LIBS="$(call eco_top_variable,SLOW_LIB_FILES)" \
 	    ECO_FAST_LIBS="$(call eco_top_variable,FAST_LIB_FILES)" \
 	    ECO_START_DB=$(ECO_TOP_DB) \
-	    ECO_SDC=$(TOP_SDC) \
+	    ECO_SDC="$(ECO_TOP_SDC)" \
 	    ECO_LAYER_RC=$(KIT_UPDATE)/setRC.tcl \
 	    ECO_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
 	    ECO_MIN_LAYER=$(call eco_top_variable,MIN_ROUTING_LAYER) \

@@ -9,7 +9,7 @@ TOP_PARTITION_LEF := $(TOP_PARTITION_VIEWS)/mpe_partition.lef
 TOP_PARTITION_LIB := $(TOP_PARTITION_VIEWS)/mpe_partition_ss.lib
 TOP_RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
 TOP_SDC := constraints/mpe_top.sdc
-TOP_CTS_FILES := flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/post_cts.tcl flow/top/report_place.tcl
+TOP_CTS_FILES := flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/post_cts.tcl flow/top/scan_enable.tcl flow/top/report_place.tcl
 TOP_ROUTE_FILES := flow/top/pre_global_route.tcl flow/top/pre_final_report.tcl
 TOP_LAYOUT_FILES := $(filter-out $(TOP_CTS_FILES) $(TOP_ROUTE_FILES) flow/top/ir_early.tcl flow/top/write_def.tcl,\
 	$(wildcard flow/top/*.tcl flow/top/*.mk)) flow/top/report_place.tcl flow/spares.tcl flow/top/spare_groups.txt
