@@ -218,8 +218,10 @@ engine is busy (:doc:`interface`, section Ordering and conflicts), so your
 driver must read ID before it relies on such a write.
 
 * At revision 0, stop offering commands and wait until STATUS bit 0 (busy)
-  reads 0 before any CTRL write. A write while busy fails with PSLVERR and has
-  no effect, also when it only clears enable or writes CTRL's current value.
+  reads 0 before any CTRL write. Read busy only after your last command has
+  been accepted, because a command that is still offered does not count. A
+  write while busy fails with PSLVERR and has no effect, also when it only
+  clears enable or writes CTRL's current value.
 * At revision 1, you can clear enable while the engine is busy to stop the
   command channel. The commands already accepted, including one transferred
   at the edge at which the write takes effect, finish with their operand beats

@@ -172,8 +172,8 @@ unknown, so you must load every codebook again before an ACC uses it.
 Reserved opcode
 ~~~~~~~~~~~~~~~
 
-A command with opcode 3 is accepted and has no effect. It consumes no beat
-and raises no cmd_done.
+A command with opcode 3 is accepted and has no effect. It consumes no beat,
+raises no cmd_done and does not make the engine busy.
 
 Operand stream
 --------------
@@ -298,8 +298,10 @@ a command                            let the write complete. The command is
                                      the next edge until enable is set again
 ===================================  ==========================================
 
-Commands that you send after the command channel has stopped because of a
-waiting DRAIN wait behind it, since the channel is in order.
+A command that cmd_ready holds is accepted at the edge at which the rule that
+holds it stops holding it, or at the next edge. Commands that you send after
+the command channel has stopped because of a waiting DRAIN wait behind it,
+since the channel is in order.
 
 Registers
 ---------
@@ -323,11 +325,14 @@ other               none    PSLVERR, read data zero, no effect
 
 The engine is busy while a command is running or queued, a drain is issuing
 or its beats are not yet all transferred, an accepted operand beat is not yet
-consumed, or an ACC's rows are not yet written. Whether a CTRL write while
-the engine is busy fails depends on the metal revision, as given in section
-Ordering and conflicts. The revision is 0 in releases 1.0 and 1.1 and 1 from
-release 1.2, and :doc:`specification`, section Revision history, gives the
-value of ID in each release. The revision field is read under the same rules
+consumed, or an ACC's rows are not yet written. An ACC counts until the cycle
+in which its cmd_done is high, and a command that is offered but not yet
+accepted does not count. A LOAD counts for 16 core_clk cycles after the edge
+that accepts its last word, or 17 when it has one word. Whether a CTRL write
+while the engine is busy fails depends on the metal revision, as given in
+section Ordering and conflicts. The revision is 0 in releases 1.0 and 1.1
+and 1 from release 1.2, and :doc:`specification`, section Revision history,
+gives the value of ID in each release. The revision field is read under the same rules
 as the rest of ID, also through resets and cut transfers.
 
 The whole 12-bit address is decoded, so an address with bits 1:0 set is an
@@ -348,14 +353,14 @@ cycles with both high until apb_pready is high. apb_prdata and apb_pslverr are
 valid in that last cycle. The register access crosses into the core domain,
 so a transfer always takes several cycles of both clocks. At the
 specification's clocks, while apb_rst_n is high, an access phase ends within
-16 apb_clk cycles, also across a core reset and after an APB reset. With a
-slower core_clk it takes longer, and the first transfer after an APB reset can
-take about twice as long as others, because the request that the reset cut is
-finished first.
+16 apb_clk cycles, also across a core reset and after an APB reset. At other
+clocks an access phase ends within 8 apb_clk cycles plus 8 core_clk cycles,
+and within twice that for the first transfer after an APB reset, because the
+request that the reset cut is finished first.
 
 A transfer that completes with apb_pslverr high has no effect and reads zero.
-A read that completes without it returns the register's value at the
-core_clk edge at which the core side executed it.
+A read that completes without it returns the value that the register holds
+just before the core_clk edge at which the core side executed it.
 
 Resets
 ------
@@ -403,10 +408,13 @@ a command accepted before it, and any result beat and cmd_done that you still
 expected.
 
 A transfer that starts while the APB side sees the core domain in reset
-completes at once with PSLVERR and has no effect. The APB side sees the reset
-late, or not at all when it is short, so the core side also answers every
-request that reaches it during its reset with PSLVERR and does not execute it.
-From 8 apb_clk cycles after core_rst_n rises, transfers are executed again.
+completes with PSLVERR by its second access cycle, or by its fourth when it is
+the first transfer after an APB reset, and has no effect. The APB side sees
+the reset late, or not at all when it is short, so the core side also answers
+every request that reaches it during its reset with PSLVERR and does not
+execute it. From 8 core_clk cycles plus 3 apb_clk cycles after core_rst_n
+rises (8 apb_clk cycles at the specification's clocks), transfers are
+executed again.
 
 A core reset does not clear the core side's acknowledge or its answer. The
 request and acknowledge handshake therefore runs on through the reset, and a
