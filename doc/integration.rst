@@ -63,8 +63,8 @@ SPEF       the level's routed parasitics, for flat timing: the top's without
 SDC        constraints in func mode as the layout tool wrote them after
            routing. The port delays name a port register's clock pin as their
            reference, so they count from the clock's arrival inside the block.
-           The frozen top's leaves scan_en free, as its layout timed the shift
-           paths too; the ECO top's holds scan_en at 0. The shift mode's
+           Each top's leaves scan_en free, with a hold budget against both
+           clocks, since its layout and ECO timed those paths. The shift mode's
            constraints are in ``constraints/``, with MPE_MODE=shift.
            ``mpe_top_cluster.sdc`` holds the constraints that the cluster
            applies to the block in both modes (`Timing model`_)
@@ -452,8 +452,8 @@ extraction rules. The ECO (``eco/``) replaced each banned
 instance on the frozen databases, an XOR2 by an AOI21 fed by a NOR2 of its
 inputs and an XNOR2 by an OAI21 fed by a NAND2, in LVT or RVT, placed the new
 cells with every other cell locked, repaired slew, setup and hold on the
-updated extraction, and rerouted the touched nets. Every register kept its
-name.
+updated extraction, and rerouted the touched nets. The top's ECO timed the
+partitions by the ECO partition's views. Every register kept its name.
 
 The changed instances, from ``make check-eco`` (release_1_1):
 

@@ -324,8 +324,10 @@ Modes
 
 The design has two modes. In func the engine runs at the periods above and
 functional capture is timed. In shift scan_en is 1 and both clock ports run at
-the shift period from the tester. Registers reset through their data
-input, which scan_en bypasses, so the reset ports do not disturb shifting.
+the shift period from the tester. scan_en is timed as an input in shift,
+against both clocks, since it changes between the shift and the capture
+cycles. Registers reset through their data input, which scan_en bypasses, so
+the reset ports do not disturb shifting.
 
 Levels and timing budgets
 -------------------------

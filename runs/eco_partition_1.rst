@@ -40,8 +40,10 @@ ECO top, in part
 ----------------
 
 The frozen top of ``signoff_closing`` then went through its ECO
-(``make eco-top``) on the ECO partition's views, written one corner a
-session. It held 11 XOR2 and XNOR2 in RVT, which became 11 gate pairs, and
+(``make eco-top``). Its session timed the partitions by the frozen
+partition's clock tree views, not by the ECO partition's views, because the
+flow's settings read the partition through those copies and ``make eco-top``
+did not point them at the ECO partition (mended in ``signoff_1_3``). It held 11 XOR2 and XNOR2 in RVT, which became 11 gate pairs, and
 44 nets were rerouted with no repair needed. ``signoff run
 signoff/mpe_top_eco.toml --only slack,ir,frozen,clocks,electrical,routing,placement,macros``
 passed all eight groups, with each partition at the ECO partition's 50.10 mW:

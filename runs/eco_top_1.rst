@@ -3,7 +3,8 @@ First whole sign-off of the ECO top
 
 This run took the whole sign-off of ``signoff/mpe_top_eco.toml`` on the ECO
 top of ``eco_partition_1`` (the frozen top of ``signoff_closing`` after
-``make eco-top``, on the ECO partition's views), at commit ``ebef5b9`` with
+``make eco-top``, whose session read the frozen partition's clock tree views,
+not the ECO partition's, as ``signoff_1_3`` found), at commit ``ebef5b9`` with
 the project's build, not a clean checkout. It ran with ``-j 8`` and without
 ``--record``, in 54 minutes. The project's checks on the ECO hierarchy
 (``make checks-eco``, added at ``59513cc``) then ran on its netlists and its
