@@ -117,11 +117,11 @@ if {$mode eq "shift"} {
     set_input_delay {*}$core_reference -min 0 $scan_enable
     set_input_delay {*}$apb_reference -max 2500 -add_delay $scan_enable
     set_input_delay {*}$apb_reference -min 0 -add_delay $scan_enable
-    # Each register takes scan_en against its own clock. The delay against
-    # the other clock starts no path of that register, and the crossing bound
-    # below would hold such a path to one core period.
-    set_false_path -from [get_clocks apb_clk] -through $scan_enable -to [get_clocks core_clk]
-    set_false_path -from [get_clocks core_clk] -through $scan_enable -to [get_clocks apb_clk]
+    # Each register takes scan_en against its own clock. Against the other
+    # clock its paths are bounded to one shift period instead of the one core
+    # period of the crossings below, which the 2.5 ns budget alone exceeds.
+    set_max_delay -ignore_clock_latency 10000 -from [get_clocks apb_clk] -through $scan_enable -to [get_clocks core_clk]
+    set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -through $scan_enable -to [get_clocks apb_clk]
 }
 
 # Reset inputs

@@ -86,6 +86,22 @@ to = ["u_apb_reset_sync.stages"]
 modes = ["func"]
 reason = "asynchronous APB reset port into its plain-flop synchronizer"
 
+# Reset ports in shift, where scan_en is timed free and the ports also reach
+# the first stages' data inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stages"]
+modes = ["shift"]
+reason = "asynchronous core reset port into its synchronizer, on the scan flop's data input while scan_en is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.stages"]
+modes = ["shift"]
+reason = "asynchronous APB reset port into its synchronizer, on the scan flop's data input while scan_en is low"
+
 # Core reset state seen in the APB domain
 [[crossing]]
 scheme = "synchroniser"
