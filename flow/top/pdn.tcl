@@ -14,8 +14,11 @@ set core [$block getCoreArea]
 set core_x [expr {double([$core xMin]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
 
-# Rails, and M5 and M6 straps at twice the partitions' density, which the clock
-# gates that cluster in the strips and the spine need
+# Rails, and M5 and M6 straps at the partition's M6 pitch
+# The top's own cells draw about 4 mW over the strips and the spine, far less
+# for their area than a partition, so M5 stays wider apart than the
+# partition's 1.08 um. At sign-off (signoff_1_3) they dropped at most 0.75%
+# on VDD and 0.83% on VSS, against 1.28% and 1.25% at the partitions' pins.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
