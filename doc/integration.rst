@@ -118,7 +118,7 @@ Sign-off feeds each bump at nine points on the M9 straps under its pad
 If the cluster's bump map differs, the drop below no longer holds, and the
 top's static drop has to be run again on the real sites.
 
-Static drop, at TT in the workload of the sign-off bench (release_1_1):
+Static drop, at TT in the workload of the sign-off bench (signoff_1_3):
 
 ==================  ===============  ===============  ================
 Design              Partition        Top              Budget
@@ -132,9 +132,12 @@ supply that the specification allows on each rail.
 
 The power figures are estimates. The block draws 402.8 mW at TT in the
 workload (frozen, 404.8 mW after the ECO), of which each partition draws
-49.9 mW (50.1 mW after the ECO), 41.5 mW of it in its five macros. The macros' power is the one assumed
-in the specification, since the kit's memory views have no power data, and
-their timing views are typical only. The drop rests on those figures too.
+49.9 mW (50.1 mW after the ECO), 41.5 mW of it in its five macros
+(signoff_1_3). The macros' figure is the sum of two parts: 22.5 mW of
+internal power, switching and leakage from the kit's memory Liberty, and the
+19 mW (3 mW a codebook and 4 mW an accumulator macro) that the specification
+assumes and the sign-off adds on top. Their timing views are typical only.
+The drop rests on those figures too.
 
 Clocks
 ------
@@ -150,14 +153,14 @@ apb_clk        clock of the APB slave, asynchronous to core_clk, at any ratio
 =============  =====================================================================
 
 The mean insertion delay from each clock port to the top's registers, from
-sign-off and the clock report of release 1.1 (``make checks`` and ``make
+sign-off and the clock report of signoff_1_3 (``make checks`` and ``make
 checks-eco``), is:
 
 =========  ========  ========  ========  ========  ========  ========
 Clock      SS        TT        FF        SS, ECO   TT, ECO   FF, ECO
 =========  ========  ========  ========  ========  ========  ========
-core_clk   317.5 ps  244.7 ps  203.7 ps  322.2 ps  248.3 ps  206.7 ps
-apb_clk    52.4 ps   36.6 ps   28.3 ps   53.1 ps   37.1 ps   28.5 ps
+core_clk   317.9 ps  245.0 ps  203.9 ps  322.7 ps  248.7 ps  207.0 ps
+apb_clk    52.4 ps   36.6 ps   28.3 ps   53.1 ps   37.0 ps   28.5 ps
 =========  ========  ========  ========  ========  ========  ========
 
 Release 1.0 had 442.6 ps at SS for core_clk (449.8 ps after the ECO). The
@@ -165,11 +168,11 @@ trunk is described in :doc:`microarchitecture`, section Core clock trunk. The
 ECO adds about 5 ps at SS, from the kit update's higher wire capacitance on a
 tree that it does not rebuild. The partitions' registers arrive within 8 ps of
 the top's own in every copy, at every corner, before and after the ECO. Flat
-timing gives each copy +4.1 to +6.6 ps at SS and +1.0 to +2.9 ps at FF
-(frozen), and +4.7 to +7.3 ps and +1.3 to +3.3 ps after the ECO. The clock
-report, which measures each partition from an undriven clock pin, gives -3.5
-to -5.8 ps at SS and -1.7 to -3.5 ps at FF (frozen), and -3.2 to -5.4 ps and
--1.5 to -3.4 ps after the ECO. The block's port budgets count from this
+timing gives each copy +3.8 to +5.7 ps at SS and +0.9 to +2.2 ps at FF
+(frozen), and +4.4 to +6.3 ps and +1.1 to +2.5 ps after the ECO. The clock
+report, which measures each partition from an undriven clock pin, gives -4.4
+to -6.1 ps at SS and -2.4 to -3.7 ps at FF (frozen), and -4.0 to -5.8 ps and
+-2.2 to -3.6 ps after the ECO. The block's port budgets count from this
 arrival. Balance the cluster's tree to the block's clock pins with the models'
 clocks at the pins, as `Timing model`_ describes.
 
@@ -249,7 +252,7 @@ shift   1         both clock ports at the shift period, from the tester
 The periods of both modes are in :doc:`specification`, section Clocks.
 Capture cycles are run in func. The reset ports do not disturb shifting.
 
-The chains traced in the routed netlists (release_1_1, ``make check-scan``)
+The chains traced in the routed netlists (signoff_1_3, ``make check-scan``)
 are the same in the frozen design and the ECO:
 
 ===================  ==========  ==============  ==========
@@ -290,26 +293,26 @@ The worst slack of each edge, flat through both levels on the sign-off
 parasitics in func mode under the cluster's constraints (``make
 port-timing``), with the same budgets but counted from the edge at the clock
 pin, as a parent that reads the timing model sees them (ECO, run
-``release_1_1``):
+``signoff_1_3``):
 
 =============  ====================  =====================  =====================  =====================
 Edge           Input setup, SS       Input hold, FF         Output setup, SS       Output hold, FF
 =============  ====================  =====================  =====================  =====================
-west           +469.1 ps             -174.4 ps              -84.5 ps               +254.8 ps
-east           +507.6 ps             -149.0 ps              -103.3 ps              +244.9 ps
-south, APB     +2414.6 ps            -1.1 ps                +2466.2 ps             +75.4 ps
-south, scan    --                    -170.3 ps              --                     +69.8 ps
+west           +468.2 ps             -172.8 ps              -84.4 ps               +254.8 ps
+east           +507.9 ps             -149.0 ps              -108.2 ps              +245.4 ps
+south, APB     +2414.8 ps            -1.1 ps                +2466.0 ps             +75.4 ps
+south, scan    --                    -174.7 ps              --                     +69.8 ps
 =============  ====================  =====================  =====================  =====================
 
 Counted from the port, the block's inputs are captured and its outputs
-launched one insertion delay late (322.2 ps at SS and 206.7 ps at FF for
+launched one insertion delay late (322.7 ps at SS and 207.0 ps at FF for
 core_clk), which moves setup slack from the outputs to the inputs and turns
 the inputs' zero minimum delay into a hold miss. With the cluster's tree
 balanced to the model's insertion delay, the slack is that of sign-off, which
 passes at every port. Read against the budgets, an input may arrive its budget
-plus its setup slack after the edge at the clock port (969.1 ps on the west
+plus its setup slack after the edge at the clock port (968.2 ps on the west
 edge at SS), and an output is valid the period less its budget less its setup
-slack after it (695.5 ps on the west edge at SS). The frozen design's figures
+slack after it (695.4 ps on the west edge at SS). The frozen design's figures
 are within 29 ps of these. Release 1.0's insertion delay of 449.8 ps gave the
 west edge +586.6 ps and -242.5 ps (``top_model_2``); the trunk moved about
 120 ps of that back to the outputs.
@@ -379,10 +382,10 @@ both edges and in each mode and corner. It
 prints the margin of each port and fails where the model is optimistic by
 more than 1 ps, or where a port, a path or an arc is present on one side
 only. The margin is flat less model slack, so it is positive where the model
-asks more. In release 1.1 (``release_1_1``) all ten models pass, five a
-design, with a smallest margin of +0.2 ps in every check but one at +0.1 ps
-(scan_out[32] in the frozen shift model at SS), which is the fit's guard
-after rounding. The table below is the first run of the models, on the
+asks more. In signoff_1_3 all fifteen models pass, five for each of the
+frozen design, the ECO and metal revision 1, with a smallest margin of
++0.2 ps in every check but one at +0.1 ps (scan_out[32] in the frozen shift
+model at SS), which is the fit's guard after rounding. The table below is the first run of the models, on the
 layouts of release 1.0 (``top_model_2``). Every port group (op\_, cmd\_,
 res\_, apb_p, scan\_ and the resets) had a smallest margin of +0.2 ps
 there, and the last two columns give the smallest margin of the model as the
@@ -455,7 +458,7 @@ cells with every other cell locked, repaired slew, setup and hold on the
 updated extraction, and rerouted the touched nets. The top's ECO timed the
 partitions by the ECO partition's views. Every register kept its name.
 
-The changed instances, from ``make check-eco`` (release_1_1):
+The changed instances, from ``make check-eco`` (signoff_1_3):
 
 ==============  =======  =======  =======  =======  ===========
 Level           Added    Removed  Resized  Moved    Banned left
@@ -473,12 +476,12 @@ resized, moved, removed or wired. The outline, the pins and their order, and
 the place and orientation of every macro are those of the frozen design.
 
 ==============================  ================  ================
-Figure (release_1_1)            Frozen            ECO
+Figure (signoff_1_3)            Frozen            ECO
 ==============================  ================  ================
 Partition setup SS / hold FF    +36.6 / +11.0 ps  +11.5 / +11.0 ps
-Top setup SS / hold FF          +138.8 / +9.7 ps  +133.4 / +9.9 ps
+Top setup SS / hold FF          +138.5 / +9.9 ps  +132.7 / +10.1 ps
 Partition cells                 23,219            24,398
-Top cells                       10,504            10,515
+Top cells                       10,503            10,514
 SLVT, partition / all levels    16.2% / 15.3%     11.3% / 10.7%
 Partition power (TT, workload)  49.9 mW           50.1 mW
 ==============================  ================  ================
@@ -497,13 +500,13 @@ Every cell keeps its master and place, fill included (``make rev1-eco`` in
 ``rev1_signoff_1``). The sign-off's frozen check of mpe_top_rev1 holds the
 ports, placement, base layers, pins, pin order and outline to the ECO top with
 no exception, and the flow first holds the rebuilt ECO top to the md5 sum of
-release 1.1's final DEF (``make rev1-base``). The logic is described in
+its final DEF in the sign-off record (``make rev1-base``). The logic is described in
 :doc:`microarchitecture`, section Metal revision 1.
 
 ``make checks-rev1`` reports the change as spare cells used, by master, and
 nets rerouted, and fails unless cells added, removed, resized and moved are
 all zero. It holds the spares that the change uses to the change's own list
-and every other spare to the layout of release 1.1. It also runs the checks
+and every other spare to the ECO top's layout. It also runs the checks
 of ``make checks-eco`` on the revision, so the timing models of the revision
 are written again and compared with flat timing, and the new core_clk paths
 are timed flat at SS and FF in func and shift.
@@ -528,8 +531,9 @@ Not run, or run in part:
 * DRC covers 240 of the top's 1,200 windows of 10 um and 36 of the
   partition's 121 in each draw, as the sign-off command draws them. LVS
   traces metal and vias to the cells' pins; the kit has no device-level deck.
-* The memories have typical timing views only, and their power is assumed,
-  so every path through them, the power and the drop are estimates.
+* The memories have typical timing views only, and 19 mW of each
+  partition's macro power is assumed on top of their Liberty's, so every path
+  through them, the power and the drop are estimates.
 * No test patterns and no fault coverage: the scan chains are only shifted.
 * The top's models are checked at the block's pins only, with the drivers
   and loads of the cluster constraints. The fit is exact at that point, and
