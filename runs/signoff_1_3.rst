@@ -116,7 +116,9 @@ hold to apb_clk                             +496.2 ps           +284.6 ps
 bound against the other clock, 10 ns        +6,440.9 ps         +6,876.3 ps
 ==========================================  ==================  ==================
 
-Inside the partition, the same reading on its sign-off database gives scan_en
+On the ECO top's sign-off database the same reading gives +6,350.5 ps of
+setup at SS and +124.9 ps of hold at FF. Inside the partition, the same
+reading on its sign-off database gives scan_en
 a setup slack of at least +3,618.1 ps (SS) and a hold slack of at least
 +30.7 ps (FF, at u_lane_0.aligned_value[80]).
 
@@ -180,13 +182,40 @@ pitch. From the top sign-off's ``ir/VDD.voltage.csv`` and
 0.752% on VDD and 0.825% on VSS, and the partitions' pins 1.282% and 1.254%.
 The comment now says so, and the pitch is unchanged.
 
+DRC windows of metal revision 1
+-------------------------------
+
+The revision's new metal lies in the same 8 windows as in release 1.2, with
+the same pieces. The sign-off's own draw judged three of them. The window
+clips of seeds 1 to 7 were then read from draws stopped once their clips were
+written, each on one core. Every seed's clips held window 3,0, seed 2's
+also 2,1, and none held 1,1, 1,2 or 2,2, so seed 2 alone ran whole (three
+cores, 3,456 s) and passed. ``make rev1-drc-windows
+REV1_DRC_SEEDS=2 REV1_DRC_SAMPLES="1 3 4 5 6 7"`` gave:
+
+.. code-block:: text
+
+   draw build/mpe_top_rev1/signoff: drc pass, 240 clips, new-metal windows in its clips: 1,0 2,0 4,0
+   draw build/mpe_top_rev1/drc_seed2: drc pass, 240 clips, new-metal windows in its clips: 1,0 2,0 2,1 3,0 4,0
+   draw build/mpe_top_rev1/drc_seed1: drc stopped, 240 clips, new-metal windows in its clips: 1,0 2,0 3,0 4,0
+   (seeds 3 to 7 the same as seed 1)
+   stand-in 1,1: the flow's deck finds 10964 markers in the base, 10964 in the revision, 0 added
+   stand-in 1,2: the flow's deck finds 9345 markers in the base, 9345 in the revision, 0 added
+   stand-in 2,2: the flow's deck finds 9187 markers in the base, 9187 in the revision, 0 added
+   drc windows: PASS (5 of 8 windows judged by a passing draw)
+
+Windows 1,1, 1,2 and 2,2 of the west strip stay in ``signoff/pending`` as the
+project's own rows, with reasons that start with ``tool:`` and now name these
+draws. The sign-off command is the same version (1.6d) and still draws its
+windows by wire density.
+
 What failed or went unchecked
 -----------------------------
 
 * The first record run, stopped after its top sign-off failed the two checks
   above.
-* Only the sign-off's own DRC draw has judged metal revision 1's windows in
-  this run. Seeds 1 and 2 run apart from it (``make rev1-drc-draws``).
+* Three windows with new metal of metal revision 1 are judged by no sign-off
+  draw, as below.
 * No release run of this commit was made before this record was written.
 
 Final DEFs

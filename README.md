@@ -7,6 +7,34 @@ into per-group codebooks and activations as FP16. The engine accumulates a
 cycle, on ASAP7 at 900 MHz. It is built as one top level (mpe_top) and eight
 copies of one hardened partition (mpe_partition), with 40 SRAM macros.
 
+**Sign-off 1.3 signs off all five designs of release 1.2 again, at commit
+`252ab25`, after two faults in the flow and the constraints were mended.**
+The kit update ECO of the top and metal revision 1 now time the partitions
+by the ECO partition's views, where they read the frozen partition's before,
+and shift mode times scan_en at both levels, where both held it constant
+before. The RTL is release 1.2's. One `make signoff SIGNOFF_FLAGS=--record`
+(run `signoff_1_3`, record in [runs/signoff_1_3.rst](runs/signoff_1_3.rst))
+passed all 30 steps in 92 minutes and wrote `runs/signoff.csv`:
+
+| Design | Verdict | Setup SS / hold FF | Drop VDD / VSS | Power, TT workload |
+|---|---|---|---|---|
+| mpe_partition (frozen) | PASS, 28 checks | +36.6 / +11.0 ps | 0.39% / 0.37% | 49.9 mW |
+| mpe_top (frozen) | PASS, 29 checks | +138.5 / +9.9 ps | 1.28% / 1.25% | 402.8 mW |
+| mpe_partition_eco | PASS, 29 checks | +11.5 / +11.0 ps | 0.39% / 0.37% | 50.1 mW |
+| mpe_top_eco | PASS, 30 checks | +132.7 / +10.1 ps | 1.29% / 1.26% | 404.8 mW |
+| mpe_top_rev1 | PASS, 30 checks | +132.7 / +10.1 ps | 1.29% / 1.26% | 404.8 mW |
+
+The record check is not applicable under `--record`, so each design has one
+check fewer than under `--release`. The partitions' DEFs are release 1.2's
+byte for byte. The three tops differ from release 1.2's in 61 instances (57
+hold buffers, a NOR2 and two scan flops in another size, and one hold buffer
+fewer), because the repair after the clock tree now also times scan_en and
+took the other hold misses in another order. Every scan_en path in shift meets timing with at
+least +119.6 ps of hold slack. `make checks`, `make checks-eco` and `make
+checks-rev1` passed 14 of 14 each, and `make handoff` collected the views.
+Metal revision 1's DRC windows were drawn again on its new layout, with
+the same three windows left to the flow's own deck (see Open).
+
 **Release 1.2 is commit `d04cfb0`: metal revision 1 of the ECO top.** It
 changes the rule for a CTRL write while the engine is busy: the write fails with PSLVERR only if it would change format or index width,
 and otherwise completes and takes effect, so software can clear enable to
@@ -101,27 +129,26 @@ strip and the drain unit in the east strip.
 
 ## Targets and results
 
-All figures are from the run `release_1_1`, one `make signoff` on a clean
-checkout of commit `f5d3b5d`, unless the row names another run. Its DEFs are
-byte for byte those of the record run `signoff_1_1`, which wrote the rows of
-`runs/signoff.csv` that the release compares with. The release run
-`release_1_2` of commit `d04cfb0` rebuilt the same four DEFs byte for byte
-and gave these figures again.
+All figures are from the record run `signoff_1_3`, one `make signoff
+SIGNOFF_FLAGS=--record` in the project's folder at commit `252ab25`, unless
+the row names another run. It wrote the rows of `runs/signoff.csv` that a
+release run compares with.
 
 | Target | Limit | Frozen | Kit update ECO |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS, --release | PASS, 29 checks | PASS, 30 checks |
-| Sign-off, top | SIGNOFF PASS, --release | PASS, 30 checks | PASS, 31 checks |
+| Sign-off, partition | SIGNOFF PASS, --release | PASS, 28 checks with --record | PASS, 29 checks with --record |
+| Sign-off, top | SIGNOFF PASS, --release | PASS, 29 checks with --record | PASS, 30 checks with --record |
 | Sustained rate (workload) | >= 63.9 MACs a cycle | 64.0 | 64.0 |
 | Operand latency | <= 14 cycles | 13 | 13 |
 | Drain latency | <= 9 cycles | 7 | 7 |
 | Lines and branches covered | >= 90% | 100%, 100% at both levels | the same |
 | Mutants caught, all / control | >= 85% / 70% | top 29 of 30 / 20 of 20; partition 29 of 30 / 18 of 20 | the same |
 | Partition setup / hold | >= 0 at SS / FF | +36.6 ps / +11.0 ps | +11.5 ps / +11.0 ps |
-| Top setup / hold | >= 0 at SS / FF | +138.8 ps / +9.7 ps | +133.4 ps / +9.9 ps |
-| Flat setup / hold between registers | >= 0 | +35.7 ps / +9.7 ps | +10.6 ps / +9.9 ps |
-| core_clk insertion delay at SS, top's registers | <= 360 ps (442.6 ps in release 1.0) | 317.5 ps | 322.2 ps |
-| Clock offset of each partition copy less the top's registers (flat) | within 20 ps at SS and FF | +4.1 to +6.6 ps at SS, +1.0 to +2.9 ps at FF | +4.7 to +7.3 ps at SS, +1.3 to +3.3 ps at FF |
+| Top setup / hold | >= 0 at SS / FF | +138.5 ps / +9.9 ps | +132.7 ps / +10.1 ps |
+| scan_en in shift, top, setup / hold | >= 0 at SS / FF | +6,383.4 ps / +119.6 ps | +6,350.5 ps / +124.9 ps |
+| Flat setup / hold between registers | >= 0 | +35.7 ps / +9.9 ps | +10.6 ps / +10.1 ps |
+| core_clk insertion delay at SS, top's registers | <= 360 ps (442.6 ps in release 1.0) | 317.9 ps | 322.7 ps |
+| Clock offset of each partition copy less the top's registers (flat) | within 20 ps at SS and FF | +3.8 to +5.7 ps at SS, +0.9 to +2.2 ps at FF | +4.4 to +6.3 ps at SS, +1.1 to +2.5 ps at FF |
 | Top model against flat, every port, func and shift, SS and FF | never optimistic by more than 1 ps | +0.1 ps smallest margin, 5 of 5 models | +0.2 ps smallest margin, 5 of 5 models |
 | Partition static drop | <= 0.5% | 0.39% VDD, 0.37% VSS | 0.39% VDD, 0.37% VSS |
 | Top static drop | <= 1.5%, and <= 1.40% for the kit update | 1.28% VDD, 1.25% VSS | 1.29% VDD, 1.26% VSS |
@@ -131,12 +158,13 @@ and gave these figures again.
 | Partition utilization, routed | 53% | 54.4% | 54.9% |
 | Channels and spine | <= 12 um | 11.98 um, 11.88 um | the same |
 | Outline | die 10,655 um2 and 116,000 um2 | 103.22 x 103.22 um and 500 x 232 um | unchanged |
-| Cells, all levels | planned: the measured size | 196,256 (8 x 23,219 + 10,504) | 205,699 (8 x 24,398 + 10,515) |
-| Own cells and spare cells | spares reported apart | partition 22,920 + 299, top 10,205 + 299 | spares unchanged |
+| Cells, all levels | planned: the measured size | 196,255 (8 x 23,219 + 10,503) | 205,698 (8 x 24,398 + 10,514) |
+| Own cells and spare cells | spares reported apart | partition 22,920 + 299, top 10,204 + 299 | spares unchanged |
 | Spare cells within reach | partition 20 um, strips and spine 40 um (x plus y) | 17.9 um, 27.9 um | the same |
 
 The drop, the power and every path through the memories rest on the kit's
-typical-only memory views and the assumed macro power, so they are
+typical-only memory views and on 19 mW of assumed macro power a partition,
+which the sign-off adds to the memories' Liberty power (22.5 mW), so they are
 estimates. The requirements estimated 24,000 cells a partition, 16,000 at the
 top and 208,000 in all. LANES is at 4, the largest value they accept, so the
 planned size is the measured one, and nothing is added to reach the estimate
@@ -155,7 +183,7 @@ out of every repair. Outlines, pins, pin order, macro placement and every
 spare stay as they were, which the sign-off's frozen check, `make check-eco`
 and `make check-spares` in `make checks-eco` confirm.
 
-Changed instances, from `make check-eco` in `release_1_1`:
+Changed instances, from `make check-eco` in `signoff_1_3`:
 
 | Level | Added | Removed | Resized | Moved | Banned left |
 |---|---|---|---|---|---|
@@ -210,10 +238,13 @@ mpe_top_rev1 with `--record` and passed `make checks-rev1`
 lines and branches at each, and the 16 hand mutants of the new terms are
 caught. Release 1.2, all five designs, was then signed off under the release
 bars in one run from a clean checkout (`release_1_2`), with the project's
-checks passing on every design and the hand-off collected. The sign-off
-command read no row of the pending list in that run: its only rows are the
-project's own three DRC window rows below, under a name that no sign-off
-configuration has.
+checks passing on every design and the hand-off collected. Sign-off 1.3
+(`signoff_1_3`) then signed off all five designs again with `--record`, after
+the ECO of the top and metal revision 1 were made to read the ECO
+partition's views and shift mode was made to time scan_en at both levels,
+with the project's checks passing on every design. The sign-off command reads
+no row of the pending list: its only rows are the project's own DRC window
+rows below, under a name that no sign-off configuration has.
 
 Open:
 
@@ -227,17 +258,17 @@ Open:
   traces metal and vias to the cells' pins, as the kit has no device-level
   deck.
 - Metal revision 1: windows 1,1, 1,2 and 2,2 of the die's DRC grid (x 10 to
-  30 um, y 9.7 to 29.0 um, in the west strip) hold new metal, and none of eight
-  sign-off draws (its own and seeds 1 to 7) reaches them, since the command
-  draws windows by wire density. They stand in `signoff/pending` with a
-  reason that starts with `tool:`. The flow's own DRC deck on clips of each
-  window with a 2 um halo, in the base and in the revision, stands in: the
-  revision adds no marker (`make rev1-drc-windows`, which
-  `tests/checks/drc_windows_test.sh` showed failing on an M2 sliver under the
-  minimum width). The rows were tried again for release 1.2: the sign-off
-  command is the same version (1.6d) and still draws 240 of the 1,200
-  windows by wire density, and the eight draws that the plan allows were
-  already made, so no further draw was run.
+  30 um, y 9.7 to 29.0 um, in the west strip) hold new metal, and none of
+  eight sign-off draws reaches them, since the command draws windows by wire
+  density. They stand in `signoff/pending` with a reason that starts with
+  `tool:`. The flow's own DRC deck on clips of each window with a 2 um halo,
+  in the base and in the revision, stands in: the revision adds no marker
+  (`make rev1-drc-windows`, which `tests/checks/drc_windows_test.sh` showed
+  failing on an M2 sliver under the minimum width). The rows were tried again
+  on the new layout of sign-off 1.3: the command is the same version (1.6d),
+  and of its own draw, seed 2 run whole and the clips of seeds 1 and 3 to 7,
+  none reaches the three windows, while the other five are judged by passing
+  draws.
 - The clock trunk has double spacing but the default width on M6 and M7: the
   kit's width table allows no wire between 0.032 and 0.16 um there, and the
   router takes a wider rule as taper.
