@@ -515,16 +515,17 @@ What was run and what was not
 -----------------------------
 
 Run, in one ``make signoff`` from a clean checkout at the release commit
-(release_1_1): the whole sign-off of all four designs, each SIGNOFF PASS with
+(release_1_3): the whole sign-off of all five designs, each SIGNOFF PASS with
 ``--release``; two further DRC draws of the ECO partition; the project's
-checks on both designs (four-state reset on the RTL and on the routed
-netlists, scan shift through all 36 chains, the spare cells, flat timing of
-both levels at SS, TT and FF in both modes with the clock offset of each
-partition, the top's models against flat timing in both modes, port timing,
-the clock report and the targets); the ECO's target check; and the hand-off
-views. The metal-only trial of the spares (``make spare-trial``) and the two
-further DRC draws of the ECO top (``make eco-top-drc-draws``) ran apart, on
-the same ECO databases.
+checks on the frozen design, the ECO and metal revision 1 (four-state reset
+on the RTL and on the routed netlists, scan shift through all 36 chains, the
+spare cells, flat timing of both levels at SS, TT and FF in both modes with
+the clock offset of each partition, the top's models against flat timing in
+both modes, port timing, the clock report and the targets); the ECO's target
+check; and the hand-off views. The metal-only trial of the spares (``make
+spare-trial``) ran apart on the same ECO partition. The two further DRC draws
+of the ECO top (``make eco-top-drc-draws``) ran on release 1.1's ECO top and
+not on release 1.3's, which differs from it in 61 instances.
 
 Not run, or run in part:
 
@@ -548,10 +549,9 @@ Not run, or run in part:
 * Four mutants survive the testbench (top #20, partition #6, #95 and #107),
   each argued in the document on surviving mutants.
 
-The list above is that of release 1.1. Metal revision 1 is judged by its own
-sign-off (``make rev1-signoff``), its checks (``make checks-rev1``) and its
-DRC draws. The record of release 1.2, from the runs ``rev1_signoff_1`` and
-``release_1_2`` (the release run, SIGNOFF PASS at all five designs), gives
-what they ran, the windows that hold new metal and the draw that judged
-each: three of the eight were judged by no sign-off draw, and the flow's own
-DRC of those windows stands in for them.
+Metal revision 1 is judged by its own sign-off (``make rev1-signoff``), its
+checks (``make checks-rev1``) and its DRC draws. The record of sign-off 1.3
+(``signoff_1_3``, with the release run ``release_1_3``) gives the windows that
+hold new metal and the draw that judged each: three of the eight were judged
+by no sign-off draw, and the flow's own DRC of those windows stands in for
+them.

@@ -34,4 +34,5 @@ release_1_1                all four   release      +11.5      0          +9.7   
 rev1_signoff_1             top        metal-only   +133.4     0          +9.9        --           0      116,000 die
 release_1_2                all five   release      +11.5      0          +9.7        0            0      116,000 die
 signoff_1_3                all five   record       +11.5      0          +9.9        0            0      116,000 die
+release_1_3                all five   release      +11.5      0          +9.9        0            0      116,000 die
 =========================  =========  ===========  =========  =========  ==========  ===========  =====  ======================

@@ -182,6 +182,30 @@ pitch. From the top sign-off's ``ir/VDD.voltage.csv`` and
 0.752% on VDD and 0.825% on VSS, and the partitions' pins 1.282% and 1.254%.
 The comment now says so, and the pitch is unchanged.
 
+Release run
+-----------
+
+The release run ``release_1_3`` was one ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of ``8f8c37e`` (the record's commit with
+``runs/signoff.csv`` and the grid comment), beside the project's folder so
+that the lock check ran too, with ``build/`` a link to an empty folder. All
+30 steps passed in 93 minutes (5,577 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS mpe_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mpe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mpe_partition_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mpe_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS mpe_top_rev1: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff steps: 30 passed, 0 failed of 30
+
+The lock and record checks passed at all five designs, and ``make checks``,
+``make checks-eco`` and ``make checks-rev1`` passed 14 of 14 each. The five
+final DEFs equal the record run's byte for byte (the four sums below and the
+revision's), and so does the revision's change picture, so the DRC draws and
+the figures of this record hold for the release.
+
 DRC windows of metal revision 1
 -------------------------------
 
@@ -216,7 +240,6 @@ What failed or went unchecked
   above.
 * Three windows with new metal of metal revision 1 are judged by no sign-off
   draw, as below.
-* No release run of this commit was made before this record was written.
 
 Final DEFs
 ----------

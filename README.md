@@ -7,33 +7,38 @@ into per-group codebooks and activations as FP16. The engine accumulates a
 cycle, on ASAP7 at 900 MHz. It is built as one top level (mpe_top) and eight
 copies of one hardened partition (mpe_partition), with 40 SRAM macros.
 
-**Sign-off 1.3 signs off all five designs of release 1.2 again, at commit
-`252ab25`, after two faults in the flow and the constraints were mended.**
+**Release 1.3 is commit `8f8c37e`: the five designs of release 1.2, signed
+off again after two faults in the flow and the constraints were mended.**
 The kit update ECO of the top and metal revision 1 now time the partitions
 by the ECO partition's views, where they read the frozen partition's before,
 and shift mode times scan_en at both levels, where both held it constant
 before. The RTL is release 1.2's. One `make signoff SIGNOFF_FLAGS=--record`
-(run `signoff_1_3`, record in [runs/signoff_1_3.rst](runs/signoff_1_3.rst))
-passed all 30 steps in 92 minutes and wrote `runs/signoff.csv`:
+at `252ab25` (run `signoff_1_3`, record in
+[runs/signoff_1_3.rst](runs/signoff_1_3.rst)) wrote `runs/signoff.csv`, and
+one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+`8f8c37e` (run `release_1_3`) rebuilt every level, gave the same five DEFs
+byte for byte and SIGNOFF PASS under the release bars at all five designs,
+each compared with its rows of the record. All 30 steps passed in 93
+minutes:
 
 | Design | Verdict | Setup SS / hold FF | Drop VDD / VSS | Power, TT workload |
 |---|---|---|---|---|
-| mpe_partition (frozen) | PASS, 28 checks | +36.6 / +11.0 ps | 0.39% / 0.37% | 49.9 mW |
-| mpe_top (frozen) | PASS, 29 checks | +138.5 / +9.9 ps | 1.28% / 1.25% | 402.8 mW |
-| mpe_partition_eco | PASS, 29 checks | +11.5 / +11.0 ps | 0.39% / 0.37% | 50.1 mW |
-| mpe_top_eco | PASS, 30 checks | +132.7 / +10.1 ps | 1.29% / 1.26% | 404.8 mW |
-| mpe_top_rev1 | PASS, 30 checks | +132.7 / +10.1 ps | 1.29% / 1.26% | 404.8 mW |
+| mpe_partition (frozen) | PASS, 29 checks | +36.6 / +11.0 ps | 0.39% / 0.37% | 49.9 mW |
+| mpe_top (frozen) | PASS, 30 checks | +138.5 / +9.9 ps | 1.28% / 1.25% | 402.8 mW |
+| mpe_partition_eco | PASS, 30 checks | +11.5 / +11.0 ps | 0.39% / 0.37% | 50.1 mW |
+| mpe_top_eco | PASS, 31 checks | +132.7 / +10.1 ps | 1.29% / 1.26% | 404.8 mW |
+| mpe_top_rev1 | PASS, 31 checks | +132.7 / +10.1 ps | 1.29% / 1.26% | 404.8 mW |
 
-The record check is not applicable under `--record`, so each design has one
-check fewer than under `--release`. The partitions' DEFs are release 1.2's
-byte for byte. The three tops differ from release 1.2's in 61 instances (57
-hold buffers, a NOR2 and two scan flops in another size, and one hold buffer
-fewer), because the repair after the clock tree now also times scan_en and
-took the other hold misses in another order. Every scan_en path in shift meets timing with at
+To build release 1.3, check out `8f8c37e` in a clean clone and run `make
+signoff` there. The partitions' DEFs are release 1.2's byte for byte. The
+three tops differ from release 1.2's in 61 instances (57 hold buffers, a NOR2
+and two scan flops in another size, and one hold buffer fewer), because the
+repair after the clock tree now also times scan_en and took the other hold
+misses in another order. Every scan_en path in shift meets timing with at
 least +119.6 ps of hold slack. `make checks`, `make checks-eco` and `make
-checks-rev1` passed 14 of 14 each, and `make handoff` collected the views.
-Metal revision 1's DRC windows were drawn again on its new layout, with
-the same three windows left to the flow's own deck (see Open).
+checks-rev1` passed 14 of 14 each in both runs, and `make handoff` collected
+the views. Metal revision 1's DRC windows were drawn again on its new layout,
+with the same three windows left to the flow's own deck (see Open).
 
 **Release 1.2 is commit `d04cfb0`: metal revision 1 of the ECO top.** It
 changes the rule for a CTRL write while the engine is busy: the write fails with PSLVERR only if it would change format or index width,
@@ -96,10 +101,10 @@ level and gave SIGNOFF PASS under the release bars for all four designs: the
 frozen partition, the frozen top, and the kit update ECO of each, with the
 project's own checks passing on both designs (run `release_1_1`). All 22
 steps of that run passed in 153 minutes. To build release 1.1, check out
-`f5d3b5d` in a clean clone and run `make signoff` there; the current commit
-rebuilds its four levels byte for byte as well (`rev1_signoff_1` and
-`release_1_2`). Release
-1.1 is a new base revision of both levels with the RTL of release 1.0:
+`f5d3b5d` in a clean clone and run `make signoff` there; release 1.2 rebuilt
+its four levels byte for byte (`rev1_signoff_1` and `release_1_2`), and
+release 1.3 rebuilds its two partitions so. Release 1.1 is a new base
+revision of both levels with the RTL of release 1.0:
 
 - Spare cells at both levels, 23 groups of 13 cells in each partition and 23
   at the top, fixed in the floorplan and kept from every repair and from the
@@ -131,13 +136,14 @@ strip and the drain unit in the east strip.
 
 All figures are from the record run `signoff_1_3`, one `make signoff
 SIGNOFF_FLAGS=--record` in the project's folder at commit `252ab25`, unless
-the row names another run. It wrote the rows of `runs/signoff.csv` that a
-release run compares with.
+the row names another run. It wrote the rows of `runs/signoff.csv`, and the
+release run `release_1_3` of commit `8f8c37e` rebuilt the same five DEFs
+byte for byte and passed the record check against them.
 
 | Target | Limit | Frozen | Kit update ECO |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS, --release | PASS, 28 checks with --record | PASS, 29 checks with --record |
-| Sign-off, top | SIGNOFF PASS, --release | PASS, 29 checks with --record | PASS, 30 checks with --record |
+| Sign-off, partition | SIGNOFF PASS, --release | PASS, 29 checks (`release_1_3`) | PASS, 30 checks (`release_1_3`) |
+| Sign-off, top | SIGNOFF PASS, --release | PASS, 30 checks (`release_1_3`) | PASS, 31 checks (`release_1_3`) |
 | Sustained rate (workload) | >= 63.9 MACs a cycle | 64.0 | 64.0 |
 | Operand latency | <= 14 cycles | 13 | 13 |
 | Drain latency | <= 9 cycles | 7 | 7 |
@@ -238,25 +244,27 @@ mpe_top_rev1 with `--record` and passed `make checks-rev1`
 lines and branches at each, and the 16 hand mutants of the new terms are
 caught. Release 1.2, all five designs, was then signed off under the release
 bars in one run from a clean checkout (`release_1_2`), with the project's
-checks passing on every design and the hand-off collected. Sign-off 1.3
-(`signoff_1_3`) then signed off all five designs again with `--record`, after
-the ECO of the top and metal revision 1 were made to read the ECO
-partition's views and shift mode was made to time scan_en at both levels,
-with the project's checks passing on every design. The sign-off command reads
+checks passing on every design and the hand-off collected. After the ECO
+of the top and metal revision 1 were made to read the ECO partition's views
+and shift mode was made to time scan_en at both levels, the record run
+`signoff_1_3` and the release run `release_1_3` of release 1.3 signed off all
+five designs again, the second under the release bars from a clean checkout,
+with the project's checks passing on every design in both. The sign-off command reads
 no row of the pending list: its only rows are the project's own DRC window
 rows below, under a name that no sign-off configuration has.
 
 Open:
 
 - The drop, the power and every path through the memories rest on the kit's
-  typical-only memory views and the assumed macro power, so they are
-  estimates.
+  typical-only memory views and on the 19 mW of macro power a partition that
+  the specification assumes, so they are estimates.
 - DRC ran on 240 of each top's 1,200 windows of 10 um, as the sign-off command
   draws them, and on 36 of each partition's 121. Two more draws (seeds 1 and
-  2) passed at the ECO partition and at the ECO top, where each took about
-  eight core-hours and ran apart from `make signoff` on the same layout. LVS
-  traces metal and vias to the cells' pins, as the kit has no device-level
-  deck.
+  2) passed at the ECO partition in `release_1_3`. At the ECO top they passed
+  on release 1.1's layout, each in about eight core-hours apart from `make
+  signoff`, and were not run again on release 1.3's, whose top differs in 61
+  instances; only the sign-off's own draw judged it. LVS traces metal and vias
+  to the cells' pins, as the kit has no device-level deck.
 - Metal revision 1: windows 1,1, 1,2 and 2,2 of the die's DRC grid (x 10 to
   30 um, y 9.7 to 29.0 um, in the west strip) hold new metal, and none of
   eight sign-off draws reaches them, since the command draws windows by wire
@@ -300,9 +308,10 @@ mutant checks at both levels, the partition flow through placement with its
 checks, equivalence and early sign-off, the top placed on the partition's
 placed views with its floorplan check and early sign-off, and the failure
 tests of the project's own checks. `.ci/run` calls it after installing what
-is missing. It passed all 7 steps in 26 minutes on a clean clone of commit
-`aaffe63` (15 cores), with an empty HOME; the later commits change only
-documents.
+is missing. It passed all 7 steps in 47 minutes on a clean clone of commit
+`f19bc2d` (15 cores, at low priority beside a release run and a DRC draw),
+with an empty HOME; the later commits change only documents, run records and
+the reasons in `signoff/pending`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and signs
 off five designs, one sign-off run at a time: the frozen partition, the
