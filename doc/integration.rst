@@ -523,9 +523,8 @@ spare cells, flat timing of both levels at SS, TT and FF in both modes with
 the clock offset of each partition, the top's models against flat timing in
 both modes, port timing, the clock report and the targets); the ECO's target
 check; and the hand-off views. The metal-only trial of the spares (``make
-spare-trial``) ran apart on the same ECO partition. The two further DRC draws
-of the ECO top (``make eco-top-drc-draws``) ran on release 1.1's ECO top and
-not on release 1.3's, which differs from it in 61 instances.
+spare-trial``) ran apart on the same ECO partition, and the two further DRC
+draws of the ECO top (``make eco-top-drc-draws``) on the same ECO top.
 
 Not run, or run in part:
 

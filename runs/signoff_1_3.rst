@@ -233,6 +233,10 @@ project's own rows, with reasons that start with ``tool:`` and now name these
 draws. The sign-off command is the same version (1.6d) and still draws its
 windows by wire density.
 
+The ECO top's two further draws (``make eco-top-drc-draws
+DRC_DRAW_THREADS=4``, seeds 1 and 2) then ran on the same ECO top, after the
+release run, and passed in 2,697 s and 2,622 s.
+
 What failed or went unchecked
 -----------------------------
 

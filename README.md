@@ -260,11 +260,10 @@ Open:
   the specification assumes, so they are estimates.
 - DRC ran on 240 of each top's 1,200 windows of 10 um, as the sign-off command
   draws them, and on 36 of each partition's 121. Two more draws (seeds 1 and
-  2) passed at the ECO partition in `release_1_3`. At the ECO top they passed
-  on release 1.1's layout, each in about eight core-hours apart from `make
-  signoff`, and were not run again on release 1.3's, whose top differs in 61
-  instances; only the sign-off's own draw judged it. LVS traces metal and vias
-  to the cells' pins, as the kit has no device-level deck.
+  2) passed at the ECO partition in `release_1_3`, and at release 1.3's ECO
+  top they passed apart from `make signoff` (`make eco-top-drc-draws`, four
+  cores each, 2,697 s and 2,622 s). LVS traces metal and vias to the cells'
+  pins, as the kit has no device-level deck.
 - Metal revision 1: windows 1,1, 1,2 and 2,2 of the die's DRC grid (x 10 to
   30 um, y 9.7 to 29.0 um, in the west strip) hold new metal, and none of
   eight sign-off draws reaches them, since the command draws windows by wire
