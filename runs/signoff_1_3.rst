@@ -214,7 +214,8 @@ the same pieces. The sign-off's own draw judged three of them. The window
 clips of seeds 1 to 7 were then read from draws stopped once their clips were
 written, each on one core. Every seed's clips held window 3,0, seed 2's
 also 2,1, and none held 1,1, 1,2 or 2,2, so seed 2 alone ran whole (three
-cores, 3,456 s) and passed. ``make rev1-drc-windows
+cores, 3,456 s) and passed. Seed 1 was started whole beside it as well and
+stopped once that was seen, and its clips count as a sample. ``make rev1-drc-windows
 REV1_DRC_SEEDS=2 REV1_DRC_SAMPLES="1 3 4 5 6 7"`` gave:
 
 .. code-block:: text
@@ -243,7 +244,7 @@ What failed or went unchecked
 * The first record run, stopped after its top sign-off failed the two checks
   above.
 * Three windows with new metal of metal revision 1 are judged by no sign-off
-  draw, as below.
+  draw, as above.
 
 Final DEFs
 ----------
